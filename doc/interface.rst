@@ -1,0 +1,414 @@
+Dibrugarh-SOS interface
+=======================
+
+The block has three valid/ready channels on the core clock ``clk`` (region
+descriptor, channel-data load and result) and a four-phase register port on
+its own clock ``reg_clk``. A transfer takes place on a rising edge of its
+clock at which both valid and ready are high. A sender keeps valid and data
+unchanged until the transfer. The number formats are those of ``plan.rst``.
+
+Ports of sos_top
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 117.6 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``desc_valid``, ``desc_ready``
+     - in, out
+     - 1
+     - ``clk``
+     - region descriptor handshake
+   * - ``desc_data``
+     - in
+     - 64
+     - ``clk``
+     - region descriptor
+   * - ``load_valid``, ``load_ready``
+     - in, out
+     - 1
+     - ``clk``
+     - channel-data handshake
+   * - ``load_data``
+     - in
+     - 256
+     - ``clk``
+     - one beat of the region load
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1
+     - ``clk``
+     - result handshake
+   * - ``res_data``
+     - out
+     - 32
+     - ``clk``
+     - region result
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 50 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register port reset, active low
+   * - ``cfg_req``, ``cfg_ack``
+     - in, out
+     - 1
+     - ``reg_clk``
+     - four-phase request and acknowledge
+   * - ``cfg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write
+   * - ``cfg_addr``
+     - in
+     - 16
+     - ``reg_clk``
+     - byte address, bits 1:0 ignored
+   * - ``cfg_wdata``, ``cfg_rdata``
+     - in, out
+     - 32
+     - ``reg_clk``
+     - write and read data
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan modes: resets come straight from the pins
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - 1 during scan shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 24
+     - ``clk``, ``reg_clk``
+     - scan chains: bits 15:0 are the partitions' (chain ``i`` of
+       ``u_partj`` at bit ``4j+i``), bits 22:16 the top's core chains and
+       bit 23 the top's ``reg_clk`` chain
+
+Region descriptor
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 4:0
+     - region slot, which selects the score-map entries
+     - 0 to 31
+   * - 15:5
+     - not used
+     -
+   * - 31:16
+     - ``x_tx``, lateral position of the transmit element
+     - signed, 1/256 mm
+   * - 47:32
+     - ``x0``, lateral position of line 0
+     - signed, 1/256 mm
+   * - 63:48
+     - ``z0``, depth of row 0
+     - unsigned, 1/256 mm
+
+``desc_ready`` is high when no region is being loaded or computed and the
+last partial sums of the previous region have left the partitions. At the
+transfer the block copies ``SCALE``, ``LINE_STEP`` and ``ROW_STEP`` into its
+working registers and sends the channel positions and apodization weights
+from ``PITCH`` and ``APOD`` to the lanes. The region is computed with these
+values whatever is written afterwards.
+
+Channel-data load
+-----------------
+
+After a descriptor is accepted, ``load_ready`` is high until the region's
+2,052 beats have been taken, and low otherwise. The beat layout is given in
+``plan.rst``. The block counts the beats of each region from its accepted
+descriptor, so the channel memory must start every region at beat 0. The
+compute phase starts when the last beat has been written and the result
+stage has taken the previous region.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - best speed index ``s`` (speed ``1450 + 10s`` m/s with the reset table)
+   * - 19:4
+     - ``CF`` of the best speed
+   * - 24:20
+     - region slot from the descriptor
+   * - 25
+     - out-of-window: a delay of the region was clamped
+   * - 26
+     - no signal: all 16 denominators of the region are zero
+   * - 31:27
+     - zero
+
+A result is offered once the last pixel of its region has been added to the
+score maps and its 16 coherence factors have been divided. ``res_valid`` and
+``res_data`` then stay unchanged until ``res_ready``. While a result waits,
+the next region can be loaded, but its compute phase does not start.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``reg_clk``. The requester sets
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and then raises ``cfg_req``, and
+holds them until ``cfg_ack`` rises. ``cfg_rdata`` is valid while ``cfg_ack``
+is high. The requester then drops ``cfg_req``, and the block drops
+``cfg_ack``. A new request may start once ``cfg_ack`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x534F5301
+     - block identity and version
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 load phase, bit 1 compute phase, bit 2 result waiting,
+       bits 15:8 regions completed (modulo 256)
+   * - 0x0008
+     - ``CLAMP_COUNT``
+     - RO, write clears
+     - 0
+     - clamped delays since the last clear, saturating at 2^32 - 1
+   * - 0x000C
+     - ``PITCH``
+     - RW, 16 bits
+     - 1229
+     - element pitch, 1/4096 mm
+   * - 0x0010
+     - ``LINE_STEP``
+     - RW, 16 bits
+     - 77
+     - lateral step between lines, 1/256 mm
+   * - 0x0014
+     - ``ROW_STEP``
+     - RW, 16 bits
+     - 20
+     - depth step between rows, 1/256 mm
+   * - 0x0018
+     - ``LAST_RESULT``
+     - RO
+     - 0
+     - the last result word that was transferred
+   * - 0x0100 + 4s
+     - ``SCALE[s]``, s = 0 to 15
+     - RW, 18 bits
+     - see ``plan.rst``
+     - samples per length unit at speed ``s``
+   * - 0x0200 + 4g
+     - ``APOD[g]``, g = 0 to 63
+     - RW, 16 bits
+     - Hanning
+     - apodization weight of channel ``g``
+   * - 0x1000 + 8e + 4h
+     - ``NUM_MAP[e]``, e = 0 to 511
+     - RO
+     - none
+     - numerator entry ``e``, low word for ``h = 0``, high word for ``h = 1``
+   * - 0x2000 + 8e + 4h
+     - ``DEN_MAP[e]``, e = 0 to 511
+     - RO
+     - none
+     - denominator entry ``e``
+
+Unused bits of a register read as 0. Other addresses read as 0 and ignore
+writes, and writes to read-only registers other than ``CLAMP_COUNT`` are
+ignored.
+
+Where requests meet
+-------------------
+
+* A write to ``SCALE``, ``LINE_STEP`` or ``ROW_STEP`` takes effect from the
+  next accepted descriptor. A write to ``PITCH`` or ``APOD`` that arrives while
+  the block sends the configuration of a newly accepted region is held, and
+  its ``cfg_ack`` delayed, until that configuration has been sent, so it also
+  takes effect from the next region.
+* A score-map read is served in a cycle in which the region's updates leave
+  the memory free. During a region it returns the entry either before or after
+  an update that is in flight, and the order is free. The two words of one
+  entry are separate reads and may come from different updates.
+* A write to ``CLAMP_COUNT`` in the same cycle as an increment leaves the
+  increment: the clear takes effect first.
+* ``STATUS`` and ``LAST_RESULT`` are sampled when the read is performed.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through
+synchronizers, so the logic leaves reset on the second or third rising edge
+of its clock after the pin rises. A reset of one domain leaves the other
+running.
+
+Core reset (``rst_n``)
+   The sequencer, lanes, combine, result stage and all registers of the core
+   domain return to their reset values. ``desc_ready``, ``load_ready`` and
+   ``res_valid`` are low during the reset, and a region in progress is
+   dropped. After the reset the block waits for a descriptor: the channel
+   memory and the descriptor source must restart at a region boundary, and a
+   load beat offered before the next descriptor is not taken. The score maps
+   are not cleared, and a region's first pixel overwrites its entries. The
+   core reset is also synchronized into the ``reg_clk`` domain, where it
+   clears the request state and holds ``cfg_ack`` low. A request that is
+   pending then, or raised during the reset, is performed once the reset has
+   ended, on the reset values.
+
+Register port reset (``reg_rst_n``)
+   The request state and ``cfg_ack`` are cleared. The core domain keeps
+   running. The address, write data and read data held across the crossing
+   have no reset, so an access that the core had already taken completes
+   with its own data, and an access whose request is still high after the
+   reset is performed again.
+
+Ports of sos_part
+-----------------
+
+Every input and output of the partition is registered inside it, apart from
+the clock, the reset, the strap and the test ports. All signal pins are on
+the port edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, synchronized again inside
+   * - ``part_id``
+     - in
+     - 2
+     - partition index, a static strap
+   * - ``ld_valid``
+     - in
+     - 1
+     - a load word for this partition
+   * - ``ld_base``
+     - in
+     - 1
+     - the word holds four window bases (a header beat)
+   * - ``ld_addr``
+     - in
+     - 11
+     - for samples: bit 10 lane, bit 9 bank, bits 8:0 macro address; for
+       bases: bits 1:0 the header beat ``h``
+   * - ``ld_data``
+     - in
+     - 64
+     - the partition's word of the beat
+   * - ``cmd_valid``
+     - in
+     - 1
+     - a command
+   * - ``cmd_data``
+     - in
+     - 84
+     - a pixel or configuration command (below)
+   * - ``psum_valid``
+     - out
+     - 1
+     - the sums of one pixel and speed
+   * - ``psum_s0``, ``psum_s1``
+     - out
+     - 19
+     - ``S`` of lane 0 and lane 1, signed
+   * - ``psum_q0``, ``psum_q1``
+     - out
+     - 33
+     - ``Q`` of lane 0 and lane 1
+   * - ``psum_clamp0``, ``psum_clamp1``
+     - out
+     - 4
+     - ``C`` of lane 0 and lane 1
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - the partition's four scan chains
+
+``cmd_data`` bit 0 gives the kind of command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - bits
+     - field
+   * - pixel (bit 0 = 0)
+     - 16:1
+     - ``x``, lateral position of the pixel, signed
+   * -
+     - 48:17
+     - ``z^2``, unsigned
+   * -
+     - 65:49
+     - ``dT``, unsigned
+   * -
+     - 83:66
+     - ``SCALE[s]`` of the speed
+   * - channel (bit 0 = 1)
+     - 6:1
+     - global channel ``g``
+   * -
+     - 22:7
+     - ``xc(g)``, signed
+   * -
+     - 38:23
+     - ``APOD[g]``
+   * -
+     - 83:39
+     - zero
+
+A channel command updates the lane that owns ``g`` (partition
+``g[5:4] = part_id``, lane ``g[3]``, channel ``g[2:0]``). A pixel command
+starts eight cycles of work in each lane, one channel a cycle from channel 0,
+and pixel commands come at most once every eight cycles. Each pixel command
+gives exactly one ``psum_valid`` cycle, in the order of the commands and at a
+fixed latency, for both lanes together. A partition accepts no command and no
+load word while it is in reset, and the top sends neither then.

@@ -1,0 +1,165 @@
+Dibrugarh-SOS design plan
+=========================
+
+Dibrugarh-SOS is the sound-speed estimator of an ultrasound receive
+beamformer. For each region of 16 lines by 32 depth pixels it beamforms every
+pixel at 16 trial sound speeds (1,450 to 1,600 m/s in steps of 10 m/s), scores
+each speed by its coherence factor and sends the best speed to the main
+beamformer's delay generator. It is built for IHP SG13G2 with the 512x64
+single-port SRAM (``RM_IHPSG13_1P_512x64_c2_bm_bist``) at 117.6 MHz (8.5 ns),
+as one top level (``sos_top``) holding four identical hardened partitions
+(``sos_part``) of two lanes each. The ports and registers are specified in
+``interface.rst``.
+
+Processing
+----------
+
+A region starts with a 64-bit descriptor. The channel memory then loads the
+region as 2,052 beats of 256 bits. Beat ``n`` carries four 64-bit words, and
+word ``j`` (bits ``64j+63:64j``) belongs to partition ``j``.
+
+* Beats 0 to 3 are the header. Word ``j`` of beat ``h`` holds the window bases
+  of partition ``j``'s local channels ``4h`` to ``4h+3``, channel ``4h+i`` in
+  bits ``16i+15:16i``. A base is the unsigned 16-bit index of the first sample
+  of that channel's window.
+* Beats 4 to 2,051 carry samples. Word ``j`` of beat ``4+b`` is word
+  ``b mod 128`` of partition ``j``'s local channel ``b div 128``.
+
+A word holds four signed 16-bit samples, sample ``i`` in bits ``16i+15:16i``.
+Word ``w`` of a channel starts at window sample ``3w``, so it holds window
+samples ``3w`` to ``3w+3`` and consecutive words overlap by one sample. Each
+channel owns 128 words, which hold window samples 0 to 384 (385 samples).
+Global channel ``g`` (0 to 63) is local channel ``g mod 16`` of partition
+``g div 16``, and local channel ``l`` is channel ``l mod 8`` of lane
+``l div 8``.
+
+After the load the sequencer steps through the pixels, line by line and row by
+row within a line, and for each pixel through the 16 speeds. For one pixel and
+speed every lane processes its eight channels, one a cycle, so the eight lanes
+cover 64 channels in 8 cycles. A region takes 65,536 compute cycles plus 2,052
+load cycles and the pipeline's drain, so the sustained rate is at most 68,000
+cycles a region. The lane banks hold one region, so the next descriptor is
+accepted once the last partial sums of the current region have left the
+partitions. The coherence-factor divide and the result overlap the next
+region's load.
+
+Delay law
+---------
+
+The delay law is that of the synthetic-aperture beamformer in "Parallel
+Design for Ultrasound Synthetic Aperture Imaging FPGA", section II.B,
+equations 1 to 5, with the receive distance from the squared lateral offset
+and squared depth through a square root. All arithmetic is on integers, and
+the model in ``model/`` computes exactly the same values as the RTL.
+
+Lengths are in units of 1/256 mm (3.906 um). Lateral positions are signed
+16-bit, depths unsigned 16-bit. ``isqrt(n)`` is the integer square root
+(the largest ``r`` with ``r*r <= n``), ``>>`` is an arithmetic shift (floor
+division by a power of two) and all other operations are exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - definition
+     - format
+   * - line position
+     - ``x = x0 + line * LINE_STEP``, wrapped to 16 bits
+     - signed 16
+   * - row depth
+     - ``z = z0 + row * ROW_STEP``, wrapped to 16 bits
+     - unsigned 16
+   * - channel position
+     - ``xc(g) = ((2g - 63) * PITCH) >> 5``
+     - signed 16
+   * - transmit distance
+     - ``dT = isqrt((x - x_tx)^2 + z^2)``
+     - unsigned 17
+   * - receive distance
+     - ``dR = isqrt((x - xc(g))^2 + z^2)``
+     - unsigned 17
+   * - path
+     - ``d = dT + dR``
+     - unsigned 18
+   * - scaled path
+     - ``t = d * SCALE[s]``
+     - unsigned 36
+   * - sample index
+     - ``k = t >> 20``
+     - unsigned 16
+   * - fraction
+     - ``f = (t >> 12) mod 256``
+     - unsigned 8
+   * - window position
+     - ``r = k - base(g)``, then clamped (below)
+     - 0 to 383
+   * - samples
+     - ``a = sample(r)``, ``b = sample(r + 1)``; ``sample(r)`` is bits
+       ``16(r mod 3)+15:16(r mod 3)`` of word ``r div 3``
+     - signed 16
+   * - interpolated sample
+     - ``v = a + ((f * (b - a)) >> 8)``
+     - signed 16
+   * - apodized sample
+     - ``y = (v * APOD[g]) >> 16``
+     - signed 16
+   * - lane sums
+     - ``S = sum y``, ``Q = sum y*y``, ``C = number of clamped channels``,
+       over the lane's eight channels
+     - signed 19, unsigned 33, 0 to 8
+
+``PITCH`` is in units of 1/4096 mm, so the reset value 1,229 gives 0.30 mm,
+the element pitch of the paper's Table I. ``SCALE[s]`` is ``fs / c_s`` in
+samples per length unit, with 20 fraction bits; the reset values hold
+``round(2^20 * 40e6 / (c_s * 256000))`` for ``c_s = 1450 + 10s`` m/s, the
+40 MHz sampling rate of the same table. A different sampling rate is
+programmed by writing the 16 ``SCALE`` entries. ``APOD[g]`` is an unsigned
+fraction with 16 fraction bits; its reset values form the Hanning window
+``round(65535 * (0.5 - 0.5 cos(2 pi (g + 1) / 65)))``.
+
+Window clamp
+   If ``r < 0`` the lane uses ``r = 0`` and ``f = 0``. If ``r > 383`` it uses
+   ``r = 383`` and ``f = 255``. Either case counts one clamped delay.
+
+Bank address
+   Channel ``c`` of a lane (0 to 7) reads bank ``c div 4`` (``u_ram_lo`` or
+   ``u_ram_hi``) at address ``128 * (c mod 4) + r div 3``. The sample pair is
+   selected by ``r mod 3``, so an interpolation pair is always one read.
+
+Admissible geometry
+-------------------
+
+The window bases are chosen by the channel memory and taken as given, so the
+block never repeats its arithmetic. The recommended base of channel ``g`` is
+the least sample index over the region at the fastest speed in the table,
+
+``base(g) = min over pixels of k(pixel, g, s_fast)``,
+
+where ``s_fast`` is the entry with the smallest ``SCALE``. With that base a
+region is admissible when, for every channel,
+
+``max over pixels and speeds of k(pixel, g, s) - base(g) <= 383``.
+
+Since ``k`` is ``d * SCALE >> 20``, the spread that the table adds to one path
+is ``d * (SCALE_max - SCALE_min) / 2^20`` samples, which with the reset table
+is 2.59 samples per mm of path. A region that is not admissible is still
+processed: its out-of-window delays are clamped and counted, and the result
+carries the out-of-window flag.
+
+Coherence factor and result
+---------------------------
+
+The top adds the eight lanes' sums into ``S``, ``Q`` and ``C`` for each pixel
+and speed, and forms ``num = S^2`` and ``den = 64 * Q``. The score maps hold
+one 64-bit entry per region slot and speed, at address ``16 * slot + s``.
+Pixel 0 of a region writes ``num`` and ``den`` into its 16 entries, and every
+later pixel adds to them. Over a region
+
+``CF(s) = 0`` if ``den(s) = 0``, else ``min(65535, (num(s) * 65536) div den(s))``.
+
+Because ``S^2 <= 64 Q`` for 64 integer samples, ``CF`` never exceeds 65,536,
+so the clip at 65,535 changes only a perfectly coherent score. The best speed
+is the index of the largest ``CF``, the lowest index on a tie. A region whose
+16 denominators are all zero sets the no-signal flag (its best speed is then
+0 with ``CF`` 0). A region in which any delay was clamped sets the
+out-of-window flag, and ``CLAMP_COUNT`` adds its clamped delays.
