@@ -163,3 +163,45 @@ is the index of the largest ``CF``, the lowest index on a tie. A region whose
 16 denominators are all zero sets the no-signal flag (its best speed is then
 0 with ``CF`` 0). A region in which any delay was clamped sets the
 out-of-window flag, and ``CLAMP_COUNT`` adds its clamped delays.
+
+Memories and the banked memory map
+----------------------------------
+
+The block holds 18 macros of ``RM_IHPSG13_1P_512x64_c2_bm_bist``, all through
+the wrapper ``sos_sram_512x64``. The release withdraws the 1024x64 and 2048x64
+shapes, so each lane's bank is two 512x64 macros instead of one 1024x64. The
+technology set-up removes the withdrawn shapes from the kit's memory list when
+the build starts, and a check holds every netlist and view free of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - contents
+     - address
+   * - ``u_partP/u_laneL/u_bank/u_ram_lo``
+     - channels 0 to 3 of lane ``L`` of partition ``P``
+     - ``128 * c + w`` for lane channel ``c`` (0 to 3) and word ``w``
+   * - ``u_partP/u_laneL/u_bank/u_ram_hi``
+     - channels 4 to 7
+     - ``128 * (c - 4) + w``
+   * - ``u_num_map``
+     - numerator entries
+     - ``16 * slot + s``
+   * - ``u_den_map``
+     - denominator entries
+     - ``16 * slot + s``
+
+Global channel ``g`` lives in partition ``g div 16``, lane ``(g div 8) mod 2``,
+bank ``(g div 4) mod 2``, at addresses ``128 * (g mod 4)`` to
+``128 * (g mod 4) + 127``. A load word of partition ``P`` at sample beat
+``4 + b`` goes to lane ``b div 1024``, bank ``(b div 512) mod 2``, address
+``b mod 512``, which is the partition's ``ld_addr``. Whole words are written
+(``A_BM`` tied high), ``A_DLY`` is tied high as the datasheet asks, and the
+BIST port is tied inactive. Every access is disabled while ``scan_en`` is
+high.
+
+A macro gives its read data 6.42 to 6.56 ns after its clock at the slow
+corner, against 7.27 ns for the 1024x64. The bank select therefore costs no
+stage: the bank bit is registered twice beside the address, and the 2:1
+multiplexer sits right before the capture registers at the DOUT pins.

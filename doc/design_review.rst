@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it and who worked concrete cases through it:
+ordinary operation, limits and errors, mode changes, and the budgets of area,
+pins, timing, clock and power. Each finding below has a failing case, a fix
+and the test or run that covers it. Findings R16 and R17 come from the same
+kind of review of the specification's own changes (the configuration commands
+and the descriptor rule).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A window base taken from the pixel nearest the channel is not the
+       least delay. With lines at -9.6 to -5.1 mm, depth 10.0 to 12.4 mm and
+       the transmitter at +14.4 mm, channel 0 gets base 900 where the least
+       delay gives 820, and 1,503 of its 8,192 delays are clamped.
+     - serious
+     - The channel memory sends the 64 window bases in four header beats of
+       every load (2,052 beats a region). The lanes use them as given and
+       clamp ``k - base`` at both ends. The recommended base rule (least
+       delay at the fastest speed) is stated for the channel memory.
+     - bench run ``offcentre`` against the model
+   * - R2
+     - A lane that computes the base itself can round differently from the
+       channel memory (999.9988 against 1,000.014), so every sample of a
+       channel is read one index early and nothing is flagged.
+     - serious
+     - As R1: bases travel with the data, so no arithmetic has to match
+       across blocks.
+     - bench run ``offcentre`` (some bases one below the rule)
+   * - R3
+     - 385 samples do not hold every deep region: the speed range spreads a
+       delay by 2.59 samples per mm of path. Clamped far pixels at slow
+       speeds would bias the result silently.
+     - serious
+     - The admissible geometry is stated as a formula (``plan.rst``). Lanes
+       clamp and count, the counts leave on ``psum_clamp0/1``,
+       ``CLAMP_COUNT`` saturates, and the result has an out-of-window flag.
+     - bench run ``deep``
+   * - R4
+     - A register write to the weight of channel 37 has no path into
+       ``u_part2``, and a lane's clamp count has no path out.
+     - serious
+     - Channel commands on the command bus carry positions and weights, and
+       ``psum_clamp0/1`` are partition outputs, both from the first
+       synthesis.
+     - bench run ``config`` (non-default weights and geometry)
+   * - R5
+     - The command bus, upper row sums, reset, scan and clock run about
+       2,100 um between the bands, over the 0.3 pF limit of every cell.
+     - serious
+     - Repeaters (buffers and inverters only) in the central channel; the
+       buses are registered at both band ends.
+     - floorplan check at the top; top placement and electrical check
+   * - R6
+     - The stock abstract puts an obstruction over the whole partition on
+       TopMetal1, so the top's straps short to it or leave the partition's
+       supply pins unjoined.
+     - serious
+     - The partition's abstract leaves TopMetal1 open apart from its strap
+       pins, and the top's straps match their width, pitch and offset.
+     - top grid, routing and macro checks; IR drop at both levels
+   * - R7
+     - A core reset in mid-load, with the channel memory still sending,
+       deadlocks or leaves later regions out of step.
+     - serious
+     - After a core reset the block takes nothing until a descriptor and
+       counts each region's beats from it; the channel memory restarts at a
+       region boundary (``interface.rst``).
+     - bench run ``core_reset``
+   * - R8
+     - ``reg_rst_n`` during a write clears the held address and data, so the
+       core writes zeros; ``rst_n`` during the acknowledge returns data from
+       a core in reset.
+     - serious
+     - Held address, write-data and read-data registers have no reset. The
+       core reset is synchronized into ``reg_clk``, clears the request state
+       and holds ``cfg_ack`` low.
+     - bench runs ``reg_reset`` and ``core_reset``
+   * - R9
+     - A write of the sampling rate at pixel 256 makes half a region use
+       another delay law, and nothing reports it.
+     - serious
+     - Tables are copied into working registers, or sent to the lanes, when
+       a descriptor is accepted.
+     - bench run ``config`` (writes during region 0)
+   * - R10
+     - The read path had the macro read and the DOUT capture at one edge,
+       though DOUT follows 6.42 ns after the clock.
+     - minor
+     - Address at edge 0, macro at edge 1, capture through the bank-select
+       multiplexer at edge 2, pair select at edge 3, interpolation at edges
+       4 and 5.
+     - lane latency assertion in every bench run; slow-corner timing of the
+       DOUT path
+   * - R11
+     - With ``LANES = 1`` a region takes 133,120 cycles, over the locked goal.
+     - minor
+     - The limits keep the two-lane figure; a one-lane build would list the
+       goal as pending with its figure.
+     - trial synthesis counts (``runs/synthesis.rst``)
+   * - R12
+     - The cell limits are twice the planned sizes, so a partition of 30,000
+       cells would pass.
+     - serious
+     - Not adopted: the limit is a ceiling, and the cell counts of every
+       synthesis are reported against the planned sizes.
+     - cell counts in ``runs/``
+   * - R13
+     - An all-zero region gives 0/0 at all speeds, and ties are undefined.
+     - minor
+     - ``CF`` is 0 for a zero denominator, ties go to the lowest index, and an
+       all-zero region sets the no-signal flag.
+     - bench run ``zero_tie``
+   * - R14
+     - The first update of a region adds to the entry of an older region or
+       to power-up contents; ``u_cf`` could start before the last write.
+     - minor
+     - Pixel 0 writes without adding, and ``u_cf`` starts on the last write.
+     - bench run ``reuse`` (one slot twice); gate simulation from random
+       memory contents
+   * - R15
+     - An 80 um north band cannot take the 128 pins of
+       ``load_data[255:128]``.
+     - minor
+     - North band of about 130 um at its west end, pins on Metal3 and
+       Metal5.
+     - floorplan check of pin sides
+   * - R16
+     - The 64 channel commands take 64 cycles after a descriptor. A write to
+       ``APOD`` in that window would give a region half old and half new
+       weights.
+     - serious
+     - Writes to ``PITCH`` and ``APOD`` are held, with ``cfg_ack``, until
+       the channel commands have been sent.
+     - bench run ``config``
+   * - R17
+     - A descriptor accepted right after the last pixel command would send
+       channel commands that overwrite a weight that the last pixel still
+       needs a few cycles later.
+     - serious
+     - A descriptor is accepted only once the region's last partial sums have
+       left the partitions.
+     - bench runs ``workload`` and ``reuse`` (back-to-back regions)
