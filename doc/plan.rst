@@ -205,3 +205,53 @@ A macro gives its read data 6.42 to 6.56 ns after its clock at the slow
 corner, against 7.27 ns for the 1024x64. The bank select therefore costs no
 stage: the bank bit is registered twice beside the address, and the 2:1
 multiplexer sits right before the capture registers at the DOUT pins.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+     - domain
+   * - ``clk``
+     - ``clk``
+     - 8.5 ns
+     - 40 ns
+     - everything but the register port's handshake side
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 20 ns
+     - 40 ns
+     - register port handshake
+
+The two clocks are asynchronous. The only signals between them are the
+request and done levels of the register port, each through a two-stage
+``sos_sync``, the held address, write data and read data that those levels
+qualify, and the core reset, which is synchronized into ``reg_clk``. Both
+resets are asserted asynchronously and released through ``sos_reset_sync``.
+Each partition synchronizes the core reset again, so that its recovery paths
+stay inside it.
+
+The modes are ``func`` and ``shift``. In ``shift`` the tester holds
+``scan_en`` and ``test_mode`` at 1 and clocks both domains at 25 MHz. Every
+clock gate then passes the clock through its test enable, every SRAM access is
+disabled, and ``test_mode`` takes the reset pins straight to the flops, past
+the synchronizers. Setup uncertainty is 0.25 ns and hold uncertainty 50 ps in
+both modes, with 5% on-chip variation early and late.
+
+Scan
+----
+
+Every flop is a scan flop. Each partition has four chains (``scan_in[3:0]``
+to ``scan_out[3:0]``), the top has seven chains in the core domain and one in
+the ``reg_clk`` domain, and the top's ports carry the partitions' chains on
+bits 15:0. Chains are balanced to at most about 1,000 flops, and no chain ends
+on the first stage of a synchronizer. Clock gates are ``sg13g2_slgcp_1``
+behind ``sos_clock_gate``, with ``scan_en`` on the test enable. Scan flops are
+swapped in after the floorplan and stitched by location after the first
+global placement, so the RTL declares the scan ports with the outputs tied
+low.
