@@ -1,0 +1,181 @@
+#!/usr/bin/env python3
+import os
+import sys
+import traceback
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import sos_model as model
+
+
+def check_isqrt():
+    assert [model.isqrt(n) for n in (0, 1, 3, 4, 8, 9, 99, 100)] == [0, 1, 1, 2, 2, 3, 9, 10]
+    assert model.isqrt(6555121) == 2560
+    assert model.isqrt(2 * 65535 ** 2) == 92680
+    assert model.isqrt((1 << 34) - 1) == 131071
+
+
+def check_reset_tables():
+    registers = model.Registers()
+    assert (registers.pitch, registers.line_step, registers.row_step) == (1229, 77, 20)
+    assert registers.scale[0] == 112993
+    assert registers.scale[9] == 106390
+    assert registers.scale[15] == 102400
+    assert registers.apod[0] == 153
+    assert registers.apod[31] == registers.apod[32] == 65497
+    assert registers.apod == registers.apod[::-1]
+    assert model.fastest_speed(registers.scale) == 15
+
+
+def check_channel_position():
+    assert model.channel_position(31, 1229) == -39
+    assert model.channel_position(32, 1229) == 38
+    assert model.channel_position(0, 1229) == -2420
+    assert model.channel_position(63, 1229) == 2419
+    assert model.channel_position(63, 20000) == 39375 - 65536
+
+
+def check_wrap():
+    assert model.wrap_signed(32767 + 1, 16) == -32768
+    assert model.wrap_unsigned(65535 + 21, 16) == 20
+    registers = model.Registers()
+    registers.write(model.ADDR_LINE_STEP, 1)
+    geometry = model.Geometry(registers, model.Descriptor(0, 0, 32767, 65530))
+    assert geometry.lines[:2] == [32767, -32768]
+    assert geometry.rows[:2] == [65530, 14]
+
+
+def check_delay():
+    # x = 0, z = 10 mm, transmitter on the pixel's line, channel 31, 1,540 m/s
+    registers = model.Registers()
+    geometry = model.Geometry(registers, model.Descriptor(0, 0, 0, 2560))
+    path = geometry.paths(0, 2560)[31]
+    assert path == 2560 + 2560
+    k, f = model.sample_index(path, registers.scale[9])
+    assert (k, f) == (519, 123)
+
+
+def check_clamp():
+    assert model.clamp_window(-1, 77) == (0, 0, True)
+    assert model.clamp_window(0, 77) == (0, 77, False)
+    assert model.clamp_window(383, 77) == (383, 77, False)
+    assert model.clamp_window(384, 77) == (383, 255, True)
+
+
+def check_bank_address():
+    assert model.bank_address(0, 0) == (0, 0, 0)
+    assert model.bank_address(3, 5) == (0, 385, 2)
+    assert model.bank_address(5, 383) == (1, 255, 2)
+    assert model.bank_address(7, 200) == (1, 450, 2)
+    assert model.bank_address(4, 201) == (1, 67, 0)
+
+
+def check_interpolation():
+    assert model.interpolate(100, 200, 128) == 150
+    assert model.interpolate(200, 100, 1) == 199
+    assert model.interpolate(-32767, 32767, 255) == 32511
+    assert model.interpolate(5, 9, 0) == 5
+    assert model.apodize(-1, 65535) == -1
+    assert model.apodize(1000, 32768) == 500
+    assert model.apodize(-3, 32768) == -2
+
+
+def check_pair_from_one_word():
+    window = list(range(-192, 193))
+    words = model.encode_load([0] * 64, [window] * 64)
+    bases, decoded = model.decode_load(words)
+    assert model.word_sample(decoded[0][1], 1) == window[4]
+    word = decoded[9][127]
+    assert [model.word_sample(word, i) for i in range(4)] == window[381:385]
+
+    # a pair at position 2 takes b from the same word, not from the next one
+    decoded[9][63] = (decoded[9][63] & ((1 << 48) - 1)) | (1000 << 48)
+    half = (191 << 20) | (128 << 12)
+    y, clamped = model.channel_sample(decoded[9], 0, half, 1, 65535)
+    assert model.word_sample(decoded[9][64], 0) == window[192]
+    assert not clamped
+    assert y == model.apodize(model.interpolate(window[191], 1000, 128), 65535)
+
+
+def check_load_layout():
+    bases = [1000 + g for g in range(64)]
+    samples = [[(g << 8) + (n % 256) - 128 * (g % 2) for n in range(385)] for g in range(64)]
+    beats = model.encode_load(bases, samples)
+    assert len(beats) == 2052
+
+    # base of global channel 37 (partition 2, local 5) in beat 1, word 2, bits 31:16
+    assert (beats[1] >> (64 * 2 + 16)) & 0xFFFF == 1037
+
+    # word 5 of global channel 53 (partition 3, local 5) in beat 4 + 5 * 128 + 5
+    word = (beats[4 + 5 * 128 + 5] >> (64 * 3)) & model.MASK64
+    assert [model.word_sample(word, i) for i in range(4)] == samples[53][15:19]
+    assert model.decode_load(beats)[0] == bases
+
+
+def check_descriptor():
+    descriptor = model.Descriptor(2, -1, -2458, 2560)
+    assert descriptor.encode() == 0x0A00F666FFFF0002
+    again = model.Descriptor.decode(0x0A00F666FFFF0002)
+    assert (again.slot, again.x_tx, again.x0, again.z0) == (2, -1, -2458, 2560)
+
+
+def check_register_writes():
+    registers = model.Registers()
+    registers.write(0x000E, 0x12345678)
+    registers.write(0x0100 + 4 * 15, 0xFFFFFFFF)
+    registers.write(0x0200 + 4 * 63, 0x0001FFFF)
+    registers.write(0x0300, 7)
+    assert registers.pitch == 0x5678
+    assert registers.scale[15] == 0x3FFFF
+    assert registers.apod[63] == 0xFFFF
+
+
+def check_combine():
+    assert model.coherence_factor(0, 0) == 0
+    assert model.coherence_factor(5, 0) == 0
+    assert model.coherence_factor(1, 64) == 1024
+    assert model.coherence_factor(64, 64) == 65535
+    assert model.coherence_factor(1, 65536) == 1
+    assert model.best_speed([5, 7, 7, 1] + [0] * 12) == 1
+    assert model.best_speed([0] * 16) == 0
+    assert model.result_word(31, 9, 0xFFFF, True, True) == 0x07FFFFF9
+
+
+def check_admissible():
+    registers = model.Registers()
+    shallow = model.Descriptor(0, -39, -577, 3840)
+    bases = model.recommended_bases(registers, shallow)
+    assert model.window_span(registers, shallow, bases)[0] == 0
+    assert model.is_admissible(registers, shallow)
+    assert not model.is_admissible(registers, shallow, [base + 1 for base in bases])
+    assert not model.is_admissible(registers, model.Descriptor(0, 2458, -577, 12288))
+
+
+def check_region_tie_and_reuse():
+    registers = model.Registers()
+    descriptor = model.Descriptor(4, -39, -577, 3840)
+    bases = model.recommended_bases(registers, descriptor)
+    block = model.Block()
+    flat = block.run_region(descriptor, model.encode_load(bases, [[1000] * 385] * 64))
+    assert len(set(flat.factors)) == 1 and flat.best == 0 and flat.clamps == 0
+    zero = block.run_region(descriptor, model.encode_load(bases, [[0] * 385] * 64))
+    assert zero.no_signal and zero.word == (4 << 20) | model.RESULT_NO_SIGNAL
+    assert block.num_map[64:80] == [0] * 16
+
+
+def main():
+    checks = [value for name, value in globals().items() if name.startswith("check_")]
+    failed = 0
+    for check in checks:
+        try:
+            check()
+        except Exception:
+            failed += 1
+            print(f"FAIL {check.__name__}")
+            traceback.print_exc()
+    print(f"{len(checks) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

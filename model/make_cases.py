@@ -1,0 +1,362 @@
+#!/usr/bin/env python3
+import argparse
+import filecmp
+import math
+import os
+import random
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import sos_model as model
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+CASE_FILES = ["README.txt", "info.txt", "regs.hex", "regs_mid.hex", "desc.hex", "load.hex", "expect.hex"]
+
+TRUE_SPEED = 1540.0
+UNIT_MM = 1 / 256
+
+
+# acquisition
+
+class Acquisition:
+    """Point scatterers seen by a 64-element linear array from one transmit element."""
+
+    def __init__(self, scatterers, sample_rate=40e6, frequency=10e6, cycles=1.0, peak=21000, noise=120, seed=1):
+        self.scatterers = scatterers
+        self.sample_rate = sample_rate
+        self.frequency = frequency
+        self.cycles = cycles
+        self.peak = peak
+        self.noise = noise
+        self.seed = seed
+
+    def samples(self, registers, descriptor, bases):
+        pitch_mm = registers.pitch / 4096
+        x_tx = descriptor.x_tx * UNIT_MM
+        samples_per_mm = self.sample_rate / (TRUE_SPEED * 1e3)
+        sigma = self.cycles * self.sample_rate / self.frequency
+        omega = 2 * math.pi * self.frequency / self.sample_rate
+
+        echoes = []
+        for g in range(model.CHANNELS):
+            x_element = (g - 31.5) * pitch_mm
+            window = [0.0] * model.WINDOW_SAMPLES
+            for x, z, reflectivity in self.scatterers:
+                path = math.hypot(x - x_tx, z) + math.hypot(x - x_element, z)
+                centre = path * samples_per_mm - bases[g]
+                first = max(0, math.ceil(centre - 6 * sigma))
+                last = min(model.WINDOW_SAMPLES - 1, math.floor(centre + 6 * sigma))
+                for n in range(first, last + 1):
+                    offset = n - centre
+                    window[n] += reflectivity * math.exp(-0.5 * (offset / sigma) ** 2) * math.cos(omega * offset)
+            echoes.append(window)
+
+        # scale the strongest echo sample to the peak, then add noise
+        largest = max(max(abs(value) for value in window) for window in echoes)
+        gain = self.peak / largest if largest > 0 else 0.0
+        generator = random.Random(self.seed)
+        samples = []
+        for window in echoes:
+            channel = []
+            for value in window:
+                level = math.floor(value * gain + generator.gauss(0.0, self.noise) + 0.5)
+                channel.append(max(-32767, min(32767, level)))
+            samples.append(channel)
+        return samples
+
+
+def constant_samples(value):
+    return [[value] * model.WINDOW_SAMPLES for _ in range(model.CHANNELS)]
+
+
+# cases
+
+class Region:
+    def __init__(self, slot, x_tx, x0, z0, acquisition=None, constant=None, base_offsets=None):
+        self.descriptor = model.Descriptor(slot, x_tx, x0, z0)
+        self.acquisition = acquisition
+        self.constant = constant
+        self.base_offsets = base_offsets or {}
+
+
+class Case:
+    def __init__(self, name, purpose, regions, writes=(), middle=()):
+        self.name = name
+        self.purpose = purpose
+        self.regions = regions
+        self.writes = list(writes)
+        self.middle = list(middle)
+
+
+def mm(value):
+    return round(value * 256)
+
+
+def table_writes(pitch=None, line_step=None, row_step=None, scale=None, apod=None):
+    writes = []
+    if pitch is not None:
+        writes.append((model.ADDR_PITCH, pitch))
+    if line_step is not None:
+        writes.append((model.ADDR_LINE_STEP, line_step))
+    if row_step is not None:
+        writes.append((model.ADDR_ROW_STEP, row_step))
+    for s, value in sorted((scale or {}).items()):
+        writes.append((model.ADDR_SCALE + 4 * s, value))
+    for g, value in sorted((apod or {}).items()):
+        writes.append((model.ADDR_APOD + 4 * g, value))
+    return writes
+
+
+def tukey_weights(flat):
+    weights = {}
+    for g in range(model.CHANNELS):
+        position = (g + 0.5) / model.CHANNELS
+        edge = min(position, 1 - position) * 2 / (1 - flat)
+        weights[g] = 65535 if edge >= 1 else round(65535 * (0.5 - 0.5 * math.cos(math.pi * edge)))
+    return weights
+
+
+def triangle_weights():
+    return {g: round(65535 * (1 - abs(g - 31.5) / 32)) for g in range(model.CHANNELS)}
+
+
+def line_centre(x0, line_step):
+    return (x0 + 7.5 * line_step) * UNIT_MM
+
+
+def depth_centre(z0, row_step):
+    return (z0 + 15.5 * row_step) * UNIT_MM
+
+
+def scatterers_around(x0, z0, line_step, row_step, placements):
+    """Scatterers on pixels given by line, row and reflectivity."""
+    return [((x0 + line * line_step) * UNIT_MM, (z0 + row * row_step) * UNIT_MM, a) for line, row, a in placements]
+
+
+def workload():
+    step = (77, 20)
+    first = Region(0, x_tx=-39, x0=-577, z0=mm(15.0),
+                   acquisition=Acquisition(scatterers_around(-577, mm(15.0), *step,
+                                                             [(5, 9, 1.0), (10, 17, 0.8), (7, 26, 0.9)]),
+                                           seed=101))
+    second = Region(1, x_tx=mm(3.0), x0=mm(-1.0), z0=mm(22.0),
+                    acquisition=Acquisition(scatterers_around(mm(-1.0), mm(22.0), *step,
+                                                              [(3, 12, 0.9), (9, 6, 1.0), (12, 22, 0.7), (7, 29, 0.6)]),
+                                            seed=102))
+    return Case("workload", "Sustained workload with reset tables: point scatterers at a true speed of "
+                "1,540 m/s (index 9) in admissible regions, two slots back to back.", [first, second])
+
+
+def offcentre():
+    x0, z0, x_tx = mm(-9.6), mm(10.0), mm(13.2)
+    # a base one below the rule moves every window position up by one
+    lowered = {0: -1, 1: -1, 17: -1, 40: -1, 63: -1}
+    region = Region(2, x_tx=x_tx, x0=x0, z0=z0, base_offsets=lowered,
+                    acquisition=Acquisition(scatterers_around(x0, z0, 77, 20,
+                                                              [(4, 11, 1.0), (9, 19, 0.9), (13, 25, 0.8)]),
+                                            frequency=8e6, seed=201))
+    return Case("offcentre", "Off-centre transmitter: channel 0's least delay is not at its nearest pixel. "
+                "Bases follow the recommended rule, except channels 0, 1, 17, 40 and 63, "
+                "whose bases are one lower.", [region])
+
+
+def deep():
+    x0, z0, x_tx = mm(-2.25), mm(48.0), mm(9.6)
+    # raised bases make the shallow delays fall below the window too
+    raised = {5: 4, 22: 4, 50: 4}
+    region = Region(3, x_tx=x_tx, x0=x0, z0=z0, base_offsets=raised,
+                    acquisition=Acquisition(scatterers_around(x0, z0, 77, 20,
+                                                              [(6, 9, 1.0), (11, 22, 0.8), (3, 28, 0.7)]),
+                                            frequency=5e6, seed=301))
+    return Case("deep", "Region deeper than the admissible geometry: slow-speed delays at the far rows "
+                "clamp at the top of the window, and channels 5, 22 and 50 have bases 4 above the rule, "
+                "so their shallow delays clamp at the bottom.", [region])
+
+
+def config():
+    first_tables = dict(pitch=1126, line_step=64, row_step=16,
+                        scale=dict(enumerate(model.scale_table(41e6))), apod=tukey_weights(0.5))
+    first_tables["apod"][10] = 0
+    second_tables = dict(pitch=1331, line_step=90, row_step=24,
+                         scale=dict(enumerate(model.scale_table(39e6))), apod=triangle_weights())
+
+    x0, z0 = mm(-2.0), mm(18.0)
+    first = Region(31, x_tx=mm(-1.0), x0=x0, z0=z0,
+                   acquisition=Acquisition(scatterers_around(x0, z0, 64, 16, [(6, 12, 1.0), (11, 22, 0.8)]),
+                                           sample_rate=41e6, frequency=7e6, seed=401))
+    x0, z0 = mm(-3.5), mm(25.0)
+    second = Region(16, x_tx=mm(2.0), x0=x0, z0=z0,
+                    acquisition=Acquisition(scatterers_around(x0, z0, 90, 24, [(4, 16, 1.0), (10, 9, 0.9)]),
+                                            sample_rate=39e6, frequency=6e6, seed=402))
+    case = Case("config", "Programmed tables: region 0 runs at PITCH 1126, LINE_STEP 64, ROW_STEP 16, "
+                "a 41 MHz SCALE table and a Tukey APOD with channel 10 at 0. The writes in regs_mid.hex "
+                "(PITCH 1331, LINE_STEP 90, ROW_STEP 24, a 39 MHz SCALE table and a triangular APOD) "
+                "arrive during region 0 and apply to region 1 only.", [first, second])
+    case.writes = table_writes(**first_tables)
+    case.middle = table_writes(**second_tables)
+    return case
+
+
+def zero_tie():
+    x0, z0 = mm(-2.25), mm(20.0)
+    zero = Region(7, x_tx=-39, x0=x0, z0=z0, constant=0)
+    flat = Region(8, x_tx=-39, x0=x0, z0=z0, constant=1000)
+    return Case("zero_tie", "Region 0 has only zero samples (no signal, best speed 0, CF 0). Region 1 has "
+                "every sample at 1000, so all 16 speeds tie and the lowest index wins.", [zero, flat])
+
+
+def reuse():
+    first = Region(5, x_tx=-39, x0=mm(-2.25), z0=mm(12.0),
+                   acquisition=Acquisition(scatterers_around(mm(-2.25), mm(12.0), 77, 20,
+                                                             [(8, 15, 1.0), (3, 25, 0.6)]),
+                                           frequency=9e6, seed=601))
+    second = Region(5, x_tx=mm(-4.8), x0=mm(-4.0), z0=mm(27.0),
+                    acquisition=Acquisition(scatterers_around(mm(-4.0), mm(27.0), 77, 20,
+                                                              [(5, 8, 1.0), (12, 19, 0.7)]),
+                                            frequency=5e6, peak=9000, seed=602))
+    return Case("reuse", "Two regions in slot 5 with different data: region 1's map entries hold "
+                "only its own sums.", [first, second])
+
+
+CASES = [workload, offcentre, deep, config, zero_tie, reuse]
+
+
+# files
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+
+
+def write_list(path, writes):
+    write_lines(path, [f"{address:04x}{data:08x}" for address, data in writes] + [f"{model.END_OF_WRITES:012x}"])
+
+
+def describe(descriptor, registers, span):
+    x_first = descriptor.x0 * UNIT_MM
+    x_last = (descriptor.x0 + 15 * registers.line_step) * UNIT_MM
+    z_first = descriptor.z0 * UNIT_MM
+    z_last = (descriptor.z0 + 31 * registers.row_step) * UNIT_MM
+    return (f"slot {descriptor.slot}, x_tx {descriptor.x_tx * UNIT_MM:.2f} mm, "
+            f"lines {x_first:.2f} to {x_last:.2f} mm, depth {z_first:.2f} to {z_last:.2f} mm, "
+            f"k - base from {span[0]} to {span[1]}")
+
+
+def generate(case, folder):
+    os.makedirs(folder, exist_ok=True)
+    registers = model.Registers()
+    for address, data in case.writes:
+        registers.write(address, data)
+
+    descriptors = []
+    beats = []
+    notes = []
+    for index, region in enumerate(case.regions):
+        if index == 1:
+            for address, data in case.middle:
+                registers.write(address, data)
+        descriptor = region.descriptor
+        bases = model.recommended_bases(registers, descriptor)
+        for g, offset in region.base_offsets.items():
+            bases[g] += offset
+        if region.constant is not None:
+            samples = constant_samples(region.constant)
+        else:
+            samples = region.acquisition.samples(registers, descriptor, bases)
+        span = model.window_span(registers, descriptor, bases)
+        descriptors.append(f"{descriptor.encode():016x}")
+        beats.extend(f"{beat:064x}" for beat in model.encode_load(bases, samples))
+        text = f"region {index}: " + describe(descriptor, registers, span)
+        if region.acquisition is not None:
+            points = ", ".join(f"({x:.2f}, {z:.2f})" for x, z, _ in region.acquisition.scatterers)
+            text += (f", scatterers at {points} mm, {region.acquisition.frequency / 1e6:.0f} MHz pulse, "
+                     f"{region.acquisition.sample_rate / 1e6:.0f} MHz sampling, noise seed {region.acquisition.seed}")
+        else:
+            text += f", every sample {region.constant}"
+        notes.append(text)
+
+    write_list(os.path.join(folder, "regs.hex"), case.writes)
+    write_list(os.path.join(folder, "regs_mid.hex"), case.middle)
+    write_lines(os.path.join(folder, "desc.hex"), descriptors)
+    write_lines(os.path.join(folder, "load.hex"), beats)
+    write_lines(os.path.join(folder, "info.txt"), [str(len(case.regions)), case.purpose] + notes)
+    write_lines(os.path.join(folder, "README.txt"),
+                ["Generated by python3 model/make_cases.py from the reference model in model/sos_model.py."])
+
+    # expected values come from the files just written, as the testbench sees them
+    results = model.run_case(folder)
+    expect = []
+    for result in results:
+        expect.extend(f"{value:016x}" for value in model.expected_lines(result))
+    write_lines(os.path.join(folder, "expect.hex"), expect)
+    return results, notes
+
+
+def report(name, results, notes):
+    print(f"{name}")
+    for index, result in enumerate(results):
+        flags = []
+        if result.out_of_window:
+            flags.append("out-of-window")
+        if result.no_signal:
+            flags.append("no-signal")
+        print(f"  {notes[index]}")
+        print(f"  region {index}: result {result.word:08x}, best speed {result.best} "
+              f"({model.speed(result.best)} m/s), CF {result.factors[result.best]}, "
+              f"clamps {result.clamps} {' '.join(flags)}")
+        print("    CF by speed: " + " ".join(str(value) for value in result.factors))
+
+
+def compare(expected_root, actual_root, names):
+    differences = []
+    for name in names:
+        for file_name in CASE_FILES:
+            expected = os.path.join(expected_root, name, file_name)
+            actual = os.path.join(actual_root, name, file_name)
+            if not os.path.isfile(actual):
+                differences.append(f"{name}/{file_name} is missing")
+            elif not filecmp.cmp(expected, actual, shallow=False):
+                differences.append(f"{name}/{file_name} differs from the generator's output")
+        extra = set(os.listdir(os.path.join(actual_root, name))) - set(CASE_FILES) if os.path.isdir(
+            os.path.join(actual_root, name)) else set()
+        differences.extend(f"{name}/{file_name} is not generated" for file_name in sorted(extra))
+    return differences
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
+    parser.add_argument("--out", default=CASES_DIR, help="folder of the case folders")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and fail if --out differs")
+    parser.add_argument("cases", nargs="*", help="case names (default: all)")
+    arguments = parser.parse_args()
+
+    builders = {builder.__name__: builder for builder in CASES}
+    names = arguments.cases or list(builders)
+    unknown = [name for name in names if name not in builders]
+    if unknown:
+        parser.error("unknown case " + ", ".join(unknown))
+
+    if arguments.check:
+        with tempfile.TemporaryDirectory(prefix="sos_cases_") as scratch:
+            for name in names:
+                generate(builders[name](), os.path.join(scratch, name))
+            differences = compare(scratch, arguments.out, names)
+        for line in differences:
+            print(f"make_cases: {line}")
+        if differences:
+            print(f"make_cases: {len(differences)} differences, run python3 model/make_cases.py")
+            return 1
+        print(f"make_cases: {len(names)} cases match the generator")
+        return 0
+
+    for name in names:
+        results, notes = generate(builders[name](), os.path.join(arguments.out, name))
+        report(name, results, notes)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
