@@ -1,0 +1,47 @@
+# clocks
+create_clock -name clk -period 8.5 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# functional mode
+# scan shift is off, so every scan flop takes its functional data
+set_case_analysis 0 [get_ports scan_en]
+# test mode is off, so the reset reaches the flops through its synchronizer
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# load words and commands from the row port
+set row_in [get_ports {part_id[*] ld_valid ld_base ld_addr[*] ld_data[*] cmd_valid cmd_data[*]}]
+set_input_delay {*}$core -max 4.25 $row_in
+set_input_delay {*}$core -min 0.0 $row_in
+
+# partial sums to the row port
+set row_out [get_ports {psum_valid psum_s0[*] psum_q0[*] psum_s1[*] psum_q1[*] psum_clamp0[*] psum_clamp1[*]}]
+set_output_delay {*}$core -max 4.25 $row_out
+set_output_delay {*}$core -min 0.0 $row_out
+
+# reset
+# the top's synchronized reset is synchronized again inside, so the pin is
+# bounded instead of timed to the clock
+set_max_delay -ignore_clock_latency 8.5 -from [get_ports rst_n]
+# the same reset pin has no hold requirement
+set_false_path -hold -from [get_ports rst_n]
+
+# scan chains
+set_input_delay {*}$core -max 4.25 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
+# the last flop of a chain is a functional register anywhere in the partition,
+# and the tester reads the scan outputs only in shift, so here they are only bounded
+set_max_delay -ignore_clock_latency 8.5 -to [get_ports {scan_out[*]}]

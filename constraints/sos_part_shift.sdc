@@ -1,0 +1,47 @@
+# clocks
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# scan shift mode
+# the tester shifts every chain, so every scan flop takes its scan input and
+# every clock gate passes the clock
+set_case_analysis 1 [get_ports scan_en]
+# test mode takes the reset pin straight to the flops
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# load words and commands from the row port
+set row_in [get_ports {part_id[*] ld_valid ld_base ld_addr[*] ld_data[*] cmd_valid cmd_data[*]}]
+set_input_delay {*}$core -max 4.25 $row_in
+set_input_delay {*}$core -min 0.0 $row_in
+
+# partial sums to the row port
+set row_out [get_ports {psum_valid psum_s0[*] psum_q0[*] psum_s1[*] psum_q1[*] psum_clamp0[*] psum_clamp1[*]}]
+set_output_delay {*}$core -max 4.25 $row_out
+set_output_delay {*}$core -min 0.0 $row_out
+
+# reset
+# test mode takes the tester's reset straight through the top to the flops,
+# so the pin is bounded instead of timed to the clock
+set_max_delay -ignore_clock_latency 8.5 -from [get_ports rst_n]
+# the same reset pin has no hold requirement
+set_false_path -hold -from [get_ports rst_n]
+
+# scan chains
+set_input_delay {*}$core -max 18.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 18.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
