@@ -21,16 +21,20 @@ UNIT_MM = 1 / 256
 # acquisition
 
 class Acquisition:
-    """Point scatterers seen by a 64-element linear array from one transmit element."""
-
-    def __init__(self, scatterers, sample_rate=40e6, frequency=10e6, cycles=1.0, peak=21000, noise=120, seed=1):
-        self.scatterers = scatterers
+    def __init__(self, placements, sample_rate=40e6, frequency=10e6, cycles=1.0, peak=21000, noise=120, seed=1):
+        self.placements = placements
         self.sample_rate = sample_rate
         self.frequency = frequency
         self.cycles = cycles
         self.peak = peak
         self.noise = noise
         self.seed = seed
+
+    # scatterers sit on pixels given by line, row and reflectivity
+    def scatterers(self, registers, descriptor):
+        return [((descriptor.x0 + line * registers.line_step) * UNIT_MM,
+                 (descriptor.z0 + row * registers.row_step) * UNIT_MM,
+                 reflectivity) for line, row, reflectivity in self.placements]
 
     def samples(self, registers, descriptor, bases):
         pitch_mm = registers.pitch / 4096
@@ -43,11 +47,12 @@ class Acquisition:
         for g in range(model.CHANNELS):
             x_element = (g - 31.5) * pitch_mm
             window = [0.0] * model.WINDOW_SAMPLES
-            for x, z, reflectivity in self.scatterers:
+            for x, z, reflectivity in self.scatterers(registers, descriptor):
                 path = math.hypot(x - x_tx, z) + math.hypot(x - x_element, z)
                 centre = path * samples_per_mm - bases[g]
                 first = max(0, math.ceil(centre - 6 * sigma))
                 last = min(model.WINDOW_SAMPLES - 1, math.floor(centre + 6 * sigma))
+                # a cosine carrier puts the pulse peak at the echo's own delay
                 for n in range(first, last + 1):
                     offset = n - centre
                     window[n] += reflectivity * math.exp(-0.5 * (offset / sigma) ** 2) * math.cos(omega * offset)
@@ -102,15 +107,15 @@ def table_writes(pitch=None, line_step=None, row_step=None, scale=None, apod=Non
         writes.append((model.ADDR_LINE_STEP, line_step))
     if row_step is not None:
         writes.append((model.ADDR_ROW_STEP, row_step))
-    for s, value in sorted((scale or {}).items()):
+    for s, value in enumerate(scale or []):
         writes.append((model.ADDR_SCALE + 4 * s, value))
-    for g, value in sorted((apod or {}).items()):
+    for g, value in enumerate(apod or []):
         writes.append((model.ADDR_APOD + 4 * g, value))
     return writes
 
 
 def tukey_weights(flat):
-    weights = {}
+    weights = [0] * model.CHANNELS
     for g in range(model.CHANNELS):
         position = (g + 0.5) / model.CHANNELS
         edge = min(position, 1 - position) * 2 / (1 - flat)
@@ -119,103 +124,68 @@ def tukey_weights(flat):
 
 
 def triangle_weights():
-    return {g: round(65535 * (1 - abs(g - 31.5) / 32)) for g in range(model.CHANNELS)}
-
-
-def line_centre(x0, line_step):
-    return (x0 + 7.5 * line_step) * UNIT_MM
-
-
-def depth_centre(z0, row_step):
-    return (z0 + 15.5 * row_step) * UNIT_MM
-
-
-def scatterers_around(x0, z0, line_step, row_step, placements):
-    """Scatterers on pixels given by line, row and reflectivity."""
-    return [((x0 + line * line_step) * UNIT_MM, (z0 + row * row_step) * UNIT_MM, a) for line, row, a in placements]
+    return [round(65535 * (1 - abs(g - 31.5) / 32)) for g in range(model.CHANNELS)]
 
 
 def workload():
-    step = (77, 20)
     first = Region(0, x_tx=-39, x0=-577, z0=mm(15.0),
-                   acquisition=Acquisition(scatterers_around(-577, mm(15.0), *step,
-                                                             [(5, 9, 1.0), (10, 17, 0.8), (7, 26, 0.9)]),
-                                           seed=101))
+                   acquisition=Acquisition([(5, 9, 1.0), (10, 17, 0.8), (7, 26, 0.9)], seed=101))
     second = Region(1, x_tx=mm(3.0), x0=mm(-1.0), z0=mm(22.0),
-                    acquisition=Acquisition(scatterers_around(mm(-1.0), mm(22.0), *step,
-                                                              [(3, 12, 0.9), (9, 6, 1.0), (12, 22, 0.7), (7, 29, 0.6)]),
-                                            seed=102))
+                    acquisition=Acquisition([(3, 12, 0.9), (9, 6, 1.0), (12, 22, 0.7), (7, 29, 0.6)], seed=102))
     return Case("workload", "Sustained workload with reset tables: point scatterers at a true speed of "
                 "1,540 m/s (index 9) in admissible regions, two slots back to back.", [first, second])
 
 
 def offcentre():
-    x0, z0, x_tx = mm(-9.6), mm(10.0), mm(13.2)
     # a base one below the rule moves every window position up by one
     lowered = {0: -1, 1: -1, 17: -1, 40: -1, 63: -1}
-    region = Region(2, x_tx=x_tx, x0=x0, z0=z0, base_offsets=lowered,
-                    acquisition=Acquisition(scatterers_around(x0, z0, 77, 20,
-                                                              [(4, 11, 1.0), (9, 19, 0.9), (13, 25, 0.8)]),
-                                            frequency=8e6, seed=201))
-    return Case("offcentre", "Off-centre transmitter: channel 0's least delay is not at its nearest pixel. "
-                "Bases follow the recommended rule, except channels 0, 1, 17, 40 and 63, "
-                "whose bases are one lower.", [region])
+    region = Region(2, x_tx=mm(13.2), x0=mm(-9.6), z0=mm(10.0), base_offsets=lowered,
+                    acquisition=Acquisition([(4, 11, 1.0), (9, 19, 0.9), (13, 25, 0.8)], frequency=8e6, seed=201))
+    return Case("offcentre", "Off-centre transmitter: channel 0's least delay (base 793) lies at the region's "
+                "far corner, while its nearest pixel gives 872. Bases follow the recommended rule, except "
+                "channels 0, 1, 17, 40 and 63, whose bases are one lower. The transmitter sits at +13.2 mm "
+                "because at +14.4 mm channel 63 would need k - base up to 384.", [region])
 
 
 def deep():
-    x0, z0, x_tx = mm(-2.25), mm(48.0), mm(9.6)
     # raised bases make the shallow delays fall below the window too
     raised = {5: 4, 22: 4, 50: 4}
-    region = Region(3, x_tx=x_tx, x0=x0, z0=z0, base_offsets=raised,
-                    acquisition=Acquisition(scatterers_around(x0, z0, 77, 20,
-                                                              [(6, 9, 1.0), (11, 22, 0.8), (3, 28, 0.7)]),
-                                            frequency=5e6, seed=301))
+    region = Region(3, x_tx=mm(9.6), x0=mm(-2.25), z0=mm(48.0), base_offsets=raised,
+                    acquisition=Acquisition([(6, 9, 1.0), (11, 22, 0.8), (3, 28, 0.7)], frequency=5e6, seed=301))
     return Case("deep", "Region deeper than the admissible geometry: slow-speed delays at the far rows "
                 "clamp at the top of the window, and channels 5, 22 and 50 have bases 4 above the rule, "
                 "so their shallow delays clamp at the bottom.", [region])
 
 
 def config():
-    first_tables = dict(pitch=1126, line_step=64, row_step=16,
-                        scale=dict(enumerate(model.scale_table(41e6))), apod=tukey_weights(0.5))
-    first_tables["apod"][10] = 0
-    second_tables = dict(pitch=1331, line_step=90, row_step=24,
-                         scale=dict(enumerate(model.scale_table(39e6))), apod=triangle_weights())
-
-    x0, z0 = mm(-2.0), mm(18.0)
-    first = Region(31, x_tx=mm(-1.0), x0=x0, z0=z0,
-                   acquisition=Acquisition(scatterers_around(x0, z0, 64, 16, [(6, 12, 1.0), (11, 22, 0.8)]),
-                                           sample_rate=41e6, frequency=7e6, seed=401))
-    x0, z0 = mm(-3.5), mm(25.0)
-    second = Region(16, x_tx=mm(2.0), x0=x0, z0=z0,
-                    acquisition=Acquisition(scatterers_around(x0, z0, 90, 24, [(4, 16, 1.0), (10, 9, 0.9)]),
-                                            sample_rate=39e6, frequency=6e6, seed=402))
-    case = Case("config", "Programmed tables: region 0 runs at PITCH 1126, LINE_STEP 64, ROW_STEP 16, "
+    first_apod = tukey_weights(0.5)
+    first_apod[10] = 0
+    first = Region(31, x_tx=mm(-1.0), x0=mm(-2.0), z0=mm(12.0),
+                   acquisition=Acquisition([(6, 12, 1.0), (11, 22, 0.8)], sample_rate=41e6, seed=401))
+    second = Region(16, x_tx=mm(2.0), x0=mm(-3.5), z0=mm(25.0),
+                    acquisition=Acquisition([(4, 16, 1.0), (10, 9, 0.9)], sample_rate=39e6, frequency=9e6,
+                                            seed=402))
+    writes = table_writes(pitch=1126, line_step=64, row_step=16, scale=model.scale_table(41e6), apod=first_apod)
+    middle = table_writes(pitch=1331, line_step=90, row_step=24, scale=model.scale_table(39e6),
+                          apod=triangle_weights())
+    return Case("config", "Programmed tables: region 0 runs at PITCH 1126, LINE_STEP 64, ROW_STEP 16, "
                 "a 41 MHz SCALE table and a Tukey APOD with channel 10 at 0. The writes in regs_mid.hex "
                 "(PITCH 1331, LINE_STEP 90, ROW_STEP 24, a 39 MHz SCALE table and a triangular APOD) "
-                "arrive during region 0 and apply to region 1 only.", [first, second])
-    case.writes = table_writes(**first_tables)
-    case.middle = table_writes(**second_tables)
-    return case
+                "arrive during region 0 and apply to region 1 only.", [first, second], writes, middle)
 
 
 def zero_tie():
-    x0, z0 = mm(-2.25), mm(20.0)
-    zero = Region(7, x_tx=-39, x0=x0, z0=z0, constant=0)
-    flat = Region(8, x_tx=-39, x0=x0, z0=z0, constant=1000)
+    zero = Region(7, x_tx=-39, x0=mm(-2.25), z0=mm(20.0), constant=0)
+    flat = Region(8, x_tx=-39, x0=mm(-2.25), z0=mm(20.0), constant=1000)
     return Case("zero_tie", "Region 0 has only zero samples (no signal, best speed 0, CF 0). Region 1 has "
                 "every sample at 1000, so all 16 speeds tie and the lowest index wins.", [zero, flat])
 
 
 def reuse():
     first = Region(5, x_tx=-39, x0=mm(-2.25), z0=mm(12.0),
-                   acquisition=Acquisition(scatterers_around(mm(-2.25), mm(12.0), 77, 20,
-                                                             [(8, 15, 1.0), (3, 25, 0.6)]),
-                                           frequency=9e6, seed=601))
+                   acquisition=Acquisition([(8, 15, 1.0), (3, 25, 0.6)], frequency=9e6, seed=601))
     second = Region(5, x_tx=mm(-4.8), x0=mm(-4.0), z0=mm(27.0),
-                    acquisition=Acquisition(scatterers_around(mm(-4.0), mm(27.0), 77, 20,
-                                                              [(5, 8, 1.0), (12, 19, 0.7)]),
-                                            frequency=5e6, peak=9000, seed=602))
+                    acquisition=Acquisition([(5, 8, 1.0), (12, 19, 0.7)], peak=9000, seed=602))
     return Case("reuse", "Two regions in slot 5 with different data: region 1's map entries hold "
                 "only its own sums.", [first, second])
 
@@ -270,7 +240,8 @@ def generate(case, folder):
         beats.extend(f"{beat:064x}" for beat in model.encode_load(bases, samples))
         text = f"region {index}: " + describe(descriptor, registers, span)
         if region.acquisition is not None:
-            points = ", ".join(f"({x:.2f}, {z:.2f})" for x, z, _ in region.acquisition.scatterers)
+            scatterers = region.acquisition.scatterers(registers, descriptor)
+            points = ", ".join(f"({x:.2f}, {z:.2f})" for x, z, _ in scatterers)
             text += (f", scatterers at {points} mm, {region.acquisition.frequency / 1e6:.0f} MHz pulse, "
                      f"{region.acquisition.sample_rate / 1e6:.0f} MHz sampling, noise seed {region.acquisition.seed}")
         else:

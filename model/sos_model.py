@@ -125,8 +125,6 @@ class Descriptor:
 # geometry
 
 class Geometry:
-    """Working copy of the delay-law inputs of one region."""
-
     def __init__(self, registers, descriptor):
         self.scale = list(registers.scale)
         self.apod = list(registers.apod)
@@ -167,8 +165,8 @@ def recommended_bases(registers, descriptor):
     return bases
 
 
+# least and largest k - base(g) over pixels, speeds and channels
 def window_span(registers, descriptor, bases):
-    """Least and largest k - base(g) over pixels, speeds and channels."""
     geometry = Geometry(registers, descriptor)
     low = min(geometry.scale)
     high = max(geometry.scale)
@@ -209,8 +207,8 @@ def decode_load(beats):
     return bases, words
 
 
+# beats of one region from 64 bases and 64 windows of 385 signed samples
 def encode_load(bases, samples):
-    """Beats of one region from 64 bases and 64 windows of 385 signed samples."""
     words = []
     for g in range(CHANNELS):
         window = samples[g]
@@ -252,8 +250,8 @@ def clamp_window(r, f):
     return r, f, False
 
 
+# macro (0 for u_ram_lo, 1 for u_ram_hi), macro address and pair position
 def bank_address(channel, r):
-    """Macro (0 for u_ram_lo, 1 for u_ram_hi), macro address and pair position."""
     return channel // 4, CHANNEL_WORDS * (channel % 4) + r // 3, r % 3
 
 
@@ -265,8 +263,8 @@ def apodize(v, weight):
     return (v * weight) >> 16
 
 
+# apodized sample y and clamp flag of one channel
 def channel_sample(words, base, path, scale, weight):
-    """Apodized sample y and clamp flag of one channel."""
     k, f = sample_index(path, scale)
     r, f, clamped = clamp_window(k - base, f)
 
@@ -277,8 +275,8 @@ def channel_sample(words, base, path, scale, weight):
     return apodize(interpolate(a, b, f), weight), clamped
 
 
+# S, Q and C of each of the eight lanes for one pixel and speed
 def lane_sums(geometry, bases, words, paths, s):
-    """S, Q and C of each of the eight lanes for one pixel and speed."""
     scale = geometry.scale[s]
     sums = []
     for lane in range(LANES):
@@ -333,8 +331,6 @@ class RegionResult:
 
 
 class Block:
-    """Programmed registers, score maps and clamp counter across regions."""
-
     def __init__(self):
         self.registers = Registers()
         self.num_map = [None] * (SLOTS * SPEEDS)
@@ -404,8 +400,8 @@ def expected_lines(result):
     return [result.word, result.clamps] + list(result.num) + list(result.den)
 
 
+# results of a case folder, read back from its own files
 def run_case(folder):
-    """Results of a case folder, read back from its own files."""
     block = Block()
     for address, data in read_writes(os.path.join(folder, "regs.hex")):
         block.write(address, data)
