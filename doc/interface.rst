@@ -357,7 +357,7 @@ the port edge.
      - ``S`` of lane 0 and lane 1, signed
    * - ``psum_q0``, ``psum_q1``
      - out
-     - 33
+     - 34
      - ``Q`` of lane 0 and lane 1
    * - ``psum_clamp0``, ``psum_clamp1``
      - out

@@ -106,7 +106,7 @@ division by a power of two) and all other operations are exact.
    * - lane sums
      - ``S = sum y``, ``Q = sum y*y``, ``C = number of clamped channels``,
        over the lane's eight channels
-     - signed 19, unsigned 33, 0 to 8
+     - signed 19, unsigned 34, 0 to 8
 
 ``PITCH`` is in units of 1/4096 mm, so the reset value 1,229 gives 0.30 mm,
 the element pitch of the paper's Table I. ``SCALE[s]`` is ``fs / c_s`` in
@@ -116,6 +116,10 @@ samples per length unit, with 20 fraction bits; the reset values hold
 programmed by writing the 16 ``SCALE`` entries. ``APOD[g]`` is an unsigned
 fraction with 16 fraction bits; its reset values form the Hanning window
 ``round(65535 * (0.5 - 0.5 cos(2 pi (g + 1) / 65)))``.
+
+The lane's ``Q`` is 34 bits wide because ``y`` reaches -32,768 when a
+sample of -32,768 meets a weight of 65,535, and eight such squares make
+exactly 2^33.
 
 Window clamp
    If ``r < 0`` the lane uses ``r = 0`` and ``f = 0``. If ``r > 383`` it uses
