@@ -1,0 +1,90 @@
+# chains by location
+# the scan flops are ordered along a serpentine of horizontal strips and the
+# order is cut into equal chains, from scan_in[i] to scan_out[i]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chains $::env(SCAN_CHAINS)
+set strip [expr {round(40.0 * $dbu)}]
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $strip}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend flops [list $row $key $inst]
+  }
+}
+set flops [lsort -integer -index 1 $flops]
+set flops [lsort -integer -index 0 $flops]
+set total [llength $flops]
+if {$total == 0} {
+  utl::error FLW 40 "no scan flops to stitch"
+}
+
+# synchronizer first stages
+# a chain must not end on one, so such a flop is moved one place up its chain
+proc first_stage {inst} {
+  regexp {(^|[./])stage(1|\[0\])(\[[0-9]+\])?(\$|$)} [string map {\\ {}} [$inst getName]]
+}
+
+proc port_net {block name} {
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} {
+    utl::error FLW 41 "no port $name"
+  }
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $port connect $net
+  }
+  return $net
+}
+
+proc output_net {block inst} {
+  set q [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan"]
+    $q connect $net
+  }
+  return $net
+}
+
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set end [expr {($chain + 1) * $total / $chains}]
+  set members {}
+  foreach entry [lrange $flops $start [expr {$end - 1}]] {
+    lappend members [lindex $entry 2]
+  }
+  set start $end
+  set last [expr {[llength $members] - 1}]
+  if {[first_stage [lindex $members $last]]} {
+    set members [lreplace $members $last-1 $last [lindex $members $last] [lindex $members $last-1]]
+  }
+
+  set previous [port_net $block "scan_in\[$chain\]"]
+  foreach inst $members {
+    set scan_data [$inst findITerm SCD]
+    $scan_data disconnect
+    $scan_data connect $previous
+    set previous [output_net $block $inst]
+  }
+
+  # the scan output leaves its tie cell for the chain's last flop
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$out_port getNet]
+  $out_port disconnect
+  $out_port connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+    set iterms [$tie_net getITerms]
+    if {[llength $iterms] == 1} {
+      odb::dbInst_destroy [[lindex $iterms 0] getInst]
+    }
+    if {[llength [$tie_net getITerms]] == 0} {
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  utl::info FLW 42 "chain $chain: [llength $members] flops, [[lindex $members 0] getName] to [[lindex $members end] getName]"
+}

@@ -1,0 +1,64 @@
+export DESIGN_NAME = sos_part
+export DESIGN_NICKNAME = sos_part
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM_DIR ?= $(PROJECT_DIR)/build/tech/ihp-sg13g2
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/sos_part/synth/synth.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/sos_part_func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# views
+export SRAM_MASTER = RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_MASTER).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
+
+# floorplan
+# 53% of the core holds the placed cells and the four SRAMs. The die width
+# plus the 60 um channel is a whole number of TopMetal1 strap pitches, so that
+# every copy, mirrored or not, lands on the strap pattern of the top.
+export PART_CHANNEL = 60
+export PART_STRAP_PITCH = 38.88
+export DIE_AREA = 0 0 1845.12 1043.28
+export CORE_AREA = 4.8 3.78 1840.32 1039.5
+export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/part_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/part_macros.tcl
+export MACRO_PLACE_HALO = 40 40
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/part_pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 4
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
+
+# finishing
+# decap cells break rule M1.b once routed, so only fillers are placed
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+export SKIP_REPORT_METRICS = 1
+export NUM_CORES = 4
