@@ -20,8 +20,8 @@ read_lef -tech [file join $platform lef sg13g2_tech.lef]
 read_lef [file join $platform lef sg13g2_stdcell.lef]
 read_lef [file join $platform lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef]
 
-# the platform bars these cells from the flow
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# the platform's barred cells, but for the clock gate that sos_clock_gate instantiates
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 set_thread_count [dict get $options threads]
 
