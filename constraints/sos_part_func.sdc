@@ -42,6 +42,5 @@ set_false_path -hold -from [get_ports rst_n]
 # scan chains
 set_input_delay {*}$core -max 4.25 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-# the last flop of a chain is a functional register anywhere in the partition,
-# and the tester reads the scan outputs only in shift, so here they are only bounded
-set_max_delay -ignore_clock_latency 8.5 -to [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 4.25 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]

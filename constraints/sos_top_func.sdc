@@ -62,16 +62,19 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # scan chains
 set scan_core_in {}
+set scan_core_out {}
 for {set bit 0} {$bit < 23} {incr bit} {
     lappend scan_core_in {*}[get_ports "scan_in\[$bit\]"]
+    lappend scan_core_out {*}[get_ports "scan_out\[$bit\]"]
 }
 set_input_delay {*}$core -max 4.25 $scan_core_in
 set_input_delay {*}$core -min 0.0 $scan_core_in
+set_output_delay {*}$core -max 4.25 $scan_core_out
+set_output_delay {*}$core -min 0.0 $scan_core_out
 set_input_delay {*}$register_port -max 4.25 [get_ports {scan_in[23]}]
 set_input_delay {*}$register_port -min 0.0 [get_ports {scan_in[23]}]
-# the last flop of a chain is a functional register anywhere in the die, and
-# the tester reads the scan outputs only in shift, so here they are only bounded
-set_max_delay -ignore_clock_latency 8.5 -to [get_ports {scan_out[*]}]
+set_output_delay {*}$register_port -max 4.25 [get_ports {scan_out[23]}]
+set_output_delay {*}$register_port -min 0.0 [get_ports {scan_out[23]}]
 
 # core and register port crossing
 # clk and reg_clk are asynchronous, and the register port hands requests,
