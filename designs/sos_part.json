@@ -1,0 +1,54 @@
+{
+  "top": "sos_part",
+  "files": [
+    "rtl/sos_reset_sync.sv",
+    "rtl/sos_clock_gate.sv",
+    "rtl/sos_sram_512x64.sv",
+    "rtl/sos_isqrt_pipe.sv",
+    "rtl/sos_bank.sv",
+    "rtl/sos_lane.sv",
+    "rtl/sos_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.5, "target_ns": 8.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "sos_tb",
+    "files": [
+      "rtl/sos_sync.sv",
+      "rtl/sos_regs.sv",
+      "rtl/sos_seq.sv",
+      "rtl/sos_txgeo.sv",
+      "rtl/sos_row_port.sv",
+      "rtl/sos_combine.sv",
+      "rtl/sos_cf.sv",
+      "rtl/sos_top.sv",
+      "tb/sos_tb.sv"
+    ],
+    "instance": "dut.u_part0",
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=offcentre",
+      "+test=deep",
+      "+test=config",
+      "+test=zero_tie",
+      "+test=reuse",
+      "+test=backpressure +seed=2",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=regs"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/sos_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/sos_part/config.mk", "sdc": ["constraints/sos_part_func.sdc"]},
+  "goal": {"figure": "bench_region_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

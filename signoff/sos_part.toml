@@ -1,0 +1,73 @@
+include = "signoff/sos_part.limits.toml"
+design = "designs/sos_part.json"
+
+[files]
+synth = "build/sos_part/synth/synth.v"
+def = "build/sos_part/results/ihp-sg13g2/sos_part/base/6_final.def"
+gds = "build/sos_part/results/ihp-sg13g2/sos_part/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# port budgets of the partition: its row ports split the core period with the
+# registers of the bands, and its scan pins carry the block's shift budget
+# plus the top's wire to the partition, and in functional mode half the period
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 15
+against = "mean"
+
+[[timing.port]]
+name = "part_id*"
+input_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = "ld_*"
+input_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = "cmd_*"
+input_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = "psum_*"
+output_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sos_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sos_part_shift.sdc"]
+
+# test mode passes the reset pin straight to every flop during scan
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n"]
+reason = "in scan shift the tester drives the reset pin, which test_mode takes past the synchronizer to every flop"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the top's core reset, asserted asynchronously and released through the partition's own synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the four chains are stitched after the first global placement"

@@ -1,0 +1,90 @@
+include = "signoff/sos_top.limits.toml"
+design = "designs/sos_top.json"
+
+[files]
+synth = "build/sos_top/synth/synth.v"
+def = "build/sos_top/results/ihp-sg13g2/sos_top/base/6_final.def"
+gds = "build/sos_top/results/ihp-sg13g2/sos_top/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "sos_part"
+lef = "build/sos_part/views/sos_part.lef"
+gds = "build/sos_part/views/sos_part.gds"
+lib = { slow = "build/sos_part/views/sos_part_slow.lib", typical = "build/sos_part/views/sos_part_typ.lib", fast = "build/sos_part/views/sos_part_fast.lib" }
+
+# drivers and loads of the pins that the locked budgets leave out
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+# scan pins in functional mode and the functional interfaces in shift keep
+# the budgets of their other mode, where the period allows
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = "load_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "desc_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sos_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sos_top_shift.sdc"]
+
+# test mode passes both reset pins straight to every flop during scan
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "reg_rst_n"]
+reason = "in scan shift the tester drives both reset pins, which test_mode takes past the synchronizers to every flop"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "both resets are asserted asynchronously and released through synchronizers, and the register port's synchronizer takes both pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_level", "u_regs.done_level"]
+reason = "the register port's request level into clk and its done level into reg_clk, each through a two-stage sos_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_write", "u_regs.held_addr", "u_regs.held_wdata", "u_regs.read_hold"]
+reason = "the request's address and write data, and the read data, are held steady while the synchronized request or done level enables their capture"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
