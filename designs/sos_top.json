@@ -39,7 +39,7 @@
       "+test=config",
       "+test=zero_tie",
       "+test=reuse",
-      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=7",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=regs"
