@@ -42,7 +42,7 @@ $(STAMPS)/top-netlist: $(TOP_SYNTH)/synth.v FORCE
 $(STAMPS)/top-settings: FORCE
 	@$(STAMP) $@ flow/sos_top/config.mk $(FLOW_SCRIPTS)
 
-$(TOP_RESULTS)/1_2_yosys.v: $(STAMPS)/top-netlist $(STAMPS)/top-settings
+$(TOP_RESULTS)/1_2_yosys.v: $(STAMPS)/top-netlist $(STAMPS)/top-settings $(STAMPS)/part-views
 	@mkdir -p $(TOP_RESULTS)
 	@if ! cmp -s $(TOP_SYNTH)/synth.v $@ || ! cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc; then \
 	    cp $(TOP_SYNTH)/synth.v $@; cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc; \
@@ -100,5 +100,49 @@ part-check-planted: tech
 	    echo "part-check-planted: the flipped macro is caught"; \
 	fi
 
-FLOW_TARGETS += part-place
+# partition views for the top
+# the timing models are written one corner a session, since with both corners
+# loaded the fast model would take the slow clock-to-output
+PART_VIEWS := $(PART_RESULTS)/sos_part.lef $(PART_RESULTS)/sos_part_slow.lib $(PART_RESULTS)/sos_part_fast.lib
+
+.PHONY: part-views
+part-views: part-place
+	@if [ ! -f $(PART_RESULTS)/sos_part_fast.lib ] || \
+	        [ $(PART_RESULTS)/3_place.odb -nt $(PART_RESULTS)/sos_part_fast.lib ]; then \
+	    $(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
+	        CORNERS=slow ABSTRACT_SOURCE=3_place && \
+	    $(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
+	        CORNERS=fast ABSTRACT_SOURCE=3_place; \
+	fi
+
+$(STAMPS)/part-views: part-views FORCE
+	@$(STAMP) $@ $(PART_VIEWS)
+
+# top
+TOP_LEFS = $(PART_LEFS) $(PART_RESULTS)/sos_part.lef
+
+.PHONY: top-floorplan top-place top-report top-picture top-check
+
+top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_FLOW) floorplan
+
+top-place: top-floorplan
+	$(TOP_FLOW) place
+
+top-report: top-place
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_report
+
+$(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_place.odb
+	DEF_SOURCE=$< DEF_TARGET=$@ $(OPENROAD_EXE) -exit -no_init -threads 1 flow/scripts/write_def.tcl
+
+top-picture: top-place $(TOP_RESULTS)/3_place.def
+	@test -n "$(PICTURE_EXE)" || { echo "top-picture: PICTURE_EXE is not set"; exit 1; }
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/3_place.def \
+	    PICTURE_WIDTH=1800 PICTURE_PNG=$(abspath $(BUILD))/layout/sos_top_placed_full.png QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_EXE) -exit -no_init flow/scripts/picture.tcl
+
+top-check: top-place
+	$(call check_floorplan,$(TOP_RESULTS)/3_place.odb,flow/sos_top/config.mk,$(TOP_LEFS))
+
+FLOW_TARGETS += part-place top-place
 CI_FLOW_TARGETS += part-check part-check-planted

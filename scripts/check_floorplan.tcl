@@ -171,11 +171,17 @@ proc check_layers {top_layer} {
 }
 
 # scan chains, traced from scan_in[i] through the scan data pins
-proc check_scan {chains limit} {
+proc check_scan {spec limit} {
   set block [ord::get_db_block]
   set problems {}
   set on_chain 0
-  for {set chain 0} {$chain < $chains} {incr chain} {
+  set chains {}
+  foreach {clock first count} $spec {
+    for {set index 0} {$index < $count} {incr index} {
+      lappend chains [expr {$first + $index}]
+    }
+  }
+  foreach chain $chains {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
       lappend problems "scan_in\[$chain\] is missing or open"
@@ -243,7 +249,7 @@ proc check_scan {chains limit} {
   if {$flops != $on_chain} {
     lappend problems "$on_chain of $flops scan flops are on the chains"
   }
-  outcome scan $problems "$chains chains of at most $limit flops hold all $flops flops"
+  outcome scan $problems "[llength $chains] chains of at most $limit flops hold all $flops flops"
 }
 
 if {$design eq "sos_part"} {
@@ -421,8 +427,14 @@ if {$design eq "sos_part"} {
 
   # pins
   set problems {}
-  set south_band [setting TOP_SOUTH_BAND]
-  set north_band [setting TOP_NORTH_BAND]
+  # the bands lie below and above the partitions
+  if {[dict size $parts] == 4} {
+    set south_top $p0y0
+    set north_bottom $p2y1
+  } else {
+    set south_top $die_ly
+    set north_bottom $die_uy
+  }
   set middle [expr {($die_lx + $die_ux) / 2.0}]
   foreach bterm [signal_ports] {
     set name [plain [$bterm getName]]
@@ -440,9 +452,9 @@ if {$design eq "sos_part"} {
       continue
     }
     if {[regexp {^load_data\[([0-9]+)\]$} $name -> bit]} {
-      if {$bit < 128 && $y > $die_ly + $south_band} {
+      if {$bit < 128 && $y > $south_top} {
         lappend problems "$name is not beside the south band"
-      } elseif {$bit >= 128 && $y < $die_uy - $north_band} {
+      } elseif {$bit >= 128 && $y < $north_bottom} {
         lappend problems "$name is not beside the north band"
       }
     }
@@ -452,6 +464,7 @@ if {$design eq "sos_part"} {
   }
   outcome pins $problems "load and descriptor west, result and register port east, clock, reset and test south"
 
+  check_scan [setting SCAN_CHAINS] 1050
   check_layers TopMetal1
 } else {
   fail design "no targets for a design named $design"

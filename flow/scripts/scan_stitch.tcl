@@ -1,25 +1,37 @@
 # chains by location
-# the scan flops are ordered along a serpentine of horizontal strips and the
-# order is cut into equal chains, from scan_in[i] to scan_out[i]
+# SCAN_CHAINS lists, for each clock port, the first scan port bit and the
+# number of chains. A clock's scan flops are ordered along a serpentine of
+# horizontal strips, and the order is cut into equal chains, from scan_in[i]
+# to scan_out[i].
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set chains $::env(SCAN_CHAINS)
 set strip [expr {round(40.0 * $dbu)}]
 
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $strip}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend flops [list $row $key $inst]
+# the clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[regexp {^sg13g2_s?lgcp_} $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return ""
+    }
   }
-}
-set flops [lsort -integer -index 1 $flops]
-set flops [lsort -integer -index 0 $flops]
-set total [llength $flops]
-if {$total == 0} {
-  utl::error FLW 40 "no scan flops to stitch"
+  return ""
 }
 
 # synchronizer first stages
@@ -51,40 +63,67 @@ proc output_net {block inst} {
   return $net
 }
 
-set start 0
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set end [expr {($chain + 1) * $total / $chains}]
-  set members {}
-  foreach entry [lrange $flops $start [expr {$end - 1}]] {
-    lappend members [lindex $entry 2]
+set domains {}
+foreach {clock first count} $::env(SCAN_CHAINS) {
+  dict set domains $clock {}
+}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
   }
-  set start $end
-  set last [expr {[llength $members] - 1}]
-  if {[first_stage [lindex $members $last]]} {
-    set members [lreplace $members $last-1 $last [lindex $members $last] [lindex $members $last-1]]
+  set clock [clock_root [[$inst findITerm CLK] getNet]]
+  if {![dict exists $domains $clock]} {
+    utl::error FLW 40 "scan flop [$inst getName] is clocked from '$clock', which has no chains"
   }
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $strip}]
+  set key [expr {$row % 2 ? -$x : $x}]
+  dict lappend domains $clock [list $row $key $inst]
+}
 
-  set previous [port_net $block "scan_in\[$chain\]"]
-  foreach inst $members {
-    set scan_data [$inst findITerm SCD]
-    $scan_data disconnect
-    $scan_data connect $previous
-    set previous [output_net $block $inst]
-  }
+foreach {clock first count} $::env(SCAN_CHAINS) {
+  set flops [lsort -integer -index 1 [dict get $domains $clock]]
+  set flops [lsort -integer -index 0 $flops]
+  set total [llength $flops]
+  set start 0
+  for {set index 0} {$index < $count} {incr index} {
+    set chain [expr {$first + $index}]
+    set end [expr {($index + 1) * $total / $count}]
+    set members {}
+    foreach entry [lrange $flops $start [expr {$end - 1}]] {
+      lappend members [lindex $entry 2]
+    }
+    set start $end
+    if {[llength $members] == 0} {
+      utl::error FLW 43 "chain $chain of $clock has no flops"
+    }
+    set last [expr {[llength $members] - 1}]
+    if {[first_stage [lindex $members $last]]} {
+      set members [lreplace $members $last-1 $last [lindex $members $last] [lindex $members $last-1]]
+    }
 
-  # the scan output leaves its tie cell for the chain's last flop
-  set out_port [$block findBTerm "scan_out\[$chain\]"]
-  set tie_net [$out_port getNet]
-  $out_port disconnect
-  $out_port connect $previous
-  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-    set iterms [$tie_net getITerms]
-    if {[llength $iterms] == 1} {
-      odb::dbInst_destroy [[lindex $iterms 0] getInst]
+    set previous [port_net $block "scan_in\[$chain\]"]
+    foreach inst $members {
+      set scan_data [$inst findITerm SCD]
+      $scan_data disconnect
+      $scan_data connect $previous
+      set previous [output_net $block $inst]
     }
-    if {[llength [$tie_net getITerms]] == 0} {
-      odb::dbNet_destroy $tie_net
+
+    # the scan output leaves its tie cell for the chain's last flop
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set tie_net [$out_port getNet]
+    $out_port disconnect
+    $out_port connect $previous
+    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+      set iterms [$tie_net getITerms]
+      if {[llength $iterms] == 1} {
+        odb::dbInst_destroy [[lindex $iterms 0] getInst]
+      }
+      if {[llength [$tie_net getITerms]] == 0} {
+        odb::dbNet_destroy $tie_net
+      }
     }
+    utl::info FLW 42 "chain $chain on $clock: [llength $members] flops"
   }
-  utl::info FLW 42 "chain $chain: [llength $members] flops, [[lindex $members 0] getName] to [[lindex $members end] getName]"
 }

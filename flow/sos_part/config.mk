@@ -28,8 +28,8 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 # every copy, mirrored or not, lands on the strap pattern of the top.
 export PART_CHANNEL = 60
 export PART_STRAP_PITCH = 38.88
-export DIE_AREA = 0 0 1845.12 1043.28
-export CORE_AREA = 4.8 3.78 1840.32 1039.5
+export DIE_AREA = 0 0 1845.12 997.92
+export CORE_AREA = 4.8 3.78 1840.32 994.14
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/part_pins.tcl
@@ -42,7 +42,7 @@ export PDN_TCL = $(FLOW_DIR)/scripts/part_pdn.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
-export SCAN_CHAINS = 4
+export SCAN_CHAINS = clk 0 4
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

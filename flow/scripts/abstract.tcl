@@ -1,0 +1,51 @@
+# views of the placed partition for the top, one corner a session
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set corner [lindex $::env(CORNERS) 0]
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
+
+# the timing model would count the clock port's driving cell into every arc,
+# so the constraints are read without driving cells
+set source [open $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).sdc]
+set filtered [file join $::env(OBJECTS_DIR) abstract_$corner.sdc]
+set target [open $filtered w]
+foreach line [split [read $source] "\n"] {
+  if {![string match set_driving_cell* $line]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+read_sdc $filtered
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+# abstract
+# metal1 to metal5 are the partition's, so they are closed over the whole
+# outline; topmetal1 keeps only the supply pins, which the top's straps cover
+set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+write_abstract_lef -bloat_occupied_layers $lef.full
+set source [open $lef.full]
+set target [open $lef w]
+set obstruction 0
+set skip 0
+foreach line [split [read $source] "\n"] {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set obstruction 1
+  } elseif {[regexp {^\s*END\s*$} $line]} {
+    set obstruction 0
+    set skip 0
+  } elseif {$obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    set skip [expr {$layer in {TopMetal1 TopVia1 TopVia2 TopMetal2}}]
+  }
+  if {!$skip} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+file delete $lef.full

@@ -1,0 +1,124 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set ::die_lx [expr {[$die xMin] / double($dbu)}]
+set ::die_ly [expr {[$die yMin] / double($dbu)}]
+set ::die_ux [expr {[$die xMax] / double($dbu)}]
+set ::die_uy [expr {[$die yMax] / double($dbu)}]
+set die_lx $::die_lx
+set die_ly $::die_ly
+set die_ux $::die_ux
+set die_uy $::die_uy
+set centre [expr {($die_lx + $die_ux) / 2.0}]
+set ::pin_size {0.2 0.8}
+set corner_gap 10.0
+
+proc ports_of {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach port [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$port getName]]} {
+        lappend matched [$port getName]
+      }
+    }
+    if {$matched eq ""} {
+      utl::error FLW 70 "no port matches $pattern"
+    }
+    lappend names {*}[lsort -dictionary $matched]
+  }
+  return $names
+}
+
+# spreads ports evenly over a stretch of one edge, alternating between the
+# given layers, and returns how many it placed
+proc spread {ports edge from to layers} {
+  set die_lx $::die_lx
+  set die_ly $::die_ly
+  set die_ux $::die_ux
+  set die_uy $::die_uy
+  set pin_size $::pin_size
+  set count [llength $ports]
+  set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
+  set index 0
+  foreach port $ports {
+    set along [expr {$from + $index * $step}]
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    switch $edge {
+      west {set location [list $die_lx $along]}
+      east {set location [list $die_ux $along]}
+      south {set location [list $along $die_ly]}
+    }
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $pin_size \
+      -force_to_die_boundary
+    incr index
+  }
+  return $count
+}
+
+# the bands, from the partitions' place
+set lower_y {}
+set upper_y {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_part([0-3])$} [$inst getName] -> index]} {
+    set box [$inst getBBox]
+    if {$index < 2} {
+      lappend lower_y [expr {[$box yMin] / double($dbu)}]
+    } else {
+      lappend upper_y [expr {[$box yMax] / double($dbu)}]
+    }
+  }
+}
+set south_top [tcl::mathfunc::min {*}$lower_y]
+set north_bottom [tcl::mathfunc::max {*}$upper_y]
+
+set placed 0
+
+# west edge
+# the descriptor and the lower half of the load word beside the south band,
+# the upper half beside the north band on two layers to fit its height
+set south_west [ports_of {desc_valid desc_ready desc_data* load_valid load_ready}]
+foreach bit [lsort -integer -decreasing [lmap p [ports_of {load_data*}] {
+  regexp {\[([0-9]+)\]} $p -> bit; set bit}]] {
+  if {$bit < 128} {
+    lappend south_west "load_data\[$bit\]"
+  } else {
+    lappend north_west "load_data\[$bit\]"
+  }
+}
+incr placed [spread $south_west west [expr {$die_ly + $corner_gap}] [expr {$south_top - $corner_gap}] {Metal3 Metal5}]
+incr placed [spread $north_west west [expr {$north_bottom + $corner_gap / 2.0}] [expr {$die_uy - $corner_gap}] {Metal3 Metal5}]
+
+# east edge
+# the result and the register port beside the south band
+set south_east [ports_of {res_valid res_ready res_data* reg_clk reg_rst_n cfg_req cfg_write cfg_ack cfg_addr* cfg_wdata* cfg_rdata*}]
+incr placed [spread $south_east east [expr {$die_ly + $corner_gap}] [expr {$south_top - $corner_gap}] {Metal3 Metal5}]
+
+# south edge
+# clock and reset at the middle, between the score maps; scan inputs west of
+# the maps and scan outputs east of them
+incr placed [spread {clk rst_n} south [expr {$centre - 2.0}] [expr {$centre + 2.0}] {Metal2}]
+set maps_west $die_ux
+set maps_east $die_lx
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
+    set box [$inst getBBox]
+    set maps_west [expr {min($maps_west, [$box xMin] / double($dbu))}]
+    set maps_east [expr {max($maps_east, [$box xMax] / double($dbu))}]
+  }
+}
+set test_in [ports_of {test_mode scan_en scan_in*}]
+set test_out [ports_of {scan_out*}]
+incr placed [spread $test_in south [expr {$maps_west - 200.0}] [expr {$maps_west - 50.0}] {Metal2}]
+incr placed [spread $test_out south [expr {$maps_east + 50.0}] [expr {$maps_east + 200.0}] {Metal2}]
+
+set signals 0
+foreach port [$block getBTerms] {
+  if {[$port getSigType] ni {POWER GROUND}} {
+    incr signals
+  }
+}
+if {$placed != $signals} {
+  utl::error FLW 71 "$placed of $signals signal pins placed"
+}
+utl::info FLW 72 "$placed pins placed"

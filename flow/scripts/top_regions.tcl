@@ -1,0 +1,86 @@
+# bands
+# The registers of u_row_hi belong to the north band and all other registers
+# of the top to the south band. Every other cell takes the band of the cells
+# that it is wired to, by a few rounds of labelling along nets that are not
+# global, so that the bands' logic stays with its registers during global
+# placement. The bands are lifted again after it.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set lower {}
+set upper {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_part([0-3])$} [$inst getName] -> index]} {
+    set box [$inst getBBox]
+    if {$index < 2} {
+      lappend lower [$box yMin]
+    } else {
+      lappend upper [$box yMax]
+    }
+  }
+}
+set south_top [tcl::mathfunc::min {*}$lower]
+set north_bottom [tcl::mathfunc::max {*}$upper]
+
+set label [dict create]
+set movable {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK" || [$inst isFixed]} {
+    continue
+  }
+  lappend movable $inst
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    dict set label $inst [expr {[string match u_row_hi.* [$inst getName]] ? "north" : "south"}]
+  }
+}
+
+set fanout_limit 16
+for {set round 0} {$round < 40} {incr round} {
+  set changed 0
+  foreach inst $movable {
+    if {[dict exists $label $inst]} {
+      continue
+    }
+    set votes {south 0 north 0}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+        continue
+      }
+      set pins [$net getITerms]
+      if {[llength $pins] > $fanout_limit} {
+        continue
+      }
+      foreach other $pins {
+        set neighbour [$other getInst]
+        if {[dict exists $label $neighbour]} {
+          dict incr votes [dict get $label $neighbour]
+        }
+      }
+    }
+    if {[dict get $votes south] + [dict get $votes north] > 0} {
+      dict set label $inst [expr {[dict get $votes north] > [dict get $votes south] ? "north" : "south"}]
+      incr changed
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+
+set south [odb::dbRegion_create $block south_band]
+odb::dbBox_create $south [$core xMin] [$core yMin] [$core xMax] $south_top
+set south_group [odb::dbGroup_create $south south_cells]
+set north [odb::dbRegion_create $block north_band]
+odb::dbBox_create $north [$core xMin] $north_bottom [$core xMax] [$core yMax]
+set north_group [odb::dbGroup_create $north north_cells]
+
+set counts {south 0 north 0}
+foreach inst $movable {
+  set half south
+  if {[dict exists $label $inst]} {
+    set half [dict get $label $inst]
+  }
+  [expr {$half eq "north" ? $north_group : $south_group}] addInst $inst
+  dict incr counts $half
+}
+utl::info FLW 90 "cells held for global placement: [dict get $counts south] south, [dict get $counts north] north, after $round rounds"

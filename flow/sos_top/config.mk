@@ -1,0 +1,74 @@
+export DESIGN_NAME = sos_top
+export DESIGN_NICKNAME = sos_top
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM_DIR ?= $(PROJECT_DIR)/build/tech/ihp-sg13g2
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/sos_top/synth/synth.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/sos_top_func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# views
+# the partitions enter as the abstract and timing models of the placed partition
+PART_VIEWS ?= $(PROJECT_DIR)/build/sos_part/results/ihp-sg13g2/sos_part/base
+export SRAM_MASTER = RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef $(PART_VIEWS)/sos_part.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_MASTER).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib \
+                        $(PART_VIEWS)/sos_part_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib \
+                        $(PART_VIEWS)/sos_part_fast.lib
+
+# floorplan
+# A 3:2 die around the two by two partitions. The side margins are one strap
+# pitch, the north band holds the upper half of the load word's pins, and the
+# south band takes the rest of the height.
+export PART_CHANNEL = 60
+export TOP_SIDE = 38.88
+export TOP_NORTH_BAND = 133.78
+export DIE_AREA = 0 0 3828.0 2551.5
+export CORE_AREA = 4.8 3.78 3823.2 2547.72
+export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_macros.tcl
+export MACRO_PLACE_HALO = 40 40
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/top_rows.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/top_pins.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/top_part_straps.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+# ports get no buffer of their own: the bands that guide global placement are
+# drawn before the flow would add them, and would leave them stranded
+export DONT_BUFFER_PORTS = 1
+export GPL_TIMING_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_global_placed.tcl
+export SCAN_CHAINS = clk 16 7 reg_clk 23 1
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/top_repeaters.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/top_channel.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
+
+# finishing
+# decap cells break rule M1.b once routed, so only fillers are placed
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+export SKIP_REPORT_METRICS = 1
+export NUM_CORES = 4
