@@ -49,7 +49,8 @@ tech: $(TECH_DIR)/memories.txt
 
 # withdrawn shapes, on every view and netlist built so far and on a planted netlist
 check-withdrawn: tech
-	$(PYTHON_EXE) scripts/check_withdrawn $(TECH_DIR) $$(ls -d $(BUILD)/sos_part $(BUILD)/sos_top 2>/dev/null)
+	$(PYTHON_EXE) scripts/check_withdrawn $(TECH_DIR) flow/*/config.mk \
+	    $$(ls -d $(BUILD)/sos_part $(BUILD)/sos_top 2>/dev/null)
 	@if $(PYTHON_EXE) scripts/check_withdrawn tests/cases/withdrawn_1024x64.v > $(BUILD)/withdrawn_planted.log; then \
 	    echo "check-withdrawn: the planted 1024x64 netlist passed"; exit 1; \
 	elif ! grep -q "holds RM_IHPSG13_1P_1024x64_c2_bm_bist" $(BUILD)/withdrawn_planted.log; then \
