@@ -40,6 +40,8 @@ set_max_delay -ignore_clock_latency 8.5 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # scan chains
+# the chains carry no data in functional mode, so their pins get half the
+# period, as the row and result ports do
 set_input_delay {*}$core -max 4.25 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 4.25 [get_ports {scan_out[*]}]

@@ -61,6 +61,8 @@ set_max_delay -ignore_clock_latency 8.5 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # scan chains
+# the chains carry no data in functional mode, so their pins get half the
+# period, as the row and result ports do
 set scan_core_in {}
 set scan_core_out {}
 for {set bit 0} {$bit < 23} {incr bit} {
