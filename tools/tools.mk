@@ -7,7 +7,7 @@ SYNTH_VERSION_CMD = $(GATESYN) --version
 
 # place and route: OpenROAD-flow-scripts runs laypnr in place of openroad
 LAYPNR ?= laypnr
-OPENROAD_EXE ?= $(shell command -v $(LAYPNR))
+OPENROAD_EXE = $(or $(shell command -v $(LAYPNR)),$(error $(LAYPNR) is not on PATH))
 LAYOUT_VERSION_CMD = $(LAYPNR) --version
 
 # simulation
