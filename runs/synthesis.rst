@@ -107,6 +107,58 @@ the partition's area, since the four SRAMs stay, and would halve the
 throughput to 133,120 cycles a region against the 68,000 of the
 specification. ``LANES`` therefore stays at 2.
 
+Later RTL
+---------
+
+The lane now squares and sums in one stage each, and the top's score-map
+adders and divider stop at 52 bits. Synthesized again at commit a34c90d with
+the same command, both levels shrink:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - commit
+     - standard cells
+     - without buffers
+     - registers
+     - cell area (um2)
+     - without buffers (um2)
+   * - ``sos_part``
+     - 186fcf4
+     - 20,411
+     - 19,939
+     - 3,526
+     - 333,682
+     - 329,356
+   * - ``sos_part``
+     - a34c90d
+     - 18,557
+     - 18,080
+     - 3,046
+     - 296,458
+     - 292,252
+   * - ``sos_top``
+     - 186fcf4
+     - 16,021
+     - 15,361
+     - 4,931
+     - 346,769
+     - 340,830
+   * - ``sos_top``
+     - a34c90d
+     - 15,037
+     - 14,480
+     - 4,873
+     - 335,470
+     - 330,546
+
+With scan flops (44,200 um2 more) the partition then holds about 340,700 um2
+of cells, so 53% utilization needs a core of about 1.78 mm2 before placement
+buffers and 1.81 mm2 with 5% of them. The partition is now 3% above its
+planned cells. The estimate of the layout still meets 8.5 ns, with 0.09 ns to
+spare in the partition, whose worst path remains in the square root.
+
 Findings
 --------
 
