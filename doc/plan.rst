@@ -259,3 +259,49 @@ behind ``sos_clock_gate``, with ``scan_en`` on the test enable. Scan flops are
 swapped in after the floorplan and stitched by location after the first
 global placement, so the RTL declares the scan ports with the outputs tied
 low.
+
+Partition port budgets
+----------------------
+
+Every signal pin of ``sos_part`` except the clock, the reset and the test pins
+is registered inside the partition, and its other end is a register of the row
+port in the band that the port edge faces. A path across the partition edge is
+therefore one register-to-register path within one core period. Of the
+8.5 ns, 0.25 ns is setup uncertainty, and the rest is split at its middle, as
+at the block's result port, so each side keeps 4.0 ns. The partition's pins
+carry 4.25 ns of outside delay, counted from the mean clock arrival at its
+registers like the block's own budgets. The strap ``part_id`` is static and
+takes the same budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - ``func``
+     - ``shift``
+   * - ``part_id``, ``ld_*``, ``cmd_*``
+     - in
+     - 4.25 ns
+     - 4.25 ns
+   * - ``psum_*``
+     - out
+     - 4.25 ns
+     - 4.25 ns
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4.25 ns
+     - 18 ns
+   * - ``rst_n``
+     - in
+     - bounded to 8.5 ns
+     - bounded to 8.5 ns
+
+The top's half holds the band register's clock-to-output delay (about 0.45 ns
+at the slow corner), up to 1,000 um of buffered wire to the pin (about
+1.2 ns), the clock skew across the edge (at most 0.7 ns) and the 5% derate,
+about 2.5 ns in all. The partition's half holds an input buffer and the wire
+to a register in its port band, or a register and its output buffer, about
+1 ns. The scan pins of a partition are wired straight to the block's scan
+pins, so in shift they carry the block's 16 ns and 2 ns for the top's wire of
+up to 2,500 um to the upper partitions.
