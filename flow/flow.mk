@@ -70,14 +70,21 @@ part-place: part-floorplan
 part-report: part-place
 	$(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_report
 
-$(PART_RESULTS)/3_place.def: $(PART_RESULTS)/3_place.odb
-	DEF_SOURCE=$< DEF_TARGET=$@ $(OPENROAD_EXE) -exit -no_init -threads 1 flow/scripts/write_def.tcl
+$(PART_RESULTS)/3_place.def: part-place
+	DEF_SOURCE=$(PART_RESULTS)/3_place.odb DEF_TARGET=$@ \
+	    $(OPENROAD_EXE) -exit -no_init -threads 1 flow/scripts/write_def.tcl
 
-part-picture: part-place $(PART_RESULTS)/3_place.def
+# the early sign-off check reads the placed partition
+PART_EARLY_INPUT = $(PART_RESULTS)/3_place.def
+
+part-picture: $(PART_RESULTS)/3_place.def
 	@test -n "$(PICTURE_EXE)" || { echo "part-picture: PICTURE_EXE is not set"; exit 1; }
 	PICTURE_LEFS="$(PART_LEFS)" PICTURE_DEF=$(PART_RESULTS)/3_place.def \
-	    PICTURE_WIDTH=800 PICTURE_PNG=runs/sos_part_placed.png QT_QPA_PLATFORM=offscreen \
+	    PICTURE_WIDTH=640 PICTURE_PNG=runs/sos_part_placed.png QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE_EXE) -exit -no_init flow/scripts/picture.tcl
+
+# pictures stay under 300 KB, and the top's needs 3.5 um a pixel or less, or
+# its cells are left out
 
 # floorplan check
 # the check reads the legalized placement, since global placement still lets
@@ -132,13 +139,14 @@ top-place: top-floorplan
 top-report: top-place
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_report
 
-$(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_place.odb
-	DEF_SOURCE=$< DEF_TARGET=$@ $(OPENROAD_EXE) -exit -no_init -threads 1 flow/scripts/write_def.tcl
+$(TOP_RESULTS)/3_place.def: top-place
+	DEF_SOURCE=$(TOP_RESULTS)/3_place.odb DEF_TARGET=$@ \
+	    $(OPENROAD_EXE) -exit -no_init -threads 1 flow/scripts/write_def.tcl
 
-top-picture: top-place $(TOP_RESULTS)/3_place.def
+top-picture: $(TOP_RESULTS)/3_place.def
 	@test -n "$(PICTURE_EXE)" || { echo "top-picture: PICTURE_EXE is not set"; exit 1; }
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/3_place.def \
-	    PICTURE_WIDTH=1800 PICTURE_PNG=$(abspath $(BUILD))/layout/sos_top_placed_full.png QT_QPA_PLATFORM=offscreen \
+	    PICTURE_WIDTH=1100 PICTURE_PNG=runs/sos_top_placed.png QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE_EXE) -exit -no_init flow/scripts/picture.tcl
 
 top-check: top-place

@@ -48,7 +48,9 @@ export SCAN_CHAINS = clk 0 4
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_macros.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export SRAM_CLOCK_LEAD = 0.3
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
