@@ -36,3 +36,5 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 82 "$count topmetal1 straps drawn over the partitions' supply pins"
+
+source [file join [file dirname [info script]] grid_check.tcl]

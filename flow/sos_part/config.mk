@@ -37,6 +37,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/part_macros.tcl
 export MACRO_PLACE_HALO = 40 40
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/part_pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/grid_check.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
