@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Builds the testbench of sos_top in Verilator and runs every test from the
-# repository root. A run passes when its last line is BENCH PASS.
-# Usage: tb/run_bench.sh [TEST ...]
+# usage: tb/run_bench.sh [TEST ...]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -53,7 +51,7 @@ for run in "${runs[@]}"; do
   # shellcheck disable=SC2086
   "$build/obj/sos_tb" $run +period_ns=$period_ns > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  # the simulator's own closing report lines start with "- "
+  # a run passes when its last line is BENCH PASS, after the simulator's own report lines
   last=$(grep -v "^- " "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     passed=$((passed + 1))
