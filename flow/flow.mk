@@ -16,7 +16,7 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SYNTH_NETLIST_FILES=$(abspath $(2))/synth.v SDC_FILE=$(CURDIR)/$(3) \
     -o $(4)/1_2_yosys.v -o $(4)/1_2_yosys.sdc
 PART_FLOW = $(call flow_make,sos_part,$(PART_SYNTH),$(PART_SDC),$(PART_RESULTS))
-TOP_FLOW = $(call flow_make,sos_top,$(TOP_SYNTH),$(TOP_SDC),$(TOP_RESULTS))
+TOP_FLOW = $(call flow_make,sos_top,$(TOP_SYNTH),$(TOP_SDC),$(TOP_RESULTS)) PART_VIEWS=$(PART_RESULTS)
 
 # restart points
 # a new netlist or SDC restarts at the netlist's database, a new setting or
