@@ -46,8 +46,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS = clk 0 4
 
 # clock tree
+# Clusters of eight sinks keep to the cells' fanout limit. No buffer distance
+# is set, because with buffers every 100 um the tree took 24 levels and 2.0 ns
+# of insertion, and without them 8 levels and 1.6 ns.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_macros.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl

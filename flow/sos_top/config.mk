@@ -55,6 +55,7 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/top_repeaters.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/top_channel.tcl
 
 # clock tree
+# clusters of eight sinks keep to the cells' fanout limit
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
