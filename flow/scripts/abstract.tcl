@@ -1,4 +1,4 @@
-# views of the placed partition for the top, one corner a session
+# one corner a session
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

@@ -17,7 +17,8 @@ set core_ly [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 # topmetal1 straps
 # VDD at x = v + k p and VSS half a pitch further, with 2v = -channel modulo p.
 # Both patterns are then symmetric in the die, and a copy mirrored about
-# either axis puts its straps where the top's straps run.
+# either axis puts its straps where the top's straps run. Strap offsets give
+# the centre line of the first strap from the core's corner.
 set pitch $::env(PART_STRAP_PITCH)
 set channel $::env(PART_CHANNEL)
 set top_width 3.0
@@ -39,7 +40,6 @@ set metal5_pitch [expr {10 * $row_height}]
 set metal5_offset [expr {1.5 * $row_height}]
 
 # metal4 straps
-# offsets give the centre line of the first strap from the core's corner
 # rails and metal5 straps run the same way, so narrow metal4 straps under the
 # topmetal1 straps join them
 set metal4_width 1.2

@@ -24,7 +24,7 @@ set left {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![dict exists $scan_twin $name]} {
-    if {[regexp {^sg13g2_(df|dl|sdfbbp)} $name]} {
+    if {[regexp {^sg13g2_(df|dl)} $name]} {
       lappend left "[$inst getName] ($name)"
     }
     continue

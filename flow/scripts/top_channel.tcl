@@ -18,7 +18,6 @@ $region setRegionType EXCLUSIVE
 odb::dbBox_create $region $x0 $y0 $x1 $y1
 set group [odb::dbGroup_create $region central_repeaters]
 set count 0
-set moved 0
 foreach inst [$block getInsts] {
   if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
     continue

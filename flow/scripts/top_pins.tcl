@@ -1,17 +1,16 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set ::die_lx [expr {[$die xMin] / double($dbu)}]
-set ::die_ly [expr {[$die yMin] / double($dbu)}]
-set ::die_ux [expr {[$die xMax] / double($dbu)}]
-set ::die_uy [expr {[$die yMax] / double($dbu)}]
-set die_lx $::die_lx
-set die_ly $::die_ly
-set die_ux $::die_ux
-set die_uy $::die_uy
+set die_lx [expr {[$die xMin] / double($dbu)}]
+set die_ly [expr {[$die yMin] / double($dbu)}]
+set die_ux [expr {[$die xMax] / double($dbu)}]
+set die_uy [expr {[$die yMax] / double($dbu)}]
 set centre [expr {($die_lx + $die_ux) / 2.0}]
-set ::pin_size {0.2 0.8}
 set corner_gap 10.0
+
+# hooks run inside a procedure, so the die reaches the procedure below
+# through a global
+set ::pin_die [list $die_lx $die_ly $die_ux $die_uy]
 
 proc ports_of {patterns} {
   set names {}
@@ -33,11 +32,7 @@ proc ports_of {patterns} {
 # spreads ports evenly over a stretch of one edge, alternating between the
 # given layers, and returns how many it placed
 proc spread {ports edge from to layers} {
-  set die_lx $::die_lx
-  set die_ly $::die_ly
-  set die_ux $::die_ux
-  set die_uy $::die_uy
-  set pin_size $::pin_size
+  lassign $::pin_die die_lx die_ly die_ux die_uy
   set count [llength $ports]
   set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
   set index 0
@@ -49,7 +44,7 @@ proc spread {ports edge from to layers} {
       east {set location [list $die_ux $along]}
       south {set location [list $along $die_ly]}
     }
-    place_pin -pin_name $port -layer $layer -location $location -pin_size $pin_size \
+    place_pin -pin_name $port -layer $layer -location $location -pin_size {0.2 0.8} \
       -force_to_die_boundary
     incr index
   }
