@@ -5,11 +5,11 @@ PART_RESULTS := $(abspath $(BUILD))/sos_part/results/$(FLOW_PLATFORM)/sos_part/b
 TOP_RESULTS := $(abspath $(BUILD))/sos_top/results/$(FLOW_PLATFORM)/sos_top/base
 PART_SDC := constraints/sos_part_func.sdc
 TOP_SDC := constraints/sos_top_func.sdc
-FLOW_SCRIPTS := $(wildcard flow/scripts/*.tcl)
+PART_VIEWS := $(PART_RESULTS)/sos_part.lef $(PART_RESULTS)/sos_part_slow.lib $(PART_RESULTS)/sos_part_fast.lib
 
 # The netlist and its constraints enter as the flow's synthesis results, so
 # the flow's own synthesis never runs. make is told that they are old (-o),
-# and a content change removes the stages after them instead.
+# and the restart points below remove the stages that a change makes stale.
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(BUILD))/$(1) \
     PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(OPENROAD_EXE) \
@@ -19,43 +19,49 @@ PART_FLOW = $(call flow_make,sos_part,$(PART_SYNTH),$(PART_SDC),$(PART_RESULTS))
 TOP_FLOW = $(call flow_make,sos_top,$(TOP_SYNTH),$(TOP_SDC),$(TOP_RESULTS)) PART_VIEWS=$(PART_RESULTS)
 
 # restart points
-# a new netlist or SDC restarts at the netlist's database, a new setting or
-# hook script at the floorplan
-$(STAMPS)/part-netlist: $(PART_SYNTH)/synth.v FORCE
-	@$(STAMP) $@ $(PART_SYNTH)/synth.v $(PART_SDC)
+# A new netlist or SDC restarts a level at the netlist's database, a new
+# setting, floorplan script or partition view at the floorplan, a placement
+# script at global placement and a clock script at the tree.
+FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,tracks.tcl fastroute.tcl scan_swap.tcl \
+    part_macros.tcl part_pins.tcl rows.tcl part_pdn.tcl grid_check.tcl \
+    top_macros.tcl top_rows.tcl top_pins.tcl top_pdn.tcl top_part_straps.tcl)
+PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl top_regions.tcl \
+    top_global_placed.tcl top_repeaters.tcl top_channel.tcl)
+CTS_SCRIPTS := $(addprefix flow/scripts/,cts_macros.tcl post_cts.tcl)
 
-$(STAMPS)/part-settings: FORCE
-	@$(STAMP) $@ flow/sos_part/config.mk $(FLOW_SCRIPTS)
+# level, synthesis folder, SDC, results, prerequisite and views of the floorplan
+define restart_points
+$(STAMPS)/$(1)-netlist: $(2)/synth.v FORCE
+	@$$(STAMP) $$@ $(2)/synth.v $(3)
 
-$(PART_RESULTS)/1_2_yosys.v: $(STAMPS)/part-netlist $(STAMPS)/part-settings
-	@mkdir -p $(PART_RESULTS)
-	@if ! cmp -s $(PART_SYNTH)/synth.v $@ || ! cmp -s $(PART_SDC) $(PART_RESULTS)/1_2_yosys.sdc; then \
-	    cp $(PART_SYNTH)/synth.v $@; cp $(PART_SDC) $(PART_RESULTS)/1_2_yosys.sdc; \
-	    rm -f $(PART_RESULTS)/1_synth.odb; \
+$(STAMPS)/$(1)-floorplan: $(5) FORCE
+	@$$(STAMP) $$@ flow/$(1)/config.mk $$(FLOORPLAN_SCRIPTS) $(6)
+
+$(STAMPS)/$(1)-place: FORCE
+	@$$(STAMP) $$@ $$(PLACE_SCRIPTS)
+
+$(STAMPS)/$(1)-cts: FORCE
+	@$$(STAMP) $$@ $$(CTS_SCRIPTS)
+
+$(4)/1_2_yosys.v: $(STAMPS)/$(1)-netlist $(STAMPS)/$(1)-floorplan $(STAMPS)/$(1)-place $(STAMPS)/$(1)-cts
+	@mkdir -p $(4)
+	@if ! cmp -s $(2)/synth.v $$@ || ! cmp -s $(3) $(4)/1_2_yosys.sdc; then \
+	    cp $(2)/synth.v $$@; cp $(3) $(4)/1_2_yosys.sdc; rm -f $(4)/1_synth.odb; \
 	fi
-	rm -f $(PART_RESULTS)/2_1_floorplan.odb
-	@touch $@
+	@for point in floorplan:2_1_floorplan place:3_3_place_gp cts:4_1_cts; do \
+	    if [ $(STAMPS)/$(1)-$$$${point%%:*} -nt $$@ ]; then rm -fv $(4)/$$$${point#*:}.odb; fi; \
+	done
+	@touch $$@
+endef
 
-$(STAMPS)/top-netlist: $(TOP_SYNTH)/synth.v FORCE
-	@$(STAMP) $@ $(TOP_SYNTH)/synth.v $(TOP_SDC)
-
-$(STAMPS)/top-settings: FORCE
-	@$(STAMP) $@ flow/sos_top/config.mk $(FLOW_SCRIPTS)
-
-$(TOP_RESULTS)/1_2_yosys.v: $(STAMPS)/top-netlist $(STAMPS)/top-settings $(STAMPS)/part-views
-	@mkdir -p $(TOP_RESULTS)
-	@if ! cmp -s $(TOP_SYNTH)/synth.v $@ || ! cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc; then \
-	    cp $(TOP_SYNTH)/synth.v $@; cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc; \
-	    rm -f $(TOP_RESULTS)/1_synth.odb; \
-	fi
-	rm -f $(TOP_RESULTS)/2_1_floorplan.odb
-	@touch $@
+$(eval $(call restart_points,sos_part,$(PART_SYNTH),$(PART_SDC),$(PART_RESULTS),,))
+$(eval $(call restart_points,sos_top,$(TOP_SYNTH),$(TOP_SDC),$(TOP_RESULTS),part-views,$(PART_VIEWS)))
 
 # partition
 PART_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
             $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
-.PHONY: part-floorplan part-global-place part-place part-report part-picture \
+.PHONY: part-floorplan part-global-place part-place part-report part-picture part-views \
         part-check part-check-planted
 
 part-floorplan: $(PART_RESULTS)/1_2_yosys.v
@@ -77,14 +83,25 @@ $(PART_RESULTS)/3_place.def: part-place
 # the early sign-off check reads the placed partition
 PART_EARLY_INPUT = $(PART_RESULTS)/3_place.def
 
+# pictures stay under 300 KB, and the top's needs 3.5 um a pixel or less, or
+# its cells are left out
 part-picture: $(PART_RESULTS)/3_place.def
 	@test -n "$(PICTURE_EXE)" || { echo "part-picture: PICTURE_EXE is not set"; exit 1; }
 	PICTURE_LEFS="$(PART_LEFS)" PICTURE_DEF=$(PART_RESULTS)/3_place.def \
 	    PICTURE_WIDTH=640 PICTURE_PNG=runs/sos_part_placed.png QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE_EXE) -exit -no_init flow/scripts/picture.tcl
 
-# pictures stay under 300 KB, and the top's needs 3.5 um a pixel or less, or
-# its cells are left out
+# views for the top
+# the timing models are written one corner a session, since with both corners
+# loaded the fast model would take the slow clock-to-output
+part-views: part-place
+	@if [ ! -f $(PART_RESULTS)/sos_part_fast.lib ] || \
+	        [ $(PART_RESULTS)/3_place.odb -nt $(PART_RESULTS)/sos_part_fast.lib ]; then \
+	    $(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
+	        CORNERS=slow ABSTRACT_SOURCE=3_place && \
+	    $(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
+	        CORNERS=fast ABSTRACT_SOURCE=3_place; \
+	fi
 
 # floorplan check
 # the check reads the legalized placement, since global placement still lets
@@ -106,24 +123,6 @@ part-check-planted: tech
 	    grep "FAIL orientation" $(BUILD)/layout/check_planted.log; \
 	    echo "part-check-planted: the flipped macro is caught"; \
 	fi
-
-# partition views for the top
-# the timing models are written one corner a session, since with both corners
-# loaded the fast model would take the slow clock-to-output
-PART_VIEWS := $(PART_RESULTS)/sos_part.lef $(PART_RESULTS)/sos_part_slow.lib $(PART_RESULTS)/sos_part_fast.lib
-
-.PHONY: part-views
-part-views: part-place
-	@if [ ! -f $(PART_RESULTS)/sos_part_fast.lib ] || \
-	        [ $(PART_RESULTS)/3_place.odb -nt $(PART_RESULTS)/sos_part_fast.lib ]; then \
-	    $(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
-	        CORNERS=slow ABSTRACT_SOURCE=3_place && \
-	    $(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
-	        CORNERS=fast ABSTRACT_SOURCE=3_place; \
-	fi
-
-$(STAMPS)/part-views: part-views FORCE
-	@$(STAMP) $@ $(PART_VIEWS)
 
 # top
 TOP_LEFS = $(PART_LEFS) $(PART_RESULTS)/sos_part.lef
