@@ -5,7 +5,9 @@ PART_RESULTS := $(abspath $(BUILD))/sos_part/results/$(FLOW_PLATFORM)/sos_part/b
 TOP_RESULTS := $(abspath $(BUILD))/sos_top/results/$(FLOW_PLATFORM)/sos_top/base
 PART_SDC := constraints/sos_part_func.sdc
 TOP_SDC := constraints/sos_top_func.sdc
-PART_VIEWS := $(PART_RESULTS)/sos_part.lef $(PART_RESULTS)/sos_part_slow.lib $(PART_RESULTS)/sos_part_fast.lib
+PART_VIEWS_DIR := $(abspath $(BUILD))/sos_part/views
+PART_CORNERS := slow typ fast
+PART_VIEWS := $(PART_VIEWS_DIR)/sos_part.lef $(foreach corner,$(PART_CORNERS),$(PART_VIEWS_DIR)/sos_part_$(corner).lib)
 
 # The netlist and its constraints enter as the flow's synthesis results, so
 # the flow's own synthesis never runs. make is told that they are old (-o),
@@ -16,7 +18,7 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SYNTH_NETLIST_FILES=$(abspath $(2))/synth.v SDC_FILE=$(CURDIR)/$(3) \
     -o $(4)/1_2_yosys.v -o $(4)/1_2_yosys.sdc
 PART_FLOW = $(call flow_make,sos_part,$(PART_SYNTH),$(PART_SDC),$(PART_RESULTS))
-TOP_FLOW = $(call flow_make,sos_top,$(TOP_SYNTH),$(TOP_SDC),$(TOP_RESULTS)) PART_VIEWS=$(PART_RESULTS)
+TOP_FLOW = $(call flow_make,sos_top,$(TOP_SYNTH),$(TOP_SDC),$(TOP_RESULTS)) PART_VIEWS=$(PART_VIEWS_DIR)
 
 # restart points
 # A new netlist or SDC restarts a level at the netlist's database, a new
@@ -95,13 +97,13 @@ part-picture: $(PART_RESULTS)/3_place.def
 # the timing models are written one corner a session, since with both corners
 # loaded the fast model would take the slow clock-to-output
 part-views: part-place
-	@if [ ! -f $(PART_RESULTS)/sos_part_fast.lib ] || \
-	        [ $(PART_RESULTS)/3_place.odb -nt $(PART_RESULTS)/sos_part_fast.lib ]; then \
-	    $(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
-	        CORNERS=slow ABSTRACT_SOURCE=3_place && \
-	    $(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
-	        CORNERS=fast ABSTRACT_SOURCE=3_place; \
-	fi
+	@for corner in $(PART_CORNERS); do \
+	    if [ ! -f $(PART_VIEWS_DIR)/sos_part_$$corner.lib ] || \
+	            [ $(PART_RESULTS)/3_place.odb -nt $(PART_VIEWS_DIR)/sos_part_$$corner.lib ]; then \
+	        $(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	            CORNERS=$$corner ABSTRACT_SOURCE=3_place VIEWS_DIR=$(PART_VIEWS_DIR) || exit 1; \
+	    fi; \
+	done
 
 # floorplan check
 # the check reads the legalized placement, since global placement still lets
@@ -125,7 +127,7 @@ part-check-planted: tech
 	fi
 
 # top
-TOP_LEFS = $(PART_LEFS) $(PART_RESULTS)/sos_part.lef
+TOP_LEFS = $(PART_LEFS) $(PART_VIEWS_DIR)/sos_part.lef
 
 .PHONY: top-floorplan top-place top-report top-picture top-check
 

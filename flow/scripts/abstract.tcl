@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set corner [lindex $::env(CORNERS) 0]
+file mkdir $::env(VIEWS_DIR)
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 
 # the timing model would count the clock port's driving cell into every arc,
@@ -22,12 +23,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -scene $corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 
 # abstract
 # metal1 to metal5 are the partition's, so they are closed over the whole
 # outline; topmetal1 keeps only the supply pins, which the top's straps cover
-set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+set lef $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
 write_abstract_lef -bloat_occupied_layers $lef.full
 set source [open $lef.full]
 set target [open $lef w]

@@ -12,7 +12,7 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 
 # views
 # the partitions enter as the abstract and timing models of the placed partition
-PART_VIEWS ?= $(PROJECT_DIR)/build/sos_part/results/ihp-sg13g2/sos_part/base
+PART_VIEWS ?= $(PROJECT_DIR)/build/sos_part/views
 export SRAM_MASTER = RM_IHPSG13_1P_512x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef $(PART_VIEWS)/sos_part.lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_MASTER).gds
