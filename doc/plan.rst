@@ -305,3 +305,69 @@ to a register in its port band, or a register and its output buffer, about
 1 ns. The scan pins of a partition are wired straight to the block's scan
 pins, so in shift they carry the block's 16 ns and 2 ns for the top's wire of
 up to 2,500 um to the upper partitions.
+
+Floorplan
+---------
+
+The outline follows from the first synthesis (``runs/synthesis.rst``) and the
+placed partition. A placed partition holds 362,073 um2 of cells (scan flops and
+placement buffers included) and 600,410 um2 of SRAM, so 53% starting
+utilization (cell and macro area over core area, after global placement and
+before the tree) needs 1.816 mm2 of core. The core is 1,835.52 um wide and
+262 rows (990.36 um) high, in a die of 1,845.12 by 997.92 um. The width is
+chosen so that the die and one 60 um channel make exactly 49 TopMetal1 strap
+pitches of 38.88 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region of the partition (own frame, port edge south)
+     - height or width
+   * - port band, along the south edge
+     - 204.12 um
+   * - lower macros, ``u_ram_lo`` at MX, pins facing north
+     - 191.34 um
+   * - lane band, between the macro rows
+     - 403.56 um
+   * - upper macros, ``u_ram_hi`` at R0, pins facing south
+     - 191.34 um
+   * - west, centre and east corridors beside the lower macros
+     - 88.8 um each
+
+Lane 0 lies west and lane 1 east, each lane's two macros facing each other
+across the lane band, so equal DOUT bits meet at the bank-select multiplexer.
+Signals between the port band and the lane band pass the lower macros in the
+three corridors. Macros carry 40 um halos, and nothing is placed over them. All
+signal pins are on Metal2 along the south edge, grouped by interface, with
+``clk`` at the east end, which faces the central channel in every copy.
+
+The die of ``sos_top`` is 3,828.0 by 2,551.5 um (3:2). The four partitions
+form a 2x2 array with 60 um channels, their outer edges 38.88 um inside the
+die, and their origins on the strap pitch. ``u_part0`` (lower west) is placed
+R0, ``u_part1`` (lower east) MY, ``u_part2`` (upper west) MX and ``u_part3``
+(upper east) R180, so every port edge faces a band. The north band is
+133.78 um high and holds ``u_row_hi`` and the pins of ``load_data[255:128]``.
+The south band takes the rest, 361.88 um, and holds the other top units and
+the two score maps, which sit along the south edge on the axis of the central
+channel with their pins facing north. The south band is higher than the plan's
+first 250 um because the top's own logic came out at about 15,000 cells
+against the 12,000 estimated. The channels between partitions hold no logic,
+apart from repeaters (buffers and inverters) in the central vertical channel,
+which the command bus, the upper row sums, the upper partitions' reset and
+scan, and the clock need over their 2,100 um run.
+
+Power grid
+----------
+
+A partition has Metal1 rails, Metal4 straps 1.2 um wide under its TopMetal1
+straps, Metal5 straps 2.0 um wide every 37.8 um (ten rows) across the whole
+partition, which cross the SRAMs' Metal4 supply pins (``VDDARRAY!`` joined to
+``VDD``), and TopMetal1 straps 3.0 um wide on a 38.88 um pitch, which are the
+partition's supply pins. The Metal4 straps join the Metal1 rails and the
+Metal5 straps, which run in the same direction. The strap pattern is
+symmetric in the partition, so a mirrored copy lands on the same tracks. The
+top has Metal1 rails and Metal5 straps in the bands and channels, and
+TopMetal1 straps across the whole die with the partitions' width, pitch and
+offset, which lie on the partitions' pins. TopMetal2 is left free for the
+chip. The static drop budget is 1.5% per rail in ``sos_part`` and 1.5% in
+``sos_top``, 3% in total, since the two levels' drops add.
