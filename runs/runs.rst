@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) with 5% derate and 0.25 ns setup uncertainty, after the
+stage's own repair; hold is at the fast corner unless the row says ideal
+clocks. Area is the standard-cell area without the SRAMs. A record of each run
+is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - date
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-1
+     - 2026-12-19
+     - 186fcf4
+     - sos_part
+     - synthesis
+     - -0.99 (ideal clocks, no repair)
+     - -64.2
+     -
+     -
+     -
+     - 333,682
+     - ``synthesis.rst``
+   * - synth-1
+     - 2026-12-19
+     - 186fcf4
+     - sos_top
+     - synthesis
+     - -0.86 (ideal clocks, no repair)
+     - -14.2
+     -
+     -
+     -
+     - 346,769
+     - ``synthesis.rst``
+   * - place-1
+     - 2026-12-19
+     - 1d049f8
+     - sos_part
+     - detailed placement
+     - +0.312
+     - 0
+     - -0.481 (ideal clocks)
+     - 0 (estimate, 16.1% used)
+     -
+     - 362,073
+     - ``placement.rst``
+   * - place-1
+     - 2026-12-19
+     - 1d049f8
+     - sos_top
+     - detailed placement
+     - +0.429
+     - 0
+     - -0.599 (ideal clocks)
+     - 1,534 tracks over capacity (estimate)
+     -
+     - 444,787
+     - ``placement.rst``
