@@ -46,6 +46,11 @@ modes = ["shift"]
 input_ns = [0.0, 18.0]
 output_ns = [0.0, 18.0]
 
+# SRAM read data pins, held to the SDC's design limit
+[[timing.macro_pin]]
+name = ["u_lane*.u_bank.u_ram_*.u_macro/A_DOUT*"]
+reason = "The SRAM Liberty states the read data load limit as 6.4e-14 in picofarads, which no wire can meet. The read data nets carry about 10 fF against the 64 fF that is meant."
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sos_part_func.sdc"]
