@@ -2,8 +2,9 @@
 
 FLOW_PLATFORM := ihp-sg13g2
 PART_RESULTS := $(abspath $(BUILD))/sos_part/results/$(FLOW_PLATFORM)/sos_part/base
+PART_LOGS := $(abspath $(BUILD))/sos_part/logs/$(FLOW_PLATFORM)/sos_part/base
 TOP_RESULTS := $(abspath $(BUILD))/sos_top/results/$(FLOW_PLATFORM)/sos_top/base
-PART_SDC := constraints/sos_part_func.sdc
+PART_SDC := constraints/sos_part_flow.sdc
 TOP_SDC := constraints/sos_top_func.sdc
 PART_VIEWS_DIR := $(abspath $(BUILD))/sos_part/views
 PART_CORNERS := slow typ fast
@@ -63,7 +64,7 @@ $(eval $(call restart_points,sos_top,$(TOP_SYNTH),$(TOP_SDC),$(TOP_RESULTS),part
 PART_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
             $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
-.PHONY: part-floorplan part-global-place part-place part-report part-picture part-views \
+.PHONY: part-floorplan part-global-place part-place part-report part-cts part-route part-final part-picture part-views \
         part-check part-check-planted
 
 part-floorplan: $(PART_RESULTS)/1_2_yosys.v
@@ -77,6 +78,31 @@ part-place: part-floorplan
 
 part-report: part-place
 	$(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_report
+
+part-cts: part-place
+	$(PART_FLOW) cts
+	@$(MAKE) --no-print-directory $(PART_LOGS)/4_cts_report.log
+
+part-route: part-cts
+	$(PART_FLOW) route
+	@$(MAKE) --no-print-directory $(PART_LOGS)/5_route_report.log
+
+# the eco runs inside the final report, which an edit of it starts again
+$(STAMPS)/sos_part-eco: FORCE
+	@$(STAMP) $@ flow/scripts/part_eco.tcl
+
+part-final: part-route $(STAMPS)/sos_part-eco
+	@if [ $(STAMPS)/sos_part-eco -nt $(PART_LOGS)/6_report.log ]; then rm -fv $(PART_LOGS)/6_report.log; fi
+	$(PART_FLOW) finish
+	@$(MAKE) --no-print-directory $(PART_LOGS)/6_final_report.log
+
+# stage reports, one corner a session
+$(PART_LOGS)/%_report.log: $(PART_RESULTS)/%.odb
+	@for corner in slow fast; do \
+	    $(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/part_report.tcl REPORT_STAGE=$* \
+	        RUN_LOG_NAME_STEM=$*_report_$$corner CORNERS=$$corner > /dev/null || exit 1; \
+	done
+	@grep -h "^REPORT" $(PART_LOGS)/$*_report_slow.log $(PART_LOGS)/$*_report_fast.log | tee $@
 
 $(PART_RESULTS)/3_place.def: part-place
 	DEF_SOURCE=$(PART_RESULTS)/3_place.odb DEF_TARGET=$@ \

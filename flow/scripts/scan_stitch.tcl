@@ -110,19 +110,27 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
       set previous [output_net $block $inst]
     }
 
-    # the scan output leaves its tie cell for the chain's last flop
-    set out_port [$block findBTerm "scan_out\[$chain\]"]
-    set tie_net [$out_port getNet]
-    $out_port disconnect
-    $out_port connect $previous
-    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-      set iterms [$tie_net getITerms]
-      if {[llength $iterms] == 1} {
-        odb::dbInst_destroy [[lindex $iterms 0] getInst]
+    # The scan output's buffer leaves the tie cell for the chain's last flop,
+    # so that the port keeps a buffer of its own.
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set buffer ""
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
       }
-      if {[llength [$tie_net getITerms]] == 0} {
-        odb::dbNet_destroy $tie_net
-      }
+    }
+    if {$buffer eq ""} {
+      utl::error FLW 44 "scan_out\[$chain\] is driven by no buffer"
+    }
+    set input [$buffer findITerm A]
+    set tie_net [$input getNet]
+    $input disconnect
+    $input connect $previous
+    if {[llength [$tie_net getITerms]] == 1} {
+      odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+    }
+    if {[llength [$tie_net getITerms]] == 0} {
+      odb::dbNet_destroy $tie_net
     }
     utl::info FLW 42 "chain $chain on $clock: [llength $members] flops"
   }

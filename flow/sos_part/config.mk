@@ -7,7 +7,7 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
 export PLATFORM_DIR ?= $(PROJECT_DIR)/build/tech/ihp-sg13g2
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/sos_part/synth/synth.v
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/sos_part_func.sdc
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/sos_part_flow.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
 
 # views
@@ -40,7 +40,10 @@ export PDN_TCL = $(FLOW_DIR)/scripts/part_pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/grid_check.tcl
 
 # placement
+# Nets keep 15% below the load limit, since the slow corner's wires carry 12%
+# more capacitance than the flow's extraction.
 export PLACE_DENSITY = 0.55
+export CAP_MARGIN = 15
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS = clk 0 4
@@ -48,8 +51,10 @@ export SCAN_CHAINS = clk 0 4
 # clock tree
 # Clusters of eight sinks keep to the cells' fanout limit. No buffer distance
 # is set, because with buffers every 100 um the tree took 24 levels and 2.0 ns
-# of insertion, and without them 8 levels and 1.6 ns.
+# of insertion, and without them 8 levels and 1.6 ns. A tree of inverters
+# reaches the registers in 1.2 ns, against 1.55 to 1.65 ns with buffers.
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_LIST = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_macros.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
@@ -60,10 +65,18 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/part_antennas.tcl
 
 # finishing
 # decap cells break rule M1.b once routed, so only fillers are placed
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
+# eco
+# The last hold misses are mended on extracted wires before the final report.
+# Its margin covers the difference between the flow's extraction and sign-off's.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/part_eco.tcl
+export ECO_HOLD_MARGIN = 0.05
+export ECO_SETUP_MARGIN = 0
+
 export SKIP_REPORT_METRICS = 1
-export NUM_CORES = 4
+export NUM_CORES = 6
