@@ -41,7 +41,8 @@ set_keep_registers
 
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
-synthesize
+# the inner stages guide the equivalence check and leave the netlist as it is
+synthesize -stages [file join $out stages]
 
 report_results > [file join $out results.txt]
 report_cell_usage > [file join $out cell_usage.txt]

@@ -15,10 +15,20 @@ POPPY ?= poppy
 SIM_FOUR_STATE_CMD = $(POPPY) sim
 VERILATOR ?= verilator
 SIM_VERSION_CMD = $(POPPY) --version; $(VERILATOR) --version
+# gate netlists in four states: tools/netlist_sim --top TOP --out DIR FILES
+NETLIST_SIM = tools/netlist_sim
+SIM_THREADS ?= 2
+export POPPY SIM_THREADS
 
-# equivalence
+# equivalence of a netlist with the RTL, against the reference that synthesis
+# writes: tools/equiv --help
 EQCHECK ?= eqcheck
-EQUIV_CMD = $(EQCHECK) --config
+EQUIV_CMD = tools/equiv
+EQUIV_THREADS ?= 2
 EQUIV_VERSION_CMD = $(EQCHECK) --version
+export EQCHECK GATESYN
+
+# layout pictures, which laypnr does not draw
+PICTURE_EXE ?= openroad
 
 TOOL_VERSION_CMDS = $(SYNTH_VERSION_CMD); $(LAYOUT_VERSION_CMD); $(SIM_VERSION_CMD); $(EQUIV_VERSION_CMD)
