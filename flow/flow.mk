@@ -89,7 +89,7 @@ part-route: part-cts
 
 # the eco runs inside the final report, which an edit of it starts again
 $(STAMPS)/sos_part-eco: FORCE
-	@$(STAMP) $@ flow/scripts/part_eco.tcl
+	@$(STAMP) $@ flow/scripts/part_eco.tcl flow/scripts/part_parasitics.tcl
 
 part-final: part-route $(STAMPS)/sos_part-eco
 	@if [ $(STAMPS)/sos_part-eco -nt $(PART_LOGS)/6_report.log ]; then rm -fv $(PART_LOGS)/6_report.log; fi
@@ -120,16 +120,24 @@ part-picture: $(PART_RESULTS)/3_place.def
 	    $(PICTURE_EXE) -exit -no_init flow/scripts/picture.tcl
 
 # views for the top
-# the timing models are written one corner a session, since with both corners
-# loaded the fast model would take the slow clock-to-output
-part-views: part-place
-	@for corner in $(PART_CORNERS); do \
-	    if [ ! -f $(PART_VIEWS_DIR)/sos_part_$$corner.lib ] || \
-	            [ $(PART_RESULTS)/3_place.odb -nt $(PART_VIEWS_DIR)/sos_part_$$corner.lib ]; then \
-	        $(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	            CORNERS=$$corner ABSTRACT_SOURCE=3_place VIEWS_DIR=$(PART_VIEWS_DIR) || exit 1; \
-	    fi; \
-	done
+# The views come from the routed partition. The timing models are written one
+# corner a session, since with both corners loaded the fast model would take
+# the slow clock-to-output. Each session writes the same abstract.
+$(STAMPS)/sos_part-views: FORCE
+	@$(STAMP) $@ flow/scripts/abstract.tcl flow/scripts/part_parasitics.tcl $(PART_SDC)
+
+$(PART_VIEWS_DIR)/sos_part_%.lib: $(PART_RESULTS)/6_final.odb $(STAMPS)/sos_part-views
+	$(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$* \
+	    CORNERS=$* ABSTRACT_SOURCE=6_final VIEWS_DIR=$(PART_VIEWS_DIR)
+
+$(PART_VIEWS_DIR)/sos_part.lef: $(PART_VIEWS_DIR)/sos_part_slow.lib
+
+$(PART_VIEWS_DIR)/sos_part.gds: $(PART_RESULTS)/6_final.gds
+	cp $< $@
+
+part-views: part-final
+	@$(MAKE) --no-print-directory $(PART_VIEWS) $(PART_VIEWS_DIR)/sos_part.gds
+	@grep -h "FLW-0070" $(PART_LOGS)/abstract_*.log
 
 # floorplan check
 # the check reads the legalized placement, since global placement still lets

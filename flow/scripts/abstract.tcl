@@ -1,14 +1,17 @@
 # one corner a session
-
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] part_parasitics.tcl]
 set corner [lindex $::env(CORNERS) 0]
 file mkdir $::env(VIEWS_DIR)
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_corner_parasitics
 
-# the timing model would count the clock port's driving cell into every arc,
-# so the constraints are read without driving cells
-set source [open $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).sdc]
+# The timing model would count the clock port's driving cell into every arc,
+# so the constraints are read without driving cells. They are the layout's,
+# with the test controls free, so that the model holds the scan paths too.
+set source [open $::env(FLOW_SDC_FILE)]
 set filtered [file join $::env(OBJECTS_DIR) abstract_$corner.sdc]
 set target [open $filtered w]
 foreach line [split [read $source] "\n"] {
@@ -18,9 +21,19 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $target
+set ::clock_tree_built 1
 read_sdc $filtered
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# clock insertion that the model carries
+set registers {}
+foreach pin [all_registers -clock_pins] {
+  lappend registers [get_property $pin arrival_max_rise]
+}
+set registers [lsort -real $registers]
+utl::info FLW 70 [format "%s corner: clock insertion %.3f to %.3f ns, mean %.3f ns, at %d clock pins" \
+  $corner [lindex $registers 0] [lindex $registers end] \
+  [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] [llength $registers]]
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib

@@ -2,24 +2,7 @@ set block [ord::get_db_block]
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 
-# corner parasitics
-# The rules give nominal capacitance. The slow corner takes it 12% up and the
-# fast corner 12% down, the spread that sign-off extracts with.
-proc read_corner_parasitics {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(OBJECTS_DIR) eco.spef]
-  write_spef $spef
-  set source [open $spef]
-  set text [read $source]
-  close $source
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled [file join $::env(OBJECTS_DIR) eco_$corner.spef]
-    set target [open $scaled w]
-    puts -nonewline $target [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
-    close $target
-    read_spef -corner $corner $scaled
-  }
-}
+source [file join [file dirname [info script]] part_parasitics.tcl]
 
 proc report_slack {when} {
   foreach corner $::env(CORNERS) {

@@ -17,7 +17,8 @@ if {[string match 4_* $stage]} {
   global_route -allow_congestion
   estimate_parasitics -global_routing
 } else {
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  source [file join [file dirname [info script]] part_parasitics.tcl]
+  read_corner_parasitics
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)

@@ -1,0 +1,19 @@
+# Parasitics of the routed layout for each loaded corner. The rules give
+# nominal capacitance, and the slow and fast corners take it 12% up and down,
+# the spread that sign-off extracts with.
+proc read_corner_parasitics {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(OBJECTS_DIR) routed.spef]
+  write_spef $spef
+  set source [open $spef]
+  set text [read $source]
+  close $source
+  set scales [dict create slow 1.12 typ 1.0 fast 0.88]
+  foreach corner $::env(CORNERS) {
+    set scaled [file join $::env(OBJECTS_DIR) routed_$corner.spef]
+    set target [open $scaled w]
+    puts -nonewline $target [string map [list "*C_UNIT 1 PF" "*C_UNIT [dict get $scales $corner] PF"] $text]
+    close $target
+    read_spef -corner $corner $scaled
+  }
+}
