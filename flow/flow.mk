@@ -32,19 +32,22 @@ PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl top_regions.tcl \
     top_global_placed.tcl top_repeaters.tcl top_channel.tcl)
 CTS_SCRIPTS := $(addprefix flow/scripts/,cts_macros.tcl post_cts.tcl)
 
+# a level's stamps leave out the other level's own scripts
+level_scripts = $(filter-out flow/scripts/$(if $(filter sos_part,$(1)),top,part)_%,$(2))
+
 # level, synthesis folder, SDC, results, prerequisite and views of the floorplan
 define restart_points
 $(STAMPS)/$(1)-netlist: $(2)/synth.v FORCE
 	@$$(STAMP) $$@ $(2)/synth.v $(3)
 
 $(STAMPS)/$(1)-floorplan: $(5) FORCE
-	@$$(STAMP) $$@ flow/$(1)/config.mk $$(FLOORPLAN_SCRIPTS) $(6)
+	@$$(STAMP) $$@ flow/$(1)/config.mk $$(call level_scripts,$(1),$$(FLOORPLAN_SCRIPTS)) $(6)
 
 $(STAMPS)/$(1)-place: FORCE
-	@$$(STAMP) $$@ $$(PLACE_SCRIPTS)
+	@$$(STAMP) $$@ $$(call level_scripts,$(1),$$(PLACE_SCRIPTS))
 
 $(STAMPS)/$(1)-cts: FORCE
-	@$$(STAMP) $$@ $$(CTS_SCRIPTS)
+	@$$(STAMP) $$@ $$(call level_scripts,$(1),$$(CTS_SCRIPTS))
 
 $(4)/1_2_yosys.v: $(STAMPS)/$(1)-netlist $(STAMPS)/$(1)-floorplan $(STAMPS)/$(1)-place $(STAMPS)/$(1)-cts
 	@mkdir -p $(4)
@@ -64,7 +67,8 @@ $(eval $(call restart_points,sos_top,$(TOP_SYNTH),$(TOP_SDC),$(TOP_RESULTS),part
 PART_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
             $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
-.PHONY: part-floorplan part-global-place part-place part-report part-cts part-route part-final part-picture part-views \
+.PHONY: part-floorplan part-global-place part-place part-report part-cts part-route part-final part-picture \
+        part-routed-picture part-views \
         part-check part-check-planted
 
 part-floorplan: $(PART_RESULTS)/1_2_yosys.v
@@ -117,6 +121,12 @@ part-picture: $(PART_RESULTS)/3_place.def
 	@test -n "$(PICTURE_EXE)" || { echo "part-picture: PICTURE_EXE is not set"; exit 1; }
 	PICTURE_LEFS="$(PART_LEFS)" PICTURE_DEF=$(PART_RESULTS)/3_place.def \
 	    PICTURE_WIDTH=640 PICTURE_PNG=runs/sos_part_placed.png QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_EXE) -exit -no_init flow/scripts/picture.tcl
+
+part-routed-picture: part-final
+	@test -n "$(PICTURE_EXE)" || { echo "part-routed-picture: PICTURE_EXE is not set"; exit 1; }
+	PICTURE_LEFS="$(PART_LEFS)" PICTURE_DEF=$(PART_RESULTS)/6_final.def PICTURE_WIRES=1 \
+	    PICTURE_WIDTH=560 PICTURE_PNG=runs/sos_part_routed.png QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE_EXE) -exit -no_init flow/scripts/picture.tcl
 
 # views for the top
