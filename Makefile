@@ -8,7 +8,8 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
-PICTURE_EXE ?= openroad
+SIGNOFF_THREADS ?= 4
+CHECK_THREADS ?= 2
 
 BUILD := build
 STAMPS := $(BUILD)/stamps
@@ -32,7 +33,7 @@ TOP_EARLY_INPUT = $(TOP_SYNTH)/synth.v
 include flow/flow.mk
 
 .PHONY: all tech check-withdrawn synth synth-part synth-top sim \
-        signoff-design signoff-design-part signoff-design-top \
+        signoff-design signoff-design-part signoff-design-top signoff-mutants-top \
         signoff-early signoff-early-part signoff-early-top ci tool-versions FORCE
 
 all: synth check-withdrawn $(FLOW_TARGETS)
@@ -96,12 +97,16 @@ sim:
 
 # sign-off of sources and constraints
 signoff-design-top:
-	$(SIGNOFF) run signoff/sos_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/sos_top.toml --only lock,design,bench -j $(SIGNOFF_THREADS)
 
 signoff-design-part:
-	$(SIGNOFF) run signoff/sos_part.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/sos_part.toml --only lock,design,bench -j $(SIGNOFF_THREADS)
 
 signoff-design: signoff-design-top signoff-design-part
+
+# the partition's RTL is mutated where the top's testbench runs it
+signoff-mutants-top:
+	$(SIGNOFF) run signoff/sos_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS)
 
 signoff-early-part: $(PART_EARLY_INPUT)
 	$(SIGNOFF) run signoff/sos_part.toml --early $(PART_EARLY_INPUT)
@@ -112,11 +117,21 @@ signoff-early-top: $(TOP_EARLY_INPUT)
 signoff-early: signoff-early-part signoff-early-top
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS = signoff-design-top signoff-design-part synth check-withdrawn $(CI_FLOW_TARGETS) \
-           signoff-early-part signoff-early-top
+# The mutants take most of the run, so they go on beside the other steps and
+# their log is shown at the end.
+CI_BACKGROUND_STEPS = signoff-mutants-top
+CI_STEPS = signoff-design-part synth check-withdrawn $(CI_FLOW_TARGETS) \
+           check-global-place check-global-place-planted equiv-part equiv-part-planted \
+           checks-planted signoff-early-part signoff-early-top
+CI_LOGS := $(BUILD)/ci
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(CI_LOGS); passed=0; failed=0; background=""; \
+	for step in $(CI_BACKGROUND_STEPS); do \
+	    echo "ci: $$step, in the background"; \
+	    $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1 & \
+	    background="$$background $$step:$$!"; \
+	done; \
 	for step in $(CI_STEPS); do \
 	    echo "ci: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
@@ -125,10 +140,22 @@ ci:
 	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
 	    fi; \
 	done; \
+	for job in $$background; do \
+	    echo "ci: $${job%%:*}, from the background"; \
+	    if wait $${job#*:}; then status=0; else status=1; fi; \
+	    cat $(CI_LOGS)/$${job%%:*}.log; \
+	    if [ $$status -eq 0 ]; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $${job%%:*} FAILED"; \
+	    fi; \
+	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 tool-versions:
 	@$(TOOL_VERSION_CMDS)
+
+include scripts/checks.mk
 
 FORCE:

@@ -1,0 +1,100 @@
+foreach name {CHECK_INPUT CHECK_SDC} {
+  if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
+    puts "global_place_check: $name names no file"
+    puts "global_place_check: FAIL (cannot run)"
+    exit 1
+  }
+}
+foreach path $::env(CHECK_LIBS) {
+  read_liberty $path
+}
+read_db $::env(CHECK_INPUT)
+set block [ord::get_db_block]
+
+# a planted fault for the check's own test
+if {[info exists ::env(CHECK_PLANT)] && $::env(CHECK_PLANT) ne ""} {
+  puts "global_place_check: planting $::env(CHECK_PLANT)"
+  source $::env(CHECK_PLANT)
+}
+
+set failed {}
+
+# constraints: every name matches, every endpoint is timed
+# The file is read from the project's root, as the flow reads it.
+with_output_to_variable text {read_sdc $::env(CHECK_SDC)}
+set warnings [regexp -all -inline -line {^.*\[(?:WARNING|ERROR) [A-Z]+-\d+\].*$} $text]
+if {[llength $warnings] > 0} {
+  puts [join $warnings "\n"]
+  lappend failed "sdc: [llength $warnings] warnings while reading $::env(CHECK_SDC)"
+} else {
+  puts "global_place_check: sdc read without a warning"
+}
+with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
+if {[string trim $text] ne ""} {
+  puts [string range $text 0 4000]
+  regexp {(\d+) unconstrained endpoint} $text -> count
+  lappend failed "endpoints: [expr {[info exists count] ? $count : "some"}] unconstrained endpoints"
+} else {
+  puts "global_place_check: no unconstrained endpoint"
+}
+
+# supplies: every supply pin is on its net
+set open {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open] > 0} {
+  lappend failed "supply: [llength $open] supply pins on no supply net, such as [lindex $open 0]"
+} else {
+  puts "global_place_check: every supply pin is on its supply net"
+}
+
+# macros alone from here on: standard cells are not legal before detailed
+# placement, and would leave the grid check and check_placement nothing else
+# to report, so they are removed from this session's copy
+set macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    incr macros
+    if {![$inst isFixed]} {
+      lappend failed "macros: [$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+  } else {
+    odb::dbInst_destroy $inst
+  }
+}
+if {$macros == 0} {
+  lappend failed "macros: the layout holds none"
+}
+
+# grid: the macros' supply pins and every shape of both supplies are joined
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    lappend failed "grid: $net is not joined ($message)"
+  }
+}
+
+# macros: legal places, no overlap, inside the core
+if {[catch {check_placement -verbose} message]} {
+  lappend failed "macros: check_placement failed ($message)"
+} else {
+  puts "global_place_check: $macros macros placed legally"
+}
+
+foreach problem $failed {
+  puts "global_place_check: $problem"
+}
+if {[llength $failed] > 0} {
+  puts "global_place_check: FAIL"
+  exit 1
+}
+puts "global_place_check: PASS"

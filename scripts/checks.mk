@@ -1,0 +1,189 @@
+# the project's own checks, beside the sign-off command
+# Each prints a last line with PASS or FAIL and fails when it can't run.
+
+CHECKS := $(BUILD)/own_checks
+SIGNOFF_OUT := $(BUILD)/signoff
+LIB_DIR = $(PLATFORM_DIR)/lib
+LEF_DIR = $(PLATFORM_DIR)/lef
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+LIBS_slow = $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
+LIBS_fast = $(LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(LIB_DIR)/$(SRAM)_fast_1p32V_m55C.lib
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS = $(TECH_DIR)/sg13g2_sram/verilog/$(SRAM).v \
+              $(TECH_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CLOCK_GATE_MODEL := tb/models/sg13g2_slgcp_1.v
+PART_FINAL = $(PART_RESULTS)/6_final
+TOP_FINAL = $(TOP_RESULTS)/6_final
+
+.PHONY: check-global-place check-global-place-planted equiv-part equiv-part-planted \
+        check-latency check-scan check-reset check-flat-timing check-clock \
+        checks-planted signoff signoff-build signoff-part signoff-top
+
+# after global placement of the partition
+# The flow goes on past an unmatched name, an unconstrained endpoint, an
+# overlapping macro and a supply pin on no net, so these are checked here.
+global_place_check = CHECK_INPUT=$(1) CHECK_SDC=$(2) CHECK_PLANT=$(3) CHECK_LIBS="$(LIBS_slow)" \
+    $(OPENROAD_EXE) -exit -no_init -threads 1 scripts/check_global_place.tcl
+
+check-global-place: part-global-place
+	$(call global_place_check,$(PART_RESULTS)/3_3_place_gp.odb,$(PART_SDC),)
+
+# each planted fault must fail for its own reason
+GLOBAL_PLACE_FAULTS = tests/cases/gp_unmatched.sdc::sdc: \
+                      tests/cases/gp_no_output_delay.sdc::endpoints: \
+                      $(PART_SDC):tests/cases/gp_macro_overlap.tcl:macros: \
+                      $(PART_SDC):tests/cases/gp_open_supply.tcl:supply:
+
+check-global-place-planted: part-global-place
+	@mkdir -p $(CHECKS)/planted
+	@failed=0; \
+	for fault in $(GLOBAL_PLACE_FAULTS); do \
+	    IFS=: read -r sdc plant reason <<< "$$fault"; \
+	    log=$(CHECKS)/planted/global_place_$$(basename $${plant:-$$sdc}).log; \
+	    if $(call global_place_check,$(PART_RESULTS)/3_3_place_gp.odb,$$sdc,$$plant) > $$log 2>&1; then \
+	        echo "check-global-place-planted: $${plant:-$$sdc} passed"; failed=1; \
+	    elif ! grep -q "^global_place_check: $$reason" $$log; then \
+	        tail -5 $$log; echo "check-global-place-planted: $${plant:-$$sdc} failed for another reason"; failed=1; \
+	    else \
+	        grep "^global_place_check: $$reason" $$log; \
+	    fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "check-global-place-planted: PASS (every planted fault is caught)"; \
+	else echo "check-global-place-planted: FAIL"; exit 1; fi
+
+# equivalence of the globally placed partition with the RTL
+equiv_netlist = NETLIST_SOURCE=$(PART_RESULTS)/3_3_place_gp.odb NETLIST_TARGET=$(1) NETLIST_PLANT=$(2) \
+    $(OPENROAD_EXE) -exit -no_init -threads 1 scripts/write_netlist.tcl > $(1).log 2>&1 || { cat $(1).log; exit 1; }
+equiv = $(EQUIV_CMD) --top sos_part --rtl "$(PART_RTL)" --netlist $(1) --stages $(PART_SYNTH)/stages \
+    $(foreach lib,$(LIBS_slow),--lib $(lib)) --clock clk --const scan_en=0 --const test_mode=0 \
+    --remove-port scan_out --budget 1800 --threads $(EQUIV_THREADS) --out $(2)
+
+equiv-part: part-global-place
+	@mkdir -p $(CHECKS)/equiv
+	@$(call equiv_netlist,$(CHECKS)/equiv/sos_part_gp.v,)
+	$(call equiv,$(CHECKS)/equiv/sos_part_gp.v,$(CHECKS)/equiv/sos_part)
+
+equiv-part-planted: part-global-place
+	@mkdir -p $(CHECKS)/equiv
+	@$(call equiv_netlist,$(CHECKS)/equiv/sos_part_swapped.v,tests/cases/equiv_swapped_bits.tcl)
+	@if $(call equiv,$(CHECKS)/equiv/sos_part_swapped.v,$(CHECKS)/equiv/swapped) > $(CHECKS)/equiv/swapped.log 2>&1; then \
+	    cat $(CHECKS)/equiv/swapped.log; echo "equiv-part-planted: the swapped bits passed"; exit 1; \
+	elif ! grep -q "NOT-EQUIVALENT" $(CHECKS)/equiv/swapped.log; then \
+	    cat $(CHECKS)/equiv/swapped.log; echo "equiv-part-planted: failed for another reason"; exit 1; \
+	else \
+	    grep "^equiv:" $(CHECKS)/equiv/swapped.log | cut -c1-120; \
+	    echo "equiv-part-planted: PASS (the swapped bits are found)"; \
+	fi
+
+# read latency in the partition's final netlist
+LATENCY_LEFS = --lef $(LEF_DIR)/sg13g2_stdcell.lef --lef $(LEF_DIR)/$(SRAM).lef
+
+check-latency:
+	$(PYTHON_EXE) scripts/read_latency $(LATENCY_LEFS) $(PART_FINAL).v
+
+# scan shift through every chain of the final netlists, in the order that the
+# layout stitched
+scan_shift = NETLIST_SIM="$(NETLIST_SIM)" $(PYTHON_EXE) scripts/scan_shift --liberty $(word 1,$(LIBS_slow)) \
+    --clock clk --clock reg_clk --high rst_n --high reg_rst_n --high test_mode --high scan_en
+
+check-scan:
+	$(scan_shift) --top sos_top --def $(PART_FINAL).def --def $(TOP_FINAL).def \
+	    --netlist $(PART_FINAL).v --netlist $(TOP_FINAL).v \
+	    --model $(CLOCK_GATE_MODEL) $(foreach model,$(SRAM_MODELS),--model $(model)) --out $(CHECKS)/scan_shift
+
+# control outputs after reset, in four states
+reset_x = NETLIST_SIM="$(NETLIST_SIM)" $(PYTHON_EXE) scripts/reset_x $(foreach model,$(CELL_MODELS),--model $(model))
+
+check-reset:
+	$(reset_x) $(foreach model,$(SRAM_MODELS),--model $(model)) \
+	    --netlist $(PART_FINAL).v --netlist $(TOP_FINAL).v --out $(CHECKS)/reset_x
+
+# flat timing and clock tree through the partitions
+# Both levels' netlists and parasitics are those of their sign-off runs.
+flat = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/sos_top_$(1).sdc FLAT_LIBS="$(LIBS_$(2))" \
+    FLAT_NETLISTS="$(SIGNOFF_OUT)/sos_part/layout/final.v $(SIGNOFF_OUT)/sos_top/layout/final.v" \
+    FLAT_TOP=sos_top FLAT_BLOCK=sos_part \
+    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/sos_top/parasitics/$(2).spef \
+    FLAT_BLOCK_SPEF=$(SIGNOFF_OUT)/sos_part/parasitics/$(2).spef \
+    $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/$(3).tcl > $(CHECKS)/flat/$(3)_$(1)_$(2).log 2>&1
+
+check-flat-timing:
+	@mkdir -p $(CHECKS)/flat
+	@failed=0; \
+	$(call flat,func,slow,flat_timing) || failed=1; \
+	$(call flat,func,fast,flat_timing) || failed=1; \
+	$(call flat,shift,slow,flat_timing) || failed=1; \
+	$(call flat,shift,fast,flat_timing) || failed=1; \
+	grep -h "^flat_timing" $(CHECKS)/flat/flat_timing_*.log | grep -v ": PASS$$"; \
+	if [ $$failed -eq 0 ]; then echo "flat_timing: PASS (setup and hold in func and shift, slow and fast)"; \
+	else echo "flat_timing: FAIL"; exit 1; fi
+
+check-clock:
+	@mkdir -p $(CHECKS)/flat
+	@$(call flat,func,slow,clock_tree) || failed=1; \
+	grep -h "^clock_tree\|^clk \|^reg_clk " $(CHECKS)/flat/clock_tree_func_slow.log; \
+	[ -z "$$failed" ]
+
+# planted inputs of the checks above that need no layout
+checks-planted: tech
+	@mkdir -p $(CHECKS)/planted
+	@failed=0; \
+	if $(PYTHON_EXE) scripts/read_latency $(LATENCY_LEFS) tests/cases/read_latency_extra_stage.v \
+	        > $(CHECKS)/planted/read_latency.log 2>&1 || \
+	        ! grep -q "reaches its interpolated sample after \[6\]" $(CHECKS)/planted/read_latency.log; then \
+	    cat $(CHECKS)/planted/read_latency.log; echo "checks-planted: the extra read stage is not caught"; failed=1; \
+	fi; \
+	if $(scan_shift) --top scan_case --def tests/cases/scan_open_enable.def --netlist tests/cases/scan_open_enable.v \
+	        --out $(CHECKS)/planted/scan_shift > $(CHECKS)/planted/scan_shift.log 2>&1 || \
+	        ! grep -q "chain 1 of 4 flops gave [1-9]" $(CHECKS)/planted/scan_shift.log; then \
+	    cat $(CHECKS)/planted/scan_shift.log; echo "checks-planted: the open scan enable is not caught"; failed=1; \
+	fi; \
+	if $(reset_x) --netlist tests/cases/reset_x_unreset_valid.v --out $(CHECKS)/planted/reset_x \
+	        > $(CHECKS)/planted/reset_x.log 2>&1 || \
+	        ! grep -q "res_valid is unknown in [1-9]" $(CHECKS)/planted/reset_x.log; then \
+	    cat $(CHECKS)/planted/reset_x.log; echo "checks-planted: the unreset valid is not caught"; failed=1; \
+	fi; \
+	grep -h "after \[6\]\|gave [1-9]\|is unknown in" $(CHECKS)/planted/read_latency.log \
+	    $(CHECKS)/planted/scan_shift.log $(CHECKS)/planted/reset_x.log; \
+	if [ $$failed -eq 0 ]; then echo "checks-planted: PASS (the extra read stage, the open scan enable and the unreset valid are caught)"; \
+	else echo "checks-planted: FAIL"; exit 1; fi
+
+# sign-off
+# Every level is built to GDS, the sign-off command runs whole on the
+# partition and then on the top, and the own checks follow. A build that fails
+# leaves the rest unjudged, since they would read older layouts.
+SIGNOFF_BUILD_TARGETS = all part-final part-views top-final
+SIGNOFF_STEPS = signoff-part signoff-top check-withdrawn part-check top-check check-latency \
+                check-scan check-reset check-flat-timing check-clock
+
+signoff-build:
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_TARGETS)
+
+signoff_verdict = $(PYTHON_EXE) -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
+    print(f"signoff $(1): {verdict}"); sys.exit(verdict != "PASS")' $(SIGNOFF_OUT)/$(1)/report.json
+
+signoff-part:
+	-$(SIGNOFF) run signoff/sos_part.toml --out $(SIGNOFF_OUT)/sos_part -j $(SIGNOFF_THREADS)
+	@$(call signoff_verdict,sos_part)
+
+signoff-top:
+	-$(SIGNOFF) run signoff/sos_top.toml --out $(SIGNOFF_OUT)/sos_top -j $(SIGNOFF_THREADS)
+	@$(call signoff_verdict,sos_top)
+
+signoff:
+	@mkdir -p $(CHECKS)
+	@summary=$(CHECKS)/signoff_summary.txt; : > $$summary; failed=0; \
+	if $(MAKE) --no-print-directory signoff-build; then \
+	    echo "build                  PASS" >> $$summary; \
+	    for step in $(SIGNOFF_STEPS); do \
+	        echo "signoff: $$step"; \
+	        if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+	        printf '%-22s %s\n' $$step $$result >> $$summary; \
+	    done; \
+	else \
+	    failed=1; echo "build                  FAIL, nothing judged" >> $$summary; \
+	fi; \
+	echo; cat $$summary; \
+	if [ $$failed -eq 0 ]; then echo "make signoff: PASS (both levels signed off, every own check passed)"; \
+	else echo "make signoff: FAIL ($$failed failed)"; exit 1; fi

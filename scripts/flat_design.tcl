@@ -1,0 +1,63 @@
+# the final netlists of both levels, linked at the top, with each level's
+# extracted parasitics; every partition instance reads the partition's file
+set missing {}
+foreach name {FLAT_LIBS FLAT_NETLISTS FLAT_TOP FLAT_TOP_SPEF FLAT_BLOCK FLAT_BLOCK_SPEF} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    lappend missing "$name is not set"
+  }
+}
+if {[llength $missing] == 0} {
+  foreach path [concat $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) $::env(FLAT_TOP_SPEF) $::env(FLAT_BLOCK_SPEF)] {
+    if {![file isfile $path]} {
+      lappend missing "$path is missing"
+    }
+  }
+}
+if {[llength $missing] > 0} {
+  foreach problem $missing {
+    puts "$check_name: $problem"
+  }
+  puts "$check_name: FAIL (cannot run)"
+  exit 1
+}
+
+foreach path $::env(FLAT_LIBS) {
+  read_liberty $path
+}
+foreach path $::env(FLAT_NETLISTS) {
+  read_verilog $path
+}
+link_design $::env(FLAT_TOP)
+
+set blocks [get_cells -quiet -filter "ref_name == $::env(FLAT_BLOCK)" *]
+if {[llength $blocks] == 0} {
+  puts "$check_name: $::env(FLAT_TOP) holds no instance of $::env(FLAT_BLOCK)"
+  puts "$check_name: FAIL (cannot run)"
+  exit 1
+}
+read_spef $::env(FLAT_TOP_SPEF)
+foreach block $blocks {
+  read_spef -path [get_full_name $block] $::env(FLAT_BLOCK_SPEF)
+}
+
+# a net that no file describes would be timed as an ideal wire
+# Tie cells drive constants, so their nets may go without.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.(.*?)Found} $text -> count listed]} {
+  puts "$check_name: the parasitics' annotation was not reported"
+  puts "$check_name: FAIL (cannot run)"
+  exit 1
+}
+set unannotated {}
+foreach name [split [string trim $listed] "\n"] {
+  set pin [get_pins -quiet [string trim $name]]
+  if {$pin eq "" || ![string match *_tie* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend unannotated [string trim $name]
+  }
+}
+if {[llength $unannotated] > 0} {
+  puts "$check_name: [llength $unannotated] drivers have no parasitics, such as [lindex $unannotated 0]"
+  puts "$check_name: FAIL"
+  exit 1
+}
+puts "$check_name: [llength $blocks] instances of $::env(FLAT_BLOCK) in $::env(FLAT_TOP), parasitics read"
