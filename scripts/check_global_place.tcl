@@ -19,7 +19,7 @@ if {[info exists ::env(CHECK_PLANT)] && $::env(CHECK_PLANT) ne ""} {
 
 set failed {}
 
-# constraints: every name matches, every endpoint is timed
+# every name in the constraints matches and every endpoint is timed
 # The file is read from the project's root, as the flow reads it.
 with_output_to_variable text {read_sdc $::env(CHECK_SDC)}
 set warnings [regexp -all -inline -line {^.*\[(?:WARNING|ERROR) [A-Z]+-\d+\].*$} $text]
@@ -38,7 +38,7 @@ if {[string trim $text] ne ""} {
   puts "global_place_check: no unconstrained endpoint"
 }
 
-# supplies: every supply pin is on its net
+# every supply pin on its supply net
 set open {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -58,9 +58,9 @@ if {[llength $open] > 0} {
   puts "global_place_check: every supply pin is on its supply net"
 }
 
-# macros alone from here on: standard cells are not legal before detailed
-# placement, and would leave the grid check and check_placement nothing else
-# to report, so they are removed from this session's copy
+# Standard cells are not legal before detailed placement and would fill the
+# grid check and check_placement with their own faults, so this session's copy
+# keeps only the macros from here on.
 set macros 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -76,14 +76,14 @@ if {$macros == 0} {
   lappend failed "macros: the layout holds none"
 }
 
-# grid: the macros' supply pins and every shape of both supplies are joined
+# grid joined, macro supply pins included
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {
     lappend failed "grid: $net is not joined ($message)"
   }
 }
 
-# macros: legal places, no overlap, inside the core
+# macro placement
 if {[catch {check_placement -verbose} message]} {
   lappend failed "macros: check_placement failed ($message)"
 } else {

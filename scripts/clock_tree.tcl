@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-# sinks: flops and SRAMs, not the clock gates, whose outputs are clocks
+# flops and SRAMs, without the clock gates
 # A sink's arrival is the middle of its early and late arrival, as for the
 # port budgets, so that the 5% derate does not count as skew.
 set arrivals {}

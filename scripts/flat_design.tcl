@@ -1,5 +1,4 @@
-# the final netlists of both levels, linked at the top, with each level's
-# extracted parasitics; every partition instance reads the partition's file
+# inputs
 set missing {}
 foreach name {FLAT_LIBS FLAT_NETLISTS FLAT_TOP FLAT_TOP_SPEF FLAT_BLOCK FLAT_BLOCK_SPEF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -21,6 +20,7 @@ if {[llength $missing] > 0} {
   exit 1
 }
 
+# both levels' final netlists, linked at the top
 foreach path $::env(FLAT_LIBS) {
   read_liberty $path
 }
@@ -35,6 +35,7 @@ if {[llength $blocks] == 0} {
   puts "$check_name: FAIL (cannot run)"
   exit 1
 }
+# parasitics, the partition's file for each of its instances
 read_spef $::env(FLAT_TOP_SPEF)
 foreach block $blocks {
   read_spef -path [get_full_name $block] $::env(FLAT_BLOCK_SPEF)
