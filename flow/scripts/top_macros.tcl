@@ -48,11 +48,12 @@ utl::info FLW 53 [format "south band %.2f um, north band %.2f um" $lower $::env(
 
 # score maps
 # both along the south edge, mirrored so that their pins face north, on either
-# side of the central channel's axis where the clock and reset come in
+# side of the central channel's axis where the clock and reset come in, and
+# TOP_MAP_GAP apart
 set master [[dict get $maps num] getMaster]
 set map_width [expr {[$master getWidth] / double($dbu)}]
 set map_height [expr {[$master getHeight] / double($dbu)}]
-set gap $channel
+set gap $::env(TOP_MAP_GAP)
 set site_width 0.48
 foreach {kind x} [list num [expr {$centre - $gap / 2.0 - $map_width}] den [expr {$centre + $gap / 2.0}]] {
   set x [expr {floor($x / $site_width) * $site_width}]

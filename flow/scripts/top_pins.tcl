@@ -90,22 +90,26 @@ set south_east [ports_of {res_valid res_ready res_data* reg_clk reg_rst_n cfg_re
 incr placed [spread $south_east east [expr {$die_ly + $corner_gap}] [expr {$south_top - $corner_gap}] {Metal3 Metal5}]
 
 # south edge
-# clock and reset at the middle, between the score maps; scan inputs west of
-# the maps and scan outputs east of them
+# clock and reset at the middle, test inputs west of them and test outputs
+# east of them, all in the gap between the score maps under the central
+# channel, which leads on to the partitions' test pins
 incr placed [spread {clk rst_n} south [expr {$centre - 2.0}] [expr {$centre + 2.0}] {Metal2}]
-set maps_west $die_ux
-set maps_east $die_lx
+set gap_west $die_lx
+set gap_east $die_ux
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
     set box [$inst getBBox]
-    set maps_west [expr {min($maps_west, [$box xMin] / double($dbu))}]
-    set maps_east [expr {max($maps_east, [$box xMax] / double($dbu))}]
+    if {[$box xMax] / double($dbu) < $centre} {
+      set gap_west [expr {max($gap_west, [$box xMax] / double($dbu))}]
+    } else {
+      set gap_east [expr {min($gap_east, [$box xMin] / double($dbu))}]
+    }
   }
 }
 set test_in [ports_of {test_mode scan_en scan_in*}]
 set test_out [ports_of {scan_out*}]
-incr placed [spread $test_in south [expr {$maps_west - 200.0}] [expr {$maps_west - 50.0}] {Metal2}]
-incr placed [spread $test_out south [expr {$maps_east + 50.0}] [expr {$maps_east + 200.0}] {Metal2}]
+incr placed [spread $test_in south [expr {$gap_west + 20.0}] [expr {$centre - 20.0}] {Metal2}]
+incr placed [spread $test_out south [expr {$centre + 20.0}] [expr {$gap_east - 20.0}] {Metal2}]
 
 set signals 0
 foreach port [$block getBTerms] {

@@ -8,9 +8,11 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set lower {}
 set upper {}
+set parts {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_part([0-3])$} [$inst getName] -> index]} {
     set box [$inst getBBox]
+    dict set parts $index $box
     if {$index < 2} {
       lappend lower [$box yMin]
     } else {
@@ -67,6 +69,32 @@ for {set round 0} {$round < 40} {incr round} {
   }
 }
 
+# channel mouths
+# Registers on nets between the bands are held near both ends of the central
+# channel, so that these nets and their repeaters take the channel and not the
+# strips beside the partitions.
+set channel_x [expr {([[dict get $parts 0] xMax] + [[dict get $parts 1] xMin]) / 2}]
+set mouth_half [expr {round(400.0 * [$block getDbUnitsPerMicron])}]
+set mouth {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set flops {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {Q D}} {
+      lappend flops $inst
+    }
+  }
+  set sides [lmap inst $flops {dict get $label $inst}]
+  if {"north" in $sides && "south" in $sides} {
+    foreach inst $flops {
+      dict set mouth $inst [dict get $label $inst]
+    }
+  }
+}
+
 set south [odb::dbRegion_create $block south_band]
 odb::dbBox_create $south [$core xMin] [$core yMin] [$core xMax] $south_top
 set south_group [odb::dbGroup_create $south south_cells]
@@ -74,13 +102,22 @@ set north [odb::dbRegion_create $block north_band]
 odb::dbBox_create $north [$core xMin] $north_bottom [$core xMax] [$core yMax]
 set north_group [odb::dbGroup_create $north north_cells]
 
-set counts {south 0 north 0}
+set groups [dict create south $south_group north $north_group]
+foreach {side y0 y1} [list south [$core yMin] $south_top north $north_bottom [$core yMax]] {
+  set region [odb::dbRegion_create $block ${side}_mouth]
+  odb::dbBox_create $region [expr {$channel_x - $mouth_half}] $y0 [expr {$channel_x + $mouth_half}] $y1
+  dict set groups ${side}_mouth [odb::dbGroup_create $region ${side}_mouth_cells]
+}
+
+set counts {south 0 north 0 south_mouth 0 north_mouth 0}
 foreach inst $movable {
   set half south
-  if {[dict exists $label $inst]} {
+  if {[dict exists $mouth $inst]} {
+    set half [dict get $mouth $inst]_mouth
+  } elseif {[dict exists $label $inst]} {
     set half [dict get $label $inst]
   }
-  [expr {$half eq "north" ? $north_group : $south_group}] addInst $inst
+  [dict get $groups $half] addInst $inst
   dict incr counts $half
 }
-utl::info FLW 90 "cells held for global placement: [dict get $counts south] south, [dict get $counts north] north, after $round rounds"
+utl::info FLW 90 "cells held for global placement after $round rounds: $counts"

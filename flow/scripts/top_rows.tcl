@@ -38,6 +38,13 @@ set lower_west [dict get $parts 0]
 set lower_east [dict get $parts 1]
 set upper_west [dict get $parts 2]
 set upper_east [dict get $parts 3]
+set core [$block getCoreArea]
 odb::dbBlockage_create $block [$lower_west xMin] [$lower_west yMax] [$lower_west xMax] [$upper_west yMin]
 odb::dbBlockage_create $block [$lower_east xMin] [$lower_east yMax] [$lower_east xMax] [$upper_east yMin]
 odb::dbBlockage_create $block [$lower_west xMax] [$lower_west yMin] [$lower_east xMin] [$upper_east yMax]
+
+# side strips
+# the strips between the partitions and the die's sides take no cell either,
+# so that the repeaters of nets between the bands go to the central channel
+odb::dbBlockage_create $block [$core xMin] [$lower_west yMin] [$lower_west xMin] [$upper_west yMax]
+odb::dbBlockage_create $block [$lower_east xMax] [$lower_east yMin] [$core xMax] [$upper_east yMax]

@@ -7,7 +7,7 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
 export PLATFORM_DIR ?= $(PROJECT_DIR)/build/tech/ihp-sg13g2
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/sos_top/synth/synth.v
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/sos_top_func.sdc
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/sos_top_flow.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
 
 # views
@@ -15,7 +15,7 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 PART_VIEWS ?= $(PROJECT_DIR)/build/sos_part/views
 export SRAM_MASTER = RM_IHPSG13_1P_512x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef $(PART_VIEWS)/sos_part.lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_MASTER).gds
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_MASTER).gds $(PART_VIEWS)/sos_part.gds
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib \
@@ -36,7 +36,13 @@ export CORE_AREA = 4.8 3.78 3823.2 2547.72
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_macros.tcl
-export MACRO_PLACE_HALO = 40 40
+# The score maps keep 40 um clear beside them but only 10 um along their pin
+# edge, since the strip above them holds the combine logic.
+export MACRO_PLACE_HALO = 40 10
+# The score maps stand 500 um apart about the central channel's axis, so that
+# the band keeps its full height under the channel's south end, where the
+# channel's nets turn east and west.
+export TOP_MAP_GAP = 500
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/top_rows.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/top_pins.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
@@ -55,19 +61,23 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/top_repeaters.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/top_channel.tcl
 
 # clock tree
-# clusters of eight sinks keep to the cells' fanout limit
+# The trunk of top_clock_trunk.tcl feeds the partitions and the band taps, and
+# the tree builder grows the bands' trees below the taps in clusters of eight
+# sinks, the cells' fanout limit. The partitions' insertion comes from their
+# timing views.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_macros.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_post_cts.tcl
 export SRAM_CLOCK_LEAD = 0.3
 export HOLD_SLACK_MARGIN = 0.1
+export CLOCK_LIMITS = 5.1 0.7
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
 
 # finishing
 # decap cells break rule M1.b once routed, so only fillers are placed
