@@ -5,7 +5,7 @@ PART_RESULTS := $(abspath $(BUILD))/sos_part/results/$(FLOW_PLATFORM)/sos_part/b
 PART_LOGS := $(abspath $(BUILD))/sos_part/logs/$(FLOW_PLATFORM)/sos_part/base
 TOP_RESULTS := $(abspath $(BUILD))/sos_top/results/$(FLOW_PLATFORM)/sos_top/base
 PART_SDC := constraints/sos_part_flow.sdc
-TOP_SDC := constraints/sos_top_func.sdc
+TOP_SDC := constraints/sos_top_flow.sdc
 PART_VIEWS_DIR := $(abspath $(BUILD))/sos_part/views
 PART_CORNERS := slow typ fast
 PART_VIEWS := $(PART_VIEWS_DIR)/sos_part.lef $(foreach corner,$(PART_CORNERS),$(PART_VIEWS_DIR)/sos_part_$(corner).lib)
@@ -196,6 +196,50 @@ top-picture: $(TOP_RESULTS)/3_place.def
 
 top-check: top-place
 	$(call check_floorplan,$(TOP_RESULTS)/3_place.odb,flow/sos_top/config.mk,$(TOP_LEFS))
+
+# the top's tree scripts restart the top at its tree and leave the partition's
+TOP_LOGS := $(abspath $(BUILD))/sos_top/logs/$(FLOW_PLATFORM)/sos_top/base
+TOP_CTS_SCRIPTS := $(addprefix flow/scripts/,top_clock_trunk.tcl top_clock_balance.tcl \
+    top_clock_views.tcl top_post_cts.tcl)
+
+$(STAMPS)/sos_top-cts: $(STAMPS)/sos_top-trunk
+
+$(STAMPS)/sos_top-trunk: FORCE
+	@$(STAMP) $@ $(TOP_CTS_SCRIPTS)
+	@if [ $@ -nt $(STAMPS)/sos_top-cts ]; then touch $(STAMPS)/sos_top-cts; fi
+
+.PHONY: top-cts top-route top-final top-routed-picture
+
+top-cts: top-place
+	$(TOP_FLOW) cts
+	@$(MAKE) --no-print-directory $(TOP_LOGS)/4_cts_clock.log
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) finish
+	@$(MAKE) --no-print-directory $(TOP_LOGS)/6_final_clock.log
+
+# insertion and skew measured flat, one corner a session; the slow corner is
+# held to the limits
+$(TOP_LOGS)/%_clock.log: $(TOP_RESULTS)/%.odb flow/scripts/top_clock_report.tcl
+	@for corner in fast slow; do \
+	    $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_clock_report.tcl REPORT_STAGE=$* \
+	        RUN_LOG_NAME_STEM=$*_clock_$$corner CORNERS=$$corner \
+	        $$([ $$corner = slow ] || echo CLOCK_LIMITS=) > /dev/null; \
+	    status=$$?; \
+	    grep -h "^corner\|^FAIL\|^PASS" $(TOP_LOGS)/$*_clock_$$corner.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done > $@.part
+	@mv $@.part $@
+	@cat $@
+
+top-routed-picture: top-final
+	@test -n "$(PICTURE_EXE)" || { echo "top-routed-picture: PICTURE_EXE is not set"; exit 1; }
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
+	    PICTURE_WIDTH=900 PICTURE_PNG=runs/sos_top_routed.png QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_EXE) -exit -no_init flow/scripts/top_routed_picture.tcl
 
 FLOW_TARGETS += part-place top-place
 CI_FLOW_TARGETS += part-check part-check-planted
