@@ -30,7 +30,8 @@ FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,tracks.tcl fastroute.tcl scan_swa
     top_macros.tcl top_rows.tcl top_pins.tcl top_pdn.tcl top_part_straps.tcl)
 PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl top_regions.tcl \
     top_global_placed.tcl top_repeaters.tcl top_channel.tcl)
-CTS_SCRIPTS := $(addprefix flow/scripts/,cts_macros.tcl post_cts.tcl)
+CTS_SCRIPTS := $(addprefix flow/scripts/,cts_macros.tcl post_cts.tcl top_clock_trunk.tcl \
+    top_clock_balance.tcl top_clock_views.tcl top_post_cts.tcl)
 
 # a level's stamps leave out the other level's own scripts
 level_scripts = $(filter-out flow/scripts/$(if $(filter sos_part,$(1)),top,part)_%,$(2))
@@ -197,16 +198,7 @@ top-picture: $(TOP_RESULTS)/3_place.def
 top-check: top-place
 	$(call check_floorplan,$(TOP_RESULTS)/3_place.odb,flow/sos_top/config.mk,$(TOP_LEFS))
 
-# the top's tree scripts restart the top at its tree and leave the partition's
 TOP_LOGS := $(abspath $(BUILD))/sos_top/logs/$(FLOW_PLATFORM)/sos_top/base
-TOP_CTS_SCRIPTS := $(addprefix flow/scripts/,top_clock_trunk.tcl top_clock_balance.tcl \
-    top_clock_views.tcl top_post_cts.tcl)
-
-$(STAMPS)/sos_top-cts: $(STAMPS)/sos_top-trunk
-
-$(STAMPS)/sos_top-trunk: FORCE
-	@$(STAMP) $@ $(TOP_CTS_SCRIPTS)
-	@if [ $@ -nt $(STAMPS)/sos_top-cts ]; then touch $(STAMPS)/sos_top-cts; fi
 
 .PHONY: top-cts top-route top-final top-routed-picture
 
