@@ -229,9 +229,9 @@ $(TOP_LOGS)/%_clock.log: $(TOP_RESULTS)/%.odb flow/scripts/top_clock_report.tcl
 
 top-routed-picture: top-final
 	@test -n "$(PICTURE_EXE)" || { echo "top-routed-picture: PICTURE_EXE is not set"; exit 1; }
-	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def \
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_WIRES=1 \
 	    PICTURE_WIDTH=900 PICTURE_PNG=runs/sos_top_routed.png QT_QPA_PLATFORM=offscreen \
-	    $(PICTURE_EXE) -exit -no_init flow/scripts/top_routed_picture.tcl
+	    $(PICTURE_EXE) -exit -no_init flow/scripts/picture.tcl
 
 FLOW_TARGETS += part-place top-place
 CI_FLOW_TARGETS += part-check part-check-planted
