@@ -100,12 +100,15 @@ check-reset:
 	    --netlist $(PART_FINAL).v --netlist $(TOP_FINAL).v --out $(CHECKS)/reset_x
 
 # flat timing and clock tree through the partitions
-# Both levels' netlists and parasitics are those of their sign-off runs.
+# Both levels' netlists and parasitics are those of their sign-off runs, which
+# name each parasitics file after its corner's library.
+PARASITICS_slow := slow_1p08V_125C
+PARASITICS_fast := fast_1p32V_m40C
 flat = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/sos_top_$(1).sdc FLAT_LIBS="$(LIBS_$(2))" \
     FLAT_NETLISTS="$(SIGNOFF_OUT)/sos_part/layout/final.v $(SIGNOFF_OUT)/sos_top/layout/final.v" \
     FLAT_TOP=sos_top FLAT_BLOCK=sos_part \
-    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/sos_top/parasitics/$(2).spef \
-    FLAT_BLOCK_SPEF=$(SIGNOFF_OUT)/sos_part/parasitics/$(2).spef \
+    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/sos_top/parasitics/$(PARASITICS_$(2)).spef \
+    FLAT_BLOCK_SPEF=$(SIGNOFF_OUT)/sos_part/parasitics/$(PARASITICS_$(2)).spef \
     $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/$(3).tcl > $(CHECKS)/flat/$(3)_$(1)_$(2).log 2>&1
 
 check-flat-timing:
