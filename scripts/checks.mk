@@ -3,6 +3,8 @@
 
 CHECKS := $(BUILD)/own_checks
 SIGNOFF_OUT := $(BUILD)/signoff
+# seconds for one session of the layout tool
+CHECK_TIMEOUT ?= 1800
 LIB_DIR = $(PLATFORM_DIR)/lib
 LEF_DIR = $(PLATFORM_DIR)/lef
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -24,7 +26,7 @@ TOP_FINAL = $(TOP_RESULTS)/6_final
 # The flow goes on past an unmatched name, an unconstrained endpoint, an
 # overlapping macro and a supply pin on no net, so these are checked here.
 global_place_check = CHECK_INPUT=$(1) CHECK_SDC=$(2) CHECK_PLANT=$(3) CHECK_LIBS="$(LIBS_slow)" \
-    $(OPENROAD_EXE) -exit -no_init -threads 1 scripts/check_global_place.tcl
+    timeout $(CHECK_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads 1 scripts/check_global_place.tcl
 
 check-global-place: part-global-place
 	$(call global_place_check,$(PART_RESULTS)/3_3_place_gp.odb,$(PART_SDC),)
@@ -109,7 +111,7 @@ flat = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/sos_top_$(1).sdc FLA
     FLAT_TOP=sos_top FLAT_BLOCK=sos_part \
     FLAT_TOP_SPEF=$(SIGNOFF_OUT)/sos_top/parasitics/$(PARASITICS_$(2)).spef \
     FLAT_BLOCK_SPEF=$(SIGNOFF_OUT)/sos_part/parasitics/$(PARASITICS_$(2)).spef \
-    $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/$(3).tcl > $(CHECKS)/flat/$(3)_$(1)_$(2).log 2>&1
+    timeout $(CHECK_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/$(3).tcl > $(CHECKS)/flat/$(3)_$(1)_$(2).log 2>&1
 
 check-flat-timing:
 	@mkdir -p $(CHECKS)/flat

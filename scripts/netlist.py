@@ -36,6 +36,8 @@ class Def:
         for statement in statements(text, "NETS"):
             match = re.match(r"\s*-\s+(\S+)(.*)", statement, re.S)
             if not match:
+                if statement.strip():
+                    raise ValueError(f"{path}: cannot read the net '{statement.strip()[:60]}'")
                 continue
             net = unescape(match.group(1))
             pins = [(unescape(inst), unescape(pin))
@@ -79,16 +81,21 @@ class Netlist:
         self.assigns = []
         statement_pattern = re.compile(
             r"(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((\s*\..*?)\)\s*;", re.S)
-        for statement in body.split(";"):
-            statement = statement.strip() + ";"
+        # the first statement is the port list
+        for statement in body.split(";")[1:]:
+            statement = statement.strip()
+            if not statement or re.match(r"(input|output|inout|wire|reg|tri|supply[01])\b", statement):
+                continue
+            statement += ";"
             if statement.startswith("assign "):
                 match = re.match(r"assign\s+(.+?)\s*=\s*(.+?)\s*;", statement, re.S)
-                if match:
-                    self.assigns.append((match.group(1).strip(), match.group(2).strip()))
+                if not match:
+                    raise ValueError(f"{path}: cannot read '{statement[:60]}'")
+                self.assigns.append((match.group(1).strip(), match.group(2).strip()))
                 continue
             match = statement_pattern.match(statement)
-            if not match or match.group(1) in ("input", "output", "inout", "wire", "reg", "module"):
-                continue
+            if not match:
+                raise ValueError(f"{path}: cannot read '{statement[:60]}'")
             pins = {}
             for pin, nets in re.findall(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?=,\s*\.|$)", match.group(3), re.S):
                 nets = nets.strip()
