@@ -190,7 +190,242 @@ def reuse():
                 "only its own sums.", [first, second])
 
 
-CASES = [workload, offcentre, deep, config, zero_tie, reuse]
+def extreme():
+    # a narrow table at about 71 MHz keeps most of the far region inside the window
+    narrow = [190000 - 100 * s for s in range(model.SPEEDS)]
+    far = Region(30, x_tx=32767, x0=-32768, z0=65535 - 31 * 10,
+                 acquisition=Acquisition([(3, 7, 1.0), (12, 25, 0.8)], sample_rate=71e6, frequency=9e6, seed=701))
+    full = Region(15, x_tx=-32768, x0=32000, z0=65000, constant=-32768)
+    writes = table_writes(pitch=16000, line_step=40, row_step=10, scale=narrow, apod=[65535] * model.CHANNELS)
+    middle = table_writes(pitch=1229, line_step=77, row_step=20, scale=model.scale_table(40e6))
+    return Case("extreme", "Ends of the number formats: region 0 lies at the far corner of the lateral and depth "
+                "ranges with PITCH 16000, so the radicands pass 2^32, the roots and paths reach their top bits "
+                "and k runs from about 28,000 to 33,500 under a SCALE table of 190000 - 100 s. Every APOD weight "
+                "is 65535. Region 1 holds only samples of -32768, so every lane's Q is 2^33 and every CF clips "
+                "at 65535, and its lines and rows wrap past the 16-bit limits under the reset geometry that "
+                "regs_mid.hex restores.", [far, full], writes, middle)
+
+
+# partition cases, on the ports of one sos_part
+
+PART_FILES = ["README.txt", "info.txt", "load.hex", "cmd.hex", "expect.hex"]
+MASK17 = (1 << 17) - 1
+MASK18 = (1 << 18) - 1
+MASK32 = (1 << 32) - 1
+
+
+class Segment:
+    def __init__(self, purpose, bases, samples, channels, pixels):
+        self.purpose = purpose
+        self.bases = bases
+        self.samples = samples
+        self.channels = channels
+        self.pixels = pixels
+
+
+class PartitionCase:
+    def __init__(self, name, purpose, part_id, segments, reset_at):
+        self.name = name
+        self.purpose = purpose
+        self.part_id = part_id
+        self.segments = segments
+        self.reset_at = reset_at
+
+
+def channel_command(g, position, weight):
+    return 1 | (g << 1) | (model.wrap_unsigned(position, 16) << 7) | (weight << 23)
+
+
+def pixel_command(x, z2, transmit, scale):
+    return (model.wrap_unsigned(x, 16) << 1) | (z2 << 17) | (transmit << 49) | (scale << 66)
+
+
+def region_segment(registers, descriptor, acquisition, part_id, generator):
+    geometry = model.Geometry(registers, descriptor)
+    bases = model.recommended_bases(registers, descriptor)
+    samples = acquisition.samples(registers, descriptor, bases)
+
+    # other partitions' channel commands carry other values, which this one must not take
+    channels = []
+    for g in range(model.CHANNELS):
+        if g // 16 == part_id:
+            channels.append((geometry.xc[g], geometry.apod[g]))
+        else:
+            channels.append((-geometry.xc[g], generator.randrange(1 << 16)))
+
+    pixels = []
+    for line in range(model.LINES):
+        for row in (3 * line % model.ROWS, (3 * line + 11) % model.ROWS, (3 * line + 22) % model.ROWS):
+            x = geometry.lines[line]
+            z = geometry.rows[row]
+            transmit = model.isqrt((x - geometry.x_tx) ** 2 + z * z)
+            for s in range(model.SPEEDS):
+                pixels.append((x, z * z, transmit, geometry.scale[s]))
+    text = (f"{len(pixels)} pixel commands of three rows a line over region 1 of the workload case, "
+            f"with the reset tables")
+    return Segment(text, bases, samples, channels, pixels)
+
+
+def format_segment(part_id, count, generator):
+    extremes = [-32768, 32767, -1, 0]
+    samples = []
+    for g in range(model.CHANNELS):
+        window = [generator.randrange(-32768, 32768) for _ in range(model.WINDOW_SAMPLES)]
+        for n in range(0, model.WINDOW_SAMPLES, 7):
+            window[n] = extremes[(n // 7 + g) % len(extremes)]
+        samples.append(window)
+
+    # each lane's channels lie close together with close bases, so that a delay aimed at one
+    # channel brings most of its lane into the window, apart from one channel at each end of the format
+    bases = []
+    channels = []
+    for lane in range(model.LANES):
+        base = generator.randrange(30000)
+        centre = generator.randrange(-30000, 30000)
+        for c in range(model.LANE_CHANNELS):
+            bases.append(base + generator.randrange(16))
+            position = centre + generator.randrange(-400, 400)
+            if c == 3:
+                position = -32768 if lane % 2 == 0 else 32767
+            weight = 65535 if c == 5 else generator.randrange(1 << 16)
+            channels.append((position, weight))
+
+    pixels = []
+    for n in range(count):
+        x = generator.randrange(-32768, 32768)
+        z2 = generator.randrange(1 << 32)
+        scale = generator.randrange(1 << 14, 1 << 18)
+        transmit = generator.randrange(1 << 17)
+        if n % 4 != 3:
+            g = 16 * part_id + 8 * (n % 2) + (n // 2 % 4) * 2
+            receive = model.isqrt((x - channels[g][0]) ** 2 + z2)
+            target = max(bases[g] + generator.randrange(-8, 392), 1)
+            if (target << 20) > MASK18 * (transmit + receive):
+                transmit = MASK17 - generator.randrange(4096)
+            aimed = -(-(target << 20) // (transmit + receive))
+            if aimed <= MASK18:
+                scale = aimed
+        pixels.append((x, z2, transmit, scale))
+    if count > 3:
+        pixels[1] = (-32768, MASK32, MASK17, MASK18)
+        pixels[3] = (32767, 0, 0, 1)
+    text = (f"{count} pixel commands with random fields over the whole of their formats, aimed through SCALE "
+            f"at one channel's window in three of four, with random samples, bases and channel commands, "
+            f"and extreme values among them")
+    return Segment(text, bases, samples, channels, pixels)
+
+
+def partition():
+    generator = random.Random(801)
+    registers = model.Registers()
+    descriptor = model.Descriptor(1, mm(3.0), mm(-1.0), mm(22.0))
+    acquisition = Acquisition([(3, 12, 0.9), (9, 6, 1.0), (12, 22, 0.7), (7, 29, 0.6)], seed=102)
+    segments = [region_segment(registers, descriptor, acquisition, 2, generator),
+                format_segment(2, 768, generator)]
+    return PartitionCase("partition", "Partition 2 on its own ports: each segment loads the banks and bases, "
+                         "sends all 64 channel commands and then pixel commands at spacings of 8 to 40 cycles, "
+                         "with random values on the data lines between transfers. The last segment resets the "
+                         "partition after its pixel command given on the first line, with commands in flight, "
+                         "and then sends its load, channel commands and unanswered pixel commands again.",
+                         2, segments, 384)
+
+
+def partition_load(part_id, segment):
+    lines = []
+    for index, beat in enumerate(model.encode_load(segment.bases, segment.samples)):
+        word = (beat >> (64 * part_id)) & model.MASK64
+        header = index < model.HEADER_BEATS
+        address = index if header else index - model.HEADER_BEATS
+        lines.append((int(header) << 75) | (address << 64) | word)
+    return lines
+
+
+def partition_commands(segment):
+    commands = [channel_command(g, position, weight) for g, (position, weight) in enumerate(segment.channels)]
+    commands.extend(pixel_command(x, z2, transmit, scale) for x, z2, transmit, scale in segment.pixels)
+    return commands
+
+
+# replays the files as the partition sees them and gives S, Q and C of both lanes per pixel command
+def partition_sums(part_id, loads, commands):
+    bases = [0] * 16
+    words = [[0] * model.CHANNEL_WORDS for _ in range(16)]
+    positions = [0] * 16
+    weights = [0] * 16
+    for line in loads:
+        address = (line >> 64) & 0x7FF
+        word = line & model.MASK64
+        if line >> 75:
+            for i in range(4):
+                bases[4 * address + i] = (word >> (16 * i)) & model.MASK16
+        else:
+            words[address // model.CHANNEL_WORDS][address % model.CHANNEL_WORDS] = word
+    results = []
+    for command in commands:
+        if command & 1:
+            g = (command >> 1) & 63
+            if g // 16 == part_id:
+                positions[g % 16] = model.wrap_signed(command >> 7, 16)
+                weights[g % 16] = (command >> 23) & model.MASK16
+            continue
+        x = model.wrap_signed(command >> 1, 16)
+        z2 = (command >> 17) & MASK32
+        transmit = (command >> 49) & MASK17
+        scale = (command >> 66) & MASK18
+        lanes = []
+        for lane in range(2):
+            total = 0
+            squares = 0
+            clamps = 0
+            for c in range(model.LANE_CHANNELS):
+                local = model.LANE_CHANNELS * lane + c
+                path = transmit + model.isqrt((x - positions[local]) ** 2 + z2)
+                y, clamped = model.channel_sample(words[local], bases[local], path, scale, weights[local])
+                total += y
+                squares += y * y
+                clamps += clamped
+            lanes.append((total, squares, clamps))
+        results.append(lanes)
+    return results
+
+
+def generate_partition(case, folder):
+    os.makedirs(folder, exist_ok=True)
+    loads = []
+    commands = []
+    for segment in case.segments:
+        loads.append(partition_load(case.part_id, segment))
+        commands.append(partition_commands(segment))
+    write_lines(os.path.join(folder, "load.hex"), [f"{line:019x}" for part in loads for line in part])
+    write_lines(os.path.join(folder, "cmd.hex"), [f"{command:021x}" for part in commands for command in part])
+    pixels = len(case.segments[0].pixels)
+    notes = [f"segment {index}: {segment.purpose}" for index, segment in enumerate(case.segments)]
+    write_lines(os.path.join(folder, "info.txt"),
+                [f"{case.part_id} {len(case.segments)} {pixels} {case.reset_at}", case.purpose] + notes)
+    write_lines(os.path.join(folder, "README.txt"),
+                ["Generated by python3 model/make_cases.py from the reference model in model/sos_model.py.",
+                 "The first line of info.txt gives the partition index, the segments, the pixel commands of "
+                 "each segment and the pixel command after which the last segment resets the partition."])
+
+    # expected sums come from the files just written, as the testbench sees them
+    loads = model.read_hex(os.path.join(folder, "load.hex"))
+    commands = model.read_hex(os.path.join(folder, "cmd.hex"))
+    expect = []
+    clamped = 0
+    for index in range(len(case.segments)):
+        part_loads = loads[model.BEATS * index:model.BEATS * (index + 1)]
+        part_commands = commands[(model.CHANNELS + pixels) * index:(model.CHANNELS + pixels) * (index + 1)]
+        for lanes in partition_sums(case.part_id, part_loads, part_commands):
+            value = 0
+            for total, squares, clamps in lanes:
+                value = (value << 57) | (model.wrap_unsigned(total, 19) << 38) | (squares << 4) | clamps
+                clamped += clamps
+            expect.append(f"{value:029x}")
+    write_lines(os.path.join(folder, "expect.hex"), expect)
+    return [f"{len(expect)} pixel commands, {clamped} clamped channel delays"], notes
+
+
+CASES = [workload, offcentre, deep, config, zero_tie, reuse, extreme, partition]
 
 
 # files
@@ -265,6 +500,12 @@ def generate(case, folder):
     return results, notes
 
 
+def build(case, folder):
+    if isinstance(case, PartitionCase):
+        return generate_partition(case, folder)
+    return generate(case, folder)
+
+
 def report(name, results, notes):
     print(f"{name}")
     for index, result in enumerate(results):
@@ -280,17 +521,17 @@ def report(name, results, notes):
         print("    CF by speed: " + " ".join(str(value) for value in result.factors))
 
 
-def compare(expected_root, actual_root, names):
+def compare(expected_root, actual_root, names, files):
     differences = []
     for name in names:
-        for file_name in CASE_FILES:
+        for file_name in files[name]:
             expected = os.path.join(expected_root, name, file_name)
             actual = os.path.join(actual_root, name, file_name)
             if not os.path.isfile(actual):
                 differences.append(f"{name}/{file_name} is missing")
             elif not filecmp.cmp(expected, actual, shallow=False):
                 differences.append(f"{name}/{file_name} differs from the generator's output")
-        extra = set(os.listdir(os.path.join(actual_root, name))) - set(CASE_FILES) if os.path.isdir(
+        extra = set(os.listdir(os.path.join(actual_root, name))) - set(files[name]) if os.path.isdir(
             os.path.join(actual_root, name)) else set()
         differences.extend(f"{name}/{file_name} is not generated" for file_name in sorted(extra))
     return differences
@@ -311,10 +552,13 @@ def main():
         parser.error("unknown case " + ", ".join(unknown))
 
     if arguments.check:
+        files = {}
         with tempfile.TemporaryDirectory(prefix="sos_cases_") as scratch:
             for name in names:
-                generate(builders[name](), os.path.join(scratch, name))
-            differences = compare(scratch, arguments.out, names)
+                case = builders[name]()
+                build(case, os.path.join(scratch, name))
+                files[name] = PART_FILES if isinstance(case, PartitionCase) else CASE_FILES
+            differences = compare(scratch, arguments.out, names, files)
         for line in differences:
             print(f"make_cases: {line}")
         if differences:
@@ -324,8 +568,15 @@ def main():
         return 0
 
     for name in names:
-        results, notes = generate(builders[name](), os.path.join(arguments.out, name))
-        report(name, results, notes)
+        case = builders[name]()
+        if isinstance(case, PartitionCase):
+            lines, notes = build(case, os.path.join(arguments.out, name))
+            print(name)
+            for line in notes + lines:
+                print(f"  {line}")
+        else:
+            results, notes = build(case, os.path.join(arguments.out, name))
+            report(name, results, notes)
     return 0
 
 

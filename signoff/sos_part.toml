@@ -76,3 +76,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the four chains are stitched after the first global placement"
+
+# the partition on its own ports: command spacing and data lines between
+# transfers that the top never produces, and a reset with commands in flight
+[[extra_bench]]
+top = "sos_part_tb"
+files = ["tb/sos_part_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

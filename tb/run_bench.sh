@@ -3,62 +3,70 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/bench
+build=${BENCH_BUILD:-$root/build/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 period_ns=8.5
 
+# runs of the top's bench, then of the partition's own bench
 runs=(
-  "+test=workload"
-  "+test=offcentre"
-  "+test=deep"
-  "+test=config"
-  "+test=zero_tie"
-  "+test=reuse"
-  "+test=backpressure +seed=7"
-  "+test=core_reset"
-  "+test=reg_reset"
-  "+test=regs"
+  "sos_tb +test=workload"
+  "sos_tb +test=offcentre"
+  "sos_tb +test=deep"
+  "sos_tb +test=config"
+  "sos_tb +test=zero_tie"
+  "sos_tb +test=reuse"
+  "sos_tb +test=backpressure +seed=7"
+  "sos_tb +test=core_reset"
+  "sos_tb +test=reg_reset"
+  "sos_tb +test=regs"
+  "sos_part_tb +seed=1"
+  "sos_part_tb +seed=2"
 )
 
 # build
 mkdir -p "$build"
-verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL \
-  --top-module sos_tb -Mdir "$build/obj" -o sos_tb \
-  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$root/tb/models/sg13g2_slgcp_1.v" \
-  "$root"/rtl/*.sv \
-  "$root/tb/sos_tb.sv" > "$build/build.log" 2>&1
-if [ ! -x "$build/obj/sos_tb" ]; then
-  tail -20 "$build/build.log"
-  echo "bench build failed, see $build/build.log"
-  exit 1
-fi
+for bench in sos_tb sos_part_tb; do
+  verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL \
+    --top-module "$bench" -Mdir "$build/$bench" -o "$bench" \
+    "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$root/tb/models/sg13g2_slgcp_1.v" \
+    "$root"/rtl/*.sv \
+    "$root/tb/$bench.sv" > "$build/$bench.build.log" 2>&1
+  if [ ! -x "$build/$bench/$bench" ]; then
+    tail -20 "$build/$bench.build.log"
+    echo "bench build failed, see $build/$bench.build.log"
+    exit 1
+  fi
+done
 
 # runs
 cd "$root"
 failed=0
 passed=0
 total_start=$(date +%s.%N)
-for run in "${runs[@]}"; do
+for entry in "${runs[@]}"; do
+  bench=${entry%% *}
+  run=${entry#* }
   name=$(echo "$run" | sed 's/+//g; s/ /,/g')
-  test=$(echo "$run" | sed 's/.*+test=\([a-z_]*\).*/\1/')
+  test=$(echo "$run" | sed -n 's/.*+test=\([a-z_]*\).*/\1/p')
+  test=${test:-$bench}
   if [ $# -gt 0 ] && [[ ! " $* " =~ " $test " ]]; then
     continue
   fi
-  log=$build/$name.log
+  log=$build/$bench.$name.log
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/sos_tb" $run +period_ns=$period_ns > "$log" 2>&1
+  "$build/$bench/$bench" $run +period_ns=$period_ns > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # a run passes when its last line is BENCH PASS, after the simulator's own report lines
   last=$(grep -v "^- " "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     passed=$((passed + 1))
-    printf '%-28s pass %6.1f s  %s\n' "$name" "$seconds" "$(grep -h '^FIGURE' "$log")"
+    printf '%-36s pass %6.1f s  %s\n' "$bench $name" "$seconds" "$(grep -h '^FIGURE' "$log")"
   else
     failed=$((failed + 1))
-    printf '%-28s FAIL %6.1f s\n' "$name" "$seconds"
+    printf '%-36s FAIL %6.1f s\n' "$bench $name" "$seconds"
     grep -m 5 "BENCH FAIL\|Error\|error" "$log" | sed 's/^/    /'
   fi
 done
