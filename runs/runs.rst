@@ -70,3 +70,87 @@ is in the file named in the last column.
      -
      - 444,787
      - ``placement.rst``
+   * - part-cts-1
+     - 2026-12-19
+     - 2105832, edited
+     - sos_part
+     - clock tree of buffers
+     - +0.22
+     - 0
+     - +0.10
+     -
+     -
+     - not recorded
+     - ``sos_part_clock_tree.rst``
+   * - part-route-1
+     - 2026-12-19
+     - 2105832, edited
+     - sos_part
+     - GDS, no ECO
+     - +0.501
+     - 0
+     - +0.005
+     - 10 tracks over the adjusted capacity
+     - 0
+     - not recorded
+     - ``sos_part_routing.rst``
+   * - signoff-0
+     - 2026-12-19
+     - 2105832, edited
+     - sos_part
+     - sign-off of slack, limits and clocks: electrical fails
+     - +0.501
+     - 0
+     - +0.026
+     -
+     -
+     -
+     - ``sos_part_signoff.rst``
+   * - part-cts-2
+     - 2026-12-19
+     - b5f619d
+     - sos_part
+     - clock tree of inverters
+     - +0.327
+     - 0
+     - +0.098
+     -
+     -
+     - 379,142
+     - ``sos_part_clock_tree.rst``
+   * - part-final-1
+     - 2026-12-19
+     - b5f619d
+     - sos_part
+     - GDS after the hold ECO
+     - +0.569
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 382,053
+     - ``sos_part_routing.rst``
+   * - signoff-1
+     - 2026-12-19
+     - f8ebb0e
+     - sos_part
+     - whole sign-off: FAIL (gatesim, record)
+     - +0.572
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 382,053
+     - ``sos_part_signoff.rst``
+   * - signoff-2
+     - 2026-12-20
+     - c820329
+     - sos_part
+     - whole sign-off: OPEN (gatesim)
+     - +0.572
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 382,053
+     - ``sos_part_signoff.rst``

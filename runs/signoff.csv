@@ -1,0 +1,15 @@
+name,figure,value
+sos_part,bench_region_cycles,67622
+sos_part,cell_area_um2,382053
+sos_part,core_area_um2,1.81783e+06
+sos_part,die_area_um2,1.84128e+06
+sos_part,excepted_endpoints,372
+sos_part,exceptions,8
+sos_part,hold_slack_ns,0.088187
+sos_part,max_delays_ns,8.5
+sos_part,period_ns,8.5
+sos_part,power_mw,32.7906
+sos_part,setup_slack_ns,0.57199
+sos_part,synth_cells,18516
+sos_part,timed_endpoints,13125
+sos_part,wire_length_um,1.23526e+06
