@@ -32,8 +32,8 @@ inputs, and every SRAM read data pin stood over its Liberty load limit::
 
 The limit is 6.4e-14 in a library whose unit is the picofarad, a slip for
 64 fF. The SDCs now set the standard cells' 0.3 pF as a design limit, which
-sign-off holds the listed read data pins to, and the stage report holds them
-to 64 fF itself (9.3 to 10.9 fF measured).
+sign-off holds the listed read data pins to, and the stage report shows
+their load against 64 fF (9.3 to 10.9 fF measured).
 
 Layer adjustments
 -----------------

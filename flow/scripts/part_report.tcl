@@ -53,8 +53,8 @@ foreach entry $srams {
 }
 
 # limits
-# the SRAM read data pins are held to 64 fF here, the limit that their Liberty
-# means to give
+# the SRAM read data loads are shown against 64 fF, the limit that their
+# Liberty means to give
 puts [format "REPORT %s %s slew %d capacitance %d fanout %d" $stage $corner \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
   [sta::max_fanout_violation_count]]
