@@ -78,8 +78,9 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the four chains are stitched after the first global placement"
 
 # the partition on its own ports: command spacing and data lines between
-# transfers that the top never produces, and a reset with commands in flight
+# transfers that the top never produces, a reset with commands in flight, and
+# a run in test_mode, where rst_n passes the synchronizer
 [[extra_bench]]
 top = "sos_part_tb"
 files = ["tb/sos_part_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
+plusargs = ["+seed=1", "+seed=2 +test_mode=1"]

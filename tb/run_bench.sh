@@ -20,7 +20,7 @@ runs=(
   "sos_tb +test=reg_reset"
   "sos_tb +test=regs"
   "sos_part_tb +seed=1"
-  "sos_part_tb +seed=2"
+  "sos_part_tb +seed=2 +test_mode=1"
 )
 
 # build
