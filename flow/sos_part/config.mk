@@ -40,9 +40,9 @@ export PDN_TCL = $(FLOW_DIR)/scripts/part_pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/grid_check.tcl
 
 # placement
-# Nets keep 15% below the load limit, since the slow corner's wires carry 12%
-# more capacitance than the flow's extraction.
 export PLACE_DENSITY = 0.55
+# nets keep 15% below the load limit, since the slow corner's wires carry 12%
+# more capacitance than the flow's extraction
 export CAP_MARGIN = 15
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
@@ -72,8 +72,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/part_antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # eco
-# The last hold misses are mended on extracted wires before the final report.
-# Its margin covers the difference between the flow's extraction and sign-off's.
+# The last hold misses are mended on extracted wires before the final report,
+# with a margin for what the two extractions still differ by.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/part_eco.tcl
 export ECO_HOLD_MARGIN = 0.05
 export ECO_SETUP_MARGIN = 0
