@@ -87,5 +87,7 @@ whole run (commit c820329, with ``--record``) wrote the figures below to
 Left unchecked: the drop is fed from all of the partition's TopMetal1 pins,
 which the top's straps cover, so the top's own drop comes on top of it.
 The DRC run leaves out the density rules, and the SRAM macros are black boxes
-to DRC and LVS. The antenna check reads the technology LEF's rules only,
-and the kit's stricter antenna deck was not run on the partition.
+to DRC and LVS. The antenna check reads the technology LEF's rules only.
+A stricter copy of the kit's antenna deck, which counts no diode that only a
+higher metal joins to a gate, was run on the partition's GDS by hand and
+found no marker (9 minutes).
