@@ -174,6 +174,11 @@ score maps and its 16 coherence factors have been divided. ``res_valid`` and
 ``res_data`` then stay unchanged until ``res_ready``. While a result waits,
 the next region can be loaded, but its compute phase does not start.
 
+Outputs are defined only where this page says so. ``res_data`` outside
+``res_valid``, ``cfg_rdata`` outside an acknowledged read, the partition's
+``psum_*`` sums outside ``psum_valid`` and ``scan_out`` in ``func`` may hold
+any value, and a user must not read them.
+
 Register port
 -------------
 
@@ -412,3 +417,9 @@ and pixel commands come at most once every eight cycles. Each pixel command
 gives exactly one ``psum_valid`` cycle, in the order of the commands and at a
 fixed latency, for both lanes together. A partition accepts no command and no
 load word while it is in reset, and the top sends neither then.
+
+A partition is reset only with the whole core domain. Its reset drops the
+commands in flight, which then give no ``psum_valid``, and leaves the window
+bases, channel positions and weights undefined, so the top sends them again
+before the next region. The bank contents survive, but a region is always
+loaded whole after a reset.
