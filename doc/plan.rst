@@ -168,6 +168,60 @@ is the index of the largest ``CF``, the lowest index on a tie. A region whose
 0 with ``CF`` 0). A region in which any delay was clamped sets the
 out-of-window flag, and ``CLAMP_COUNT`` adds its clamped delays.
 
+Pipeline
+--------
+
+A lane takes a pixel command at one edge and issues channel ``c`` ``c``
+cycles later. The table counts edges for one channel from its issue. The
+partition adds an input register before the lane and an output register
+after it, so ``psum_valid`` leaves the partition 31 cycles after
+``cmd_valid`` enters it, for both lanes together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - 1 to 2
+     - ``x - xc``, its square from byte products, ``+ z^2``
+   * - 3 to 8
+     - square root, three result bits a stage
+   * - 9
+     - path ``d = dT + dR``
+   * - 10
+     - scaled path ``t = d * SCALE``
+   * - 11
+     - sample index ``k`` and fraction ``f``
+   * - 12
+     - window position ``r = k - base``, clamp, ``r div 3`` and ``r mod 3``
+   * - 13
+     - bank address and bank bit registered beside the macros (read edge 0)
+   * - 14
+     - the selected macro samples the address, the bank bit is registered
+       again (read edge 1)
+   * - 15
+     - read data captured through the bank-select multiplexer (read edge 2)
+   * - 16
+     - sample pair selected by ``r mod 3`` (read edge 3)
+   * - 17 to 18
+     - interpolation (read edges 4 and 5)
+   * - 19 to 20
+     - apodization
+   * - 21
+     - ``S``, ``Q`` and ``C`` accumulated; the sums are complete after
+       channel 7
+
+Bank address to interpolated sample is five cycles, as with the 1024x64 bank;
+an assertion in the lane holds it in every simulation. In the top, a pixel
+command reaches the partitions two cycles after the sequencer issues it, the
+row sums reach ``u_combine`` four cycles after ``psum_valid``, the score maps
+are read three cycles later and written three cycles after that. A region's
+compute phase is 65,536 cycles, its load 2,052, and the drain from the last
+command to the last map write about 45, so the testbench's workload measures
+67,622 cycles from one descriptor to the next. ``u_cf`` starts after the last
+map write and offers the result about 350 cycles later, during the next
+region's load.
+
 Memories and the banked memory map
 ----------------------------------
 
