@@ -165,8 +165,10 @@ SIGNOFF_STEPS = signoff-part signoff-top check-withdrawn part-check top-check ch
 signoff-build:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_TARGETS)
 
-signoff_verdict = $(PYTHON_EXE) -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
-    print(f"signoff $(1): {verdict}"); sys.exit(verdict != "PASS")' $(SIGNOFF_OUT)/$(1)/report.json
+signoff_verdict = if [ -f $(SIGNOFF_OUT)/$(1)/report.json ]; then \
+    $(PYTHON_EXE) -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
+    print(f"signoff $(1): {verdict}"); sys.exit(verdict != "PASS")' $(SIGNOFF_OUT)/$(1)/report.json; \
+    else echo "signoff $(1): the run left no report"; exit 1; fi
 
 signoff-part:
 	-$(SIGNOFF) run signoff/sos_part.toml --out $(SIGNOFF_OUT)/sos_part -j $(SIGNOFF_THREADS)
