@@ -201,8 +201,9 @@ proc check_scan {spec limit} {
           set driven [$iterm getInst]
           if {$pin eq "SCD"} {
             set next $driven
-          } elseif {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$driven getMaster] getName]]} {
-            # repair buffers may stand between two flops of a chain
+          } elseif {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[$driven getMaster] getName]]} {
+            # repair buffers and hold delay cells may stand between two flops
+            # of a chain
             foreach output [$driven getITerms] {
               if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 lappend nets [$output getNet]
@@ -237,12 +238,14 @@ proc check_scan {spec limit} {
       puts "  chain $chain: $length flops"
     }
   }
+  # plain flops are named df* and latches dlh* or dll*, so that the delay
+  # cells of hold repair (dlygate*) are not taken for latches
   set flops 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[string match sg13g2_sdf* $name]} {
       incr flops
-    } elseif {[regexp {^sg13g2_(df|dl)} $name]} {
+    } elseif {[regexp {^sg13g2_(df|dlh|dll)} $name]} {
       lappend problems "[plain [$inst getName]] is no scan flop ($name)"
     }
   }
