@@ -31,7 +31,7 @@ FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,tracks.tcl fastroute.tcl scan_swa
 PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl top_regions.tcl \
     top_global_placed.tcl top_repeaters.tcl top_channel.tcl)
 CTS_SCRIPTS := $(addprefix flow/scripts/,cts_macros.tcl post_cts.tcl top_clock_trunk.tcl \
-    top_clock_balance.tcl top_clock_views.tcl top_post_cts.tcl)
+    top_clock_balance.tcl top_clock_groups.tcl top_clock_views.tcl top_post_cts.tcl)
 
 # a level's stamps leave out the other level's own scripts
 level_scripts = $(filter-out flow/scripts/$(if $(filter sos_part,$(1)),top,part)_%,$(2))
@@ -204,18 +204,32 @@ TOP_LOGS := $(abspath $(BUILD))/sos_top/logs/$(FLOW_PLATFORM)/sos_top/base
 
 top-cts: top-place
 	$(TOP_FLOW) cts
-	@$(MAKE) --no-print-directory $(TOP_LOGS)/4_cts_clock.log
+	@$(MAKE) --no-print-directory $(TOP_LOGS)/4_cts_report.log $(TOP_LOGS)/4_cts_clock.log
 
 top-route: top-cts
 	$(TOP_FLOW) route
 
-top-final: top-route
+# the eco runs inside the final report, which an edit of it starts again
+$(STAMPS)/sos_top-eco: FORCE
+	@$(STAMP) $@ $(addprefix flow/scripts/,top_eco.tcl top_parasitics.tcl top_clock_groups.tcl \
+	    top_clock_views.tcl top_channel.tcl)
+
+top-final: top-route $(STAMPS)/sos_top-eco
+	@if [ $(STAMPS)/sos_top-eco -nt $(TOP_LOGS)/6_report.log ]; then rm -fv $(TOP_LOGS)/6_report.log; fi
 	$(TOP_FLOW) finish
-	@$(MAKE) --no-print-directory $(TOP_LOGS)/6_final_clock.log
+	@$(MAKE) --no-print-directory $(TOP_LOGS)/6_final_report.log $(TOP_LOGS)/6_final_clock.log
+
+# stage reports, one corner a session
+$(TOP_LOGS)/%_report.log: $(TOP_RESULTS)/%.odb flow/scripts/top_report.tcl flow/scripts/top_parasitics.tcl
+	@for corner in slow fast; do \
+	    $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_report.tcl REPORT_STAGE=$* \
+	        RUN_LOG_NAME_STEM=$*_report_$$corner CORNERS=$$corner > /dev/null || exit 1; \
+	done
+	@grep -h "^REPORT" $(TOP_LOGS)/$*_report_slow.log $(TOP_LOGS)/$*_report_fast.log | tee $@
 
 # insertion and skew measured flat, one corner a session; the slow corner is
 # held to the limits
-$(TOP_LOGS)/%_clock.log: $(TOP_RESULTS)/%.odb flow/scripts/top_clock_report.tcl
+$(TOP_LOGS)/%_clock.log: $(TOP_RESULTS)/%.odb flow/scripts/top_clock_report.tcl flow/scripts/top_parasitics.tcl
 	@for corner in fast slow; do \
 	    $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_clock_report.tcl REPORT_STAGE=$* \
 	        RUN_LOG_NAME_STEM=$*_clock_$$corner CORNERS=$$corner \

@@ -1,8 +1,10 @@
 # A partition's abstract has no antenna areas, so the router's check takes a
 # long top wire from a partition output for one without a driver below it. A
-# diode beside each gate that such a wire reaches protects that gate.
+# diode beside each gate that such a wire reaches protects that gate, and
+# stays out of the central channel with the other logic.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set outside [$block findGroup logic_outside_channel]
 
 set diodes {}
 foreach inst [$block getInsts] {
@@ -25,6 +27,9 @@ foreach inst [$block getInsts] {
       [$cell findITerm A] connect $net
       $cell setLocation $x $y
       $cell setPlacementStatus PLACED
+      if {$outside ne "NULL"} {
+        $outside addInst $cell
+      }
       lappend diodes $name
     }
   }

@@ -5,129 +5,11 @@
 # early taps until the latest sink of every group that the trunk feeds arrives
 # with the latest of all, which keeps the whole within the partitions' own
 # spread of insertion.
-source [file join [file dirname [info script]] top_clock_views.tcl]
+source [file join [file dirname [info script]] top_clock_groups.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set fanout_limit $::env(CTS_CLUSTER_SIZE)
 set reach [expr {500.0 * $dbu}]
-set ::clock_taps {clk_south clk_north}
-
-proc pin_arrival {inst pin} {
-  get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise
-}
-
-proc output_pin {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getMTerm] getName]
-    }
-  }
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# the tap net or clock gate above a clock net, through the tree's buffers
-# and inverters, and the number of inverters on the way
-proc clock_origin {net} {
-  set inverters 0
-  while {[$net getName] ni $::clock_taps} {
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return [list "" $inverters]
-    }
-    set master [[$driver getMaster] getName]
-    if {[regexp {^sg13g2_s?lgcp_} $master]} {
-      return [list [$driver getName] $inverters]
-    }
-    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
-      return [list "" $inverters]
-    }
-    if {[string match sg13g2_inv_* $master]} {
-      incr inverters
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return [list [$net getName] $inverters]
-}
-
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
-# register arrivals by the tap or clock gate they hang from
-proc register_arrivals {} {
-  set arrivals [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-      set origin [lindex [clock_origin [[$inst findITerm CLK] getNet]] 0]
-      dict lappend arrivals $origin [pin_arrival $inst CLK]
-    }
-  }
-  return $arrivals
-}
-
-# registers by band, the gated ones included
-proc band_arrivals {} {
-  set block [ord::get_db_block]
-  set bands [dict create]
-  dict for {origin times} [register_arrivals] {
-    set inst [$block findInst $origin]
-    if {$inst ne "NULL" && [regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
-      set origin [lindex [clock_origin [[$inst findITerm CLK] getNet]] 0]
-    }
-    if {$origin in $::clock_taps} {
-      dict lappend bands $origin {*}$times
-    }
-  }
-  return $bands
-}
-
-# latest arrival in each group that the trunk feeds: a band's registers, its
-# partitions with the latest insertion of their views, and its score maps,
-# which are to lead their band's mean by SRAM_CLOCK_LEAD
-proc group_arrivals {} {
-  set block [ord::get_db_block]
-  set groups [dict create]
-  dict for {tap times} [band_arrivals] {
-    set latest [tcl::mathfunc::max {*}$times]
-    dict set groups $tap $latest
-    dict set spread $tap [expr {$latest - [mean $times]}]
-  }
-  foreach side {south north} {
-    set driver [$block findInst clk_parts_$side]
-    foreach iterm [[[$driver findITerm X] getNet] getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getType] eq "BLOCK"} {
-        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        lassign [partition_latency [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
-          [lindex $::env(CORNERS) 0] [get_property $pin slew_max_rise]] early late
-        set time [expr {[get_property $pin arrival_max_rise] + $late}]
-        if {![dict exists $groups clk_parts_$side] || $time > [dict get $groups clk_parts_$side]} {
-          dict set groups clk_parts_$side $time
-        }
-      }
-    }
-    set driver [$block findInst clk_maps_$side]
-    if {$driver ne "NULL"} {
-      set times {}
-      foreach iterm [[[$driver findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend times [pin_arrival [$iterm getInst] [[$iterm getMTerm] getName]]
-        }
-      }
-      dict set groups clk_maps_$side [expr {[tcl::mathfunc::max {*}$times] + $::env(SRAM_CLOCK_LEAD) \
-        + [dict get $spread clk_$side]}]
-    }
-  }
-  return $groups
-}
 
 # gated branches
 # The tree builder allows for the trees behind the clock gates only roughly.
@@ -177,7 +59,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     foreach candidate $candidates {
       lassign $candidate net net_tap arrival x y
       if {$net_tap eq $tap && abs($x - $gate_x) + abs($y - $gate_y) <= $reach \
-            && abs($arrival - $aim) < $best_error} {
+            && abs($arrival - $aim) < $best_error && [llength [$net getITerms]] <= $fanout_limit} {
         set best $net
         set best_error [expr {abs($arrival - $aim)}]
       }
@@ -196,37 +78,4 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
 }
 
-# groups against each other
-# stages go ahead of every group that is early on the latest group as first
-# measured, one a round, until it is within half a stage of that aim
-set stage_master sg13g2_buf_4
-set steps [dict create]
-set aim [tcl::mathfunc::max {*}[dict values [group_arrivals]]]
-for {set round 0} {$round < 24} {incr round} {
-  set added 0
-  dict for {driver time} [group_arrivals] {
-    set step [expr {[dict exists $steps $driver] ? [dict get $steps $driver] : 0.1}]
-    if {$aim - $time < $step / 2.0} {
-      continue
-    }
-    set inst [$block findInst $driver]
-    set before [pin_arrival $inst X]
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $stage_master -load_pins [get_pins $driver/A] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name ${driver}_delay -net_name ${driver}_delay
-    estimate_parasitics -placement
-    dict set steps $driver [expr {[pin_arrival $inst X] - $before}]
-    utl::info FLW 132 [format "round %d: stage ahead of %s, %.3f ns early, %.3f ns added" \
-      $round $driver [expr {$aim - $time}] [dict get $steps $driver]]
-    incr added
-  }
-  if {$added == 0} {
-    break
-  }
-}
-set report {}
-dict for {driver time} [group_arrivals] {
-  lappend report [format "%s %.3f" $driver $time]
-}
-utl::info FLW 131 "after $round round(s), latest arrival in ns: [join $report {, }]"
+line_up {estimate_parasitics -placement}

@@ -4,18 +4,15 @@
 # timing view gives.
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] top_clock_views.tcl]
+source [file join [file dirname [info script]] top_parasitics.tcl]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "4_cts"}]
 read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_stage_parasitics $stage
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {[string match {[56]_*} $stage] && $stage ne "5_1_grt"} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-} else {
-  estimate_parasitics -placement
-}
 set corner [lindex $::env(CORNERS) 0]
 set block [ord::get_db_block]
 

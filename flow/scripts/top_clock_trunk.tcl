@@ -14,7 +14,7 @@ set hop [expr {400.0 * $dbu}]
 
 # first row at or beyond y, searching up (1) or down (-1), where a buffer at x
 # stays inside a row, clear of every hard placement blockage and earlier
-# stage, and wholly inside or outside each region
+# stage, and wholly inside or outside each exclusive region
 proc free_place {x y direction} {
   set block [ord::get_db_block]
   set width [$::trunk_master getWidth]
@@ -54,6 +54,9 @@ proc free_place {x y direction} {
       }
     }
     foreach region [$block getRegions] {
+      if {[$region getRegionType] ne "EXCLUSIVE"} {
+        continue
+      }
       foreach box [$region getBoundaries] {
         set overlaps [expr {$left < [$box xMax] && $left + $width > [$box xMin] && $row_y < [$box yMax] && $top > [$box yMin]}]
         set inside [expr {$left >= [$box xMin] && $left + $width <= [$box xMax] && $row_y >= [$box yMin] && $top <= [$box yMax]}]
@@ -82,14 +85,6 @@ proc add_stage {name x y direction input} {
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
-  set channel [$block findGroup central_repeaters]
-  if {$channel ne "NULL"} {
-    foreach region [[$channel getRegion] getBoundaries] {
-      if {$left >= [$region xMin] && $left < [$region xMax] && $bottom >= [$region yMin] && $bottom < [$region yMax]} {
-        $channel addInst $inst
-      }
-    }
-  }
   lappend ::trunk_stages $name
   return $output
 }
@@ -213,19 +208,23 @@ foreach side {south north} {
   }
 }
 global_connect
+source [file join [file dirname [info script]] top_channel.tcl]
 utl::info FLW 114 [format "trunk of %d buffers, hub at %.2f um" \
   [llength $::trunk_stages] [expr {$hub_y / double($dbu)}]]
 
 # tree builder
 # The gated clocks get their trees first, so that the band trees built next
 # from the taps allow for the gate and the tree behind each clock gate. The
-# trunk is left as built.
+# trunk is left as built. The gated trees are made of buffers alone, because
+# the flow copies the clock network's inverters out to their loads after this
+# script, which took leaves of inverter trees over the fanout limit.
 set gated {}
 foreach inst [$block getInsts] {
   if {[regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
     lappend gated [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+set buffers [lsort -unique [lmap cell [get_lib_cells */sg13g2_buf_*] {get_name $cell}]]
 set cluster_size [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE)]
-clock_tree_synthesis {*}$cluster_size -clk_nets $gated
+clock_tree_synthesis {*}$cluster_size -buf_list $buffers -clk_nets $gated
 set ::env(CTS_ARGS) [list {*}$cluster_size -clk_nets [concat $tree_nets $taps]]

@@ -54,6 +54,11 @@ export PLACE_DENSITY = 0.55
 # drawn before the flow would add them, and would leave them stranded
 export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 0
+# Repairs keep a fifth of the load and slew limits in hand, since the routed
+# wires of the long band and channel nets come out that much over the
+# estimates, with the slow corner's capacitance 12% over nominal.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_global_placed.tcl
 export SCAN_CHAINS = clk 16 7 reg_clk 23 1
@@ -78,6 +83,14 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# eco
+# extracted slack and limits are repaired on the routed layout before the
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_eco.tcl
+export ECO_HOLD_MARGIN = 0.05
+export ECO_SETUP_MARGIN = 0
 
 # finishing
 # decap cells break rule M1.b once routed, so only fillers are placed
