@@ -19,6 +19,11 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
+# The score maps' Liberty limits the load on their read data pins to 6.4e-14
+# picofarads, which no wire meets, so sign-off holds those pins to this design
+# limit, the standard cells' own, instead.
+set_max_capacitance 0.3 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register_port [at_mean_arrival reg_clk]

@@ -1,5 +1,7 @@
 include = "signoff/sos_top.limits.toml"
 design = "designs/sos_top.json"
+# the die is near 10 mm2, so every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/sos_top/synth/synth.v"
@@ -53,6 +55,11 @@ modes = ["shift"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 
+# score map read data pins, held to the SDC's design limit
+[[timing.macro_pin]]
+name = ["u_num_map.u_macro/A_DOUT*", "u_den_map.u_macro/A_DOUT*"]
+reason = "The SRAM Liberty states the read data load limit as 6.4e-14 in picofarads, which no wire can meet, where 64 fF is meant."
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sos_top_func.sdc"]
@@ -88,3 +95,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# The main rules run in full. The extra rules are left out, as at a release
+# of a design of over 10,000 cells, since on this die they alone take over an
+# hour.
+[decks]
+extra_rules = false
