@@ -157,5 +157,6 @@ tool-versions:
 	@$(TOOL_VERSION_CMDS)
 
 include scripts/checks.mk
+include scripts/handoff.mk
 
 FORCE:

@@ -1,0 +1,231 @@
+set step $::env(HANDOFF_STEP)
+set name $::env(HANDOFF_NAME)
+set out $::env(HANDOFF_OUT)
+file mkdir $out
+read_db $::env(HANDOFF_DB)
+
+switch $step {
+  parasitics {
+    # The rules give nominal capacitance, and each corner scales it by the
+    # same factor as the flow's own extraction (slow 12% up, fast 12% down).
+    extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
+    set nominal [file join $out $name.nominal.spef]
+    write_spef $nominal
+    set source [open $nominal]
+    set text [read $source]
+    close $source
+    file delete $nominal
+    foreach {corner scale} $::env(HANDOFF_SCALES) {
+      if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled] != 1} {
+        puts "handoff: $nominal does not state its capacitance in 1 PF"
+        exit 1
+      }
+      set target [open [file join $out ${name}_$corner.spef] w]
+      puts -nonewline $target $scaled
+      close $target
+    }
+  }
+
+  timing {
+    set corner $::env(HANDOFF_CORNER)
+    define_corners $corner
+    foreach library $::env(HANDOFF_LIBS) {
+      read_liberty -corner $corner $library
+    }
+    read_spef -corner $corner $::env(HANDOFF_SPEF)
+
+    # The model would count the clock port's driving cell into every arc, so
+    # the layout's constraints are read without their driving cells.
+    set source [open $::env(HANDOFF_SDC)]
+    set filtered [file join $out ${name}_$corner.model.sdc]
+    set target [open $filtered w]
+    foreach line [split [read $source] "\n"] {
+      if {![string match set_driving_cell* $line]} {
+        puts $target $line
+      }
+    }
+    close $source
+    close $target
+    set ::clock_tree_built 1
+    read_sdc $filtered
+    file delete $filtered
+    set_propagated_clock [all_clocks]
+
+    # clock insertion that the model carries
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set arrivals [lsort -real $arrivals]
+    puts [format "handoff: %s %s clock insertion %.3f to %.3f ns at %d register clock pins" \
+      $name $corner [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals]]
+
+    set_clock_latency -source 0 [all_clocks]
+    write_timing_model -scene $corner [file join $out ${name}_$corner.lib]
+  }
+
+  abstract {
+    # Metal1 to Metal5 are closed over the whole die. TopMetal1 holds the
+    # supply straps, which the chip reaches from TopMetal2, so every strap
+    # becomes a pin, including those drawn over the partitions after the grid,
+    # and only the shapes of other nets stay as obstructions.
+    set lef [file join $out $name.lef]
+    write_abstract_lef -bloat_occupied_layers $lef.closed
+    write_abstract_lef -bloat_factor 0 $lef.exact
+
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set straps {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal1"} {
+            dict lappend straps [$net getName] [lmap value [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]] {
+              format %.3f [expr {$value / $dbu}]
+            }]
+          }
+        }
+      }
+    }
+
+    # pin shapes of the supplies and the TopMetal1 obstructions
+    set source [open $lef.exact]
+    set exact [split [read $source] "\n"]
+    close $source
+    set pins {}
+    set obstructions {}
+    set pin ""
+    set section ""
+    set layer ""
+    foreach line $exact {
+      if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        set section pin
+      } elseif {[regexp {^\s*OBS\s*$} $line]} {
+        set section obstruction
+      } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      } elseif {$layer eq "TopMetal1" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+        set box [lmap value [list $x0 $y0 $x1 $y1] { format %.3f $value }]
+        if {$section eq "pin" && [dict exists $straps $pin]} {
+          dict lappend pins $pin $box
+        } elseif {$section eq "obstruction"} {
+          lappend obstructions $box
+        }
+      }
+    }
+    set problems {}
+    foreach net [dict keys $straps] {
+      if {![dict exists $pins $net]} {
+        lappend problems "supply $net has no pin"
+      }
+    }
+
+    # a shape that lies within a strap is part of it
+    proc within {box boxes} {
+      lassign $box x0 y0 x1 y1
+      foreach other $boxes {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$x0 >= $ox0 && $y0 >= $oy0 && $x1 <= $ox1 && $y1 <= $oy1 && $box ne $other} {
+          return 1
+        }
+      }
+      return 0
+    }
+    set all_straps [concat {*}[dict values $straps]]
+    set kept {}
+    foreach box $obstructions {
+      if {$box ni $all_straps && ![within $box $all_straps]} {
+        lappend kept $box
+      }
+    }
+    dict for {net boxes} $pins {
+      set shapes [lsort -real -index 0 [lsort -unique [concat $boxes [dict get $straps $net]]]]
+      dict set pins $net [lmap box $shapes {
+        if {[within $box $shapes]} continue
+        set box
+      }]
+    }
+    foreach box $kept {
+      lassign $box x0 y0 x1 y1
+      foreach strap $all_straps {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$x0 < $sx1 && $sx0 < $x1 && $y0 < $sy1 && $sy0 < $y1} {
+          lappend problems "TopMetal1 obstruction $box crosses the strap $strap"
+        }
+      }
+    }
+
+    # the closed abstract with those pins and obstructions on TopMetal1
+    set source [open $lef.closed]
+    set closed [split [read $source] "\n"]
+    close $source
+    set target [open $lef w]
+    set pin ""
+    set obstruction 0
+    set layer ""
+    foreach line $closed {
+      set skip 0
+      if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        set layer ""
+      } elseif {[regexp {^\s*OBS\s*$} $line]} {
+        set obstruction 1
+        set pin ""
+        set layer ""
+      } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
+        if {[llength $kept] > 0} {
+          puts $target "    LAYER TopMetal1 ;"
+          foreach box $kept {
+            puts $target "     RECT  [join $box { }] ;"
+          }
+        }
+        set obstruction 0
+      } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        if {$layer in {TopVia2 TopMetal2}} {
+          lappend problems "the layout uses $layer"
+        }
+        if {$layer eq "TopMetal1" && $obstruction} {
+          set skip 1
+        } elseif {$layer eq "TopMetal1" && [dict exists $pins $pin]} {
+          puts $target $line
+          foreach box [dict get $pins $pin] {
+            puts $target "        RECT  [join $box { }] ;"
+          }
+          set skip 1
+        }
+      } elseif {[regexp {^\s*(RECT|POLYGON)\s} $line] && $layer eq "TopMetal1" && ($obstruction || [dict exists $pins $pin])} {
+        set skip 1
+      }
+      if {!$skip} {
+        puts $target $line
+      }
+    }
+    close $target
+    file delete $lef.closed $lef.exact
+
+    # read back, which stops on a statement the reader does not take
+    read_lef $lef
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL" || [llength [$master getMTerms]] != [llength [$block getBTerms]]} {
+      lappend problems "$name.lef does not read back with every pin of the block"
+    }
+
+    dict for {net boxes} $pins {
+      puts "handoff: $name.lef: $net has [llength $boxes] TopMetal1 pin shapes"
+    }
+    puts "handoff: $name.lef: [llength $kept] TopMetal1 obstructions"
+    if {[llength $problems] > 0} {
+      foreach problem [lrange $problems 0 9] {
+        puts "handoff: $problem"
+      }
+      file delete $lef
+      exit 1
+    }
+  }
+
+  default {
+    puts "handoff: no step named $step"
+    exit 1
+  }
+}
