@@ -93,8 +93,7 @@ proc group_arrivals {} {
     dict set spread $tap [expr {$latest - [mean $times]}]
   }
   foreach side {south north} {
-    set driver [$block findInst clk_parts_$side]
-    foreach iterm [[[$driver findITerm X] getNet] getITerms] {
+    foreach iterm [[$block findNet clk_parts_$side] getITerms] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] getType] eq "BLOCK"} {
         set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
@@ -106,10 +105,10 @@ proc group_arrivals {} {
         }
       }
     }
-    set driver [$block findInst clk_maps_$side]
-    if {$driver ne "NULL"} {
+    set net [$block findNet clk_maps_$side]
+    if {$net ne "NULL"} {
       set times {}
-      foreach iterm [[[$driver findITerm X] getNet] getITerms] {
+      foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
           lappend times [pin_arrival [$iterm getInst] [[$iterm getMTerm] getName]]
         }
@@ -139,12 +138,12 @@ proc line_up {refresh} {
       if {$aim - $time < $step / 2.0} {
         continue
       }
-      set inst [$block findInst $driver]
+      set inst [driver_of [$block findNet $driver]]
       set before [pin_arrival $inst X]
       lassign [$inst getLocation] x y
-      insert_buffer -buffer_cell $stage_master -load_pins [get_pins $driver/A] \
+      insert_buffer -buffer_cell $stage_master -load_pins [get_pins [$inst getName]/A] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name ${driver}_delay -net_name ${driver}_delay
+        -buffer_name ${driver}_stage -net_name ${driver}_staged
       eval $refresh
       dict set steps $driver [expr {[pin_arrival $inst X] - $before}]
       utl::info FLW 132 [format "round %d: stage ahead of %s, %.3f ns early, %.3f ns added" \
@@ -164,11 +163,11 @@ proc line_up {refresh} {
     if {$aim - $time < 0.25 * $step} {
       continue
     }
-    set inst [$block findInst $driver]
+    set inst [driver_of [$block findNet $driver]]
     set best [[$inst getMaster] getName]
     set best_gap [expr {abs($aim - $time)}]
     foreach master $weaker {
-      replace_cell $driver $master
+      replace_cell [$inst getName] $master
       eval $refresh
       set gap [expr {abs($aim - [dict get [group_arrivals] $driver])}]
       if {$gap < $best_gap} {
@@ -176,7 +175,7 @@ proc line_up {refresh} {
         set best_gap $gap
       }
     }
-    replace_cell $driver $best
+    replace_cell [$inst getName] $best
     eval $refresh
     utl::info FLW 133 [format "%s driven by %s, %.3f ns from the aim" $driver $best $best_gap]
   }

@@ -73,11 +73,11 @@ proc free_place {x y direction} {
 }
 
 # a fixed buffer near x y driven by the given net; returns its output net,
-# which takes the buffer's name
+# which takes the given name, and the buffer is named after it
 proc add_stage {name x y direction input} {
   set block [ord::get_db_block]
   lassign [free_place $x $y $direction] left bottom orient
-  set inst [odb::dbInst_create $block $::trunk_master $name]
+  set inst [odb::dbInst_create $block $::trunk_master ${name}_driver]
   $inst setOrient $orient
   $inst setLocation $left $bottom
   $inst setPlacementStatus FIRM
@@ -85,7 +85,7 @@ proc add_stage {name x y direction input} {
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
-  lappend ::trunk_stages $name
+  lappend ::trunk_stages ${name}_driver
   return $output
 }
 

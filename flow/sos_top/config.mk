@@ -76,6 +76,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_post_cts.tcl
 export SRAM_CLOCK_LEAD = 0.3
 export HOLD_SLACK_MARGIN = 0.1
+# the long band nets come out slower once routed than their estimates, so the
+# repairs before routing keep 0.1 ns of setup in hand
+export SETUP_SLACK_MARGIN = 0.1
 export CLOCK_LIMITS = 5.1 0.7
 
 # routing
@@ -90,7 +93,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_eco.tcl
 export ECO_HOLD_MARGIN = 0.05
-export ECO_SETUP_MARGIN = 0
+export ECO_SETUP_MARGIN = 0.05
 
 # finishing
 # decap cells break rule M1.b once routed, so only fillers are placed
