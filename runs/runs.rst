@@ -154,3 +154,27 @@ is in the file named in the last column.
      - 0
      - 382,053
      - ``sos_part_signoff.rst``
+   * - signoff-3
+     - 2026-12-20
+     - 39d528d
+     - sos_part
+     - whole sign-off: FAIL (a pending row with nothing under it)
+     - +0.572
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 382,053
+     - ``sos_part_signoff.rst``
+   * - signoff-4
+     - 2026-12-20
+     - 702951f
+     - sos_part
+     - whole sign-off: PASS
+     - +0.572
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 382,053
+     - ``sos_part_signoff.rst``
