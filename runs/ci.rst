@@ -1,0 +1,124 @@
+CI dry run
+==========
+
+CI was run as it runs on a landing, twice: in a fresh clone of ``main`` with
+no build folder, the locked sign-off limits beside the clone without write
+permission, and ``bash .ci/run`` with ``CI=true``, no standard input and a
+cleared environment. Only the variables that the installed tools read were
+passed on (``PATH``, ``PDK_ROOT``, ``PDK``, ``FLOW_HOME``, ``PYTHON_EXE``,
+``PYENV_ROOT``, ``LANG`` and the certificate paths), with a new, empty
+``HOME``. Other layout and sign-off runs shared the machine, at a load average
+of 8 to 15 on its 15 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - steps passed
+     - steps failed
+     - duration
+   * - ea45637
+     - 13
+     - 0
+     - 837 s
+   * - bd40ca1
+     - 13
+     - 0
+     - 872 s
+
+Steps
+-----
+
+The steps of the first run are listed in the order of ``make ci``, each with
+the time from the start of ``.ci/run`` at which it had finished. The mutants
+run beside the other steps from the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - finished after
+   * - ``signoff-design-part``
+     - lock, design and bench pass (bench 49 s)
+     - 56 s
+   * - ``synth``
+     - ``sos_part`` 18,516 cells, ``sos_top`` 15,037 cells
+     - 70 s
+   * - ``check-withdrawn``
+     - pass, 352 files, and the planted 1024x64 netlist fails
+     -
+   * - ``part-check``
+     - the partition's flow through detailed placement, then the floorplan
+       check passes all six items (utilization 53.03%)
+     - 111 s
+   * - ``part-check-planted``
+     - the flipped macro is caught
+     -
+   * - ``check-global-place`` and its planted faults
+     - pass, and all four faults are caught for their own reason
+     -
+   * - ``equiv-part`` and its planted case
+     - equal to the RTL, and the swapped bits are found
+     - 136 s
+   * - ``checks-planted``
+     - the extra read stage, the open scan enable and the unreset valid are
+       caught
+     - 191 s
+   * - ``signoff-early-part``
+     - partial, 4 checks pass, on the placed DEF
+     - 231 s
+   * - ``signoff-early-top``
+     - partial, 4 checks pass, on the synthesized netlist
+     - 264 s
+   * - ``signoff-mutants-top``
+     - lock, design, bench (97 s) and mutants (830 s) pass
+     - 836 s
+
+The last lines of the first run were these::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        14 of 14 items passed, 97 s
+    PASS  mutants      2 of 2 items passed, 830 s
+            note: survivor 10 (all): rtl/sos_txgeo.sv:74: 'step == '0' inverted in 'if (step == '0) begin', in the logic of u_txgeo.ready
+            note: survivor 17 (all): rtl/sos_lane.sv:396: u_part0.u_lane0.last_channel stuck at 1
+            note: survivor 19 (all): rtl/sos_cf.sv:85: the case match for 'CHECK: begin' stuck at 0, in the logic of u_cf.step
+            note: survivor 94 (control): rtl/sos_combine.sv:256: u_combine.write_last stuck at 0 in ...
+            note: survivor 95 (control): rtl/sos_lane.sv:122: u_part2.u_lane1.depth_take stuck at 1 ...
+            note: survivor 97 (control): rtl/sos_combine.sv:90: u_combine.part_valid is never reset
+            note: survivor 106 (control): rtl/sos_seq.sv:199: '~config_first' stuck at 1, in the logic of u_seq.channel_send
+    figures: bench_region_cycles=67622
+    SIGNOFF PARTIAL sos_top (not signed off): 4 passed; not run: coverage, gatesim, ...
+    ci: 13 passed, 0 failed
+
+The second run, on the commit that also holds ``make handoff`` and the top's
+routed flow, passed the same steps with the same seven survivors. Its other
+steps were done after 272 s and its mutants took 865 s, at a load average of
+13 to 15, and it ended with ``ci: 13 passed, 0 failed`` after 872 s.
+
+Findings
+--------
+
+No step failed. The mutants set the duration: all other steps were done after
+264 s, and the mutants alone took 830 s at four threads (865 s in the second
+run). CI therefore stays within the aim of 20 minutes by about five minutes,
+and far within the limit of 180. Seven mutants survived, all noted and none failing the run.
+
+The top's early sign-off run reads the synthesized netlist, and CI builds the
+partition only as far as placement, so no timing view of ``sos_part`` exists
+in CI. The run says so::
+
+    note: there is no Liberty yet for sos_part (build/sos_part/views/sos_part_slow.lib), so its
+    paths, unconstrained endpoints and unclocked registers were not judged
+
+The top's constraints are therefore checked in CI only on paths that stay in
+the top.
+
+What was not checked
+--------------------
+
+Both runs used the tools and packages that are installed on this machine, so
+a missing install step in ``.ci/run`` would not show. The environment that was
+passed on is the one that the tools were seen to need here, not a copy of the
+landing's own.
