@@ -25,14 +25,18 @@ Hand-off views
    * - netlist
      - ``sos_top.v``, ``sos_part.v`` (the partition, used four times)
    * - parasitics
-     - ``sos_top.spef`` and ``sos_part.spef`` per corner
+     - ``sos_top_{slow,typ,fast}.spef`` and ``sos_part_{slow,typ,fast}.spef``
    * - constraints
-     - ``sos_top_func.sdc``, ``sos_top_shift.sdc``
+     - ``sos_top_func.sdc``, ``sos_top_shift.sdc``; they take the port
+       budgets from the mean clock arrival through the sign-off command's
+       helper (``/opt/signoff/sdc.tcl``), which the reading tool must have
    * - partition abstracts
      - ``sos_part.lef`` (TopMetal1 open apart from its supply pins),
        ``sos_part_{slow,typ,fast}.lib``
    * - memory map
      - ``plan.rst``, "Memories and the banked memory map"
+   * - list of files
+     - ``manifest.txt``, with the size and SHA-256 of each file
 
 Placement in the chip
 ---------------------
