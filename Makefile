@@ -33,7 +33,7 @@ TOP_EARLY_INPUT = $(TOP_SYNTH)/synth.v
 include flow/flow.mk
 
 .PHONY: all tech check-withdrawn synth synth-part synth-top sim \
-        signoff-design signoff-design-part signoff-design-top signoff-mutants-top \
+        signoff-design signoff-design-part signoff-design-top signoff-mutants-top signoff-mutants-part \
         signoff-early signoff-early-part signoff-early-top ci tool-versions FORCE
 
 all: synth check-withdrawn $(FLOW_TARGETS)
@@ -102,11 +102,15 @@ signoff-design-top:
 signoff-design-part:
 	$(SIGNOFF) run signoff/sos_part.toml --only lock,design,bench -j $(SIGNOFF_THREADS)
 
+# coverage joins from the RTL freeze on
+signoff-mutants-part:
+	$(SIGNOFF) run signoff/sos_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS)
+
 signoff-design: signoff-design-top signoff-design-part
 
 # the partition's RTL is mutated where the top's testbench runs it
 signoff-mutants-top:
-	$(SIGNOFF) run signoff/sos_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run signoff/sos_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS)
 
 signoff-early-part: $(PART_EARLY_INPUT)
 	$(SIGNOFF) run signoff/sos_part.toml --early $(PART_EARLY_INPUT)
@@ -119,8 +123,8 @@ signoff-early: signoff-early-part signoff-early-top
 # continuous integration: every step runs, and the last line counts them
 # The mutants take most of the run, so they go on beside the other steps and
 # their log is shown at the end.
-CI_BACKGROUND_STEPS = signoff-mutants-top
-CI_STEPS = signoff-design-part synth check-withdrawn $(CI_FLOW_TARGETS) \
+CI_BACKGROUND_STEPS = signoff-mutants-top signoff-mutants-part
+CI_STEPS = synth check-withdrawn $(CI_FLOW_TARGETS) \
            check-global-place check-global-place-planted equiv-part equiv-part-planted \
            checks-planted signoff-early-part signoff-early-top
 CI_LOGS := $(BUILD)/ci
