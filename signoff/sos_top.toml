@@ -15,6 +15,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "sos_part"
 lef = "build/sos_part/views/sos_part.lef"
 gds = "build/sos_part/views/sos_part.gds"
+report = "build/signoff/sos_part/report.json"
 lib = { slow = "build/sos_part/views/sos_part_slow.lib", typical = "build/sos_part/views/sos_part_typ.lib", fast = "build/sos_part/views/sos_part_fast.lib" }
 
 # drivers and loads of the pins that the locked budgets leave out

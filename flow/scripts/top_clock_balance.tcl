@@ -78,4 +78,38 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
 }
 
+# long taps
+# The tree builder puts the root of a band's tree at the middle of its sinks,
+# which can lie far along the band from the tap's driver at the channel's end.
+# A trunk net that carries more than 60% of the design's load limit on the
+# placement estimate gets a repeater halfway to the middle of its loads,
+# since routed tap nets came out half as heavy again.
+set load_limit 0.3
+foreach name {clk_south clk_north clk_maps_south clk_parts_south clk_parts_north} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {[get_property [get_nets $name] capacitance] < 0.6 * $load_limit} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  lassign [$driver getLocation] x y
+  set x [expr {($x + [mean $xs]) / 2.0 / $dbu}]
+  set y [expr {($y + [mean $ys]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net $name -location [list $x $y] \
+    -buffer_name ${name}_repeater -net_name ${name}_repeated
+  utl::info FLW 134 [format "%s gets a repeater at %.0f %.0f um" $name $x $y]
+}
+estimate_parasitics -placement
+
 line_up {estimate_parasitics -placement}

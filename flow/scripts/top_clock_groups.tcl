@@ -49,6 +49,23 @@ proc clock_origin {net} {
   return [list [$net getName] $inverters]
 }
 
+# the pins that a net reaches through buffers
+proc net_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      lappend sinks {*}[net_sinks [[$inst findITerm X] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
@@ -93,7 +110,7 @@ proc group_arrivals {} {
     dict set spread $tap [expr {$latest - [mean $times]}]
   }
   foreach side {south north} {
-    foreach iterm [[$block findNet clk_parts_$side] getITerms] {
+    foreach iterm [net_sinks [$block findNet clk_parts_$side]] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] getType] eq "BLOCK"} {
         set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
@@ -108,10 +125,8 @@ proc group_arrivals {} {
     set net [$block findNet clk_maps_$side]
     if {$net ne "NULL"} {
       set times {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend times [pin_arrival [$iterm getInst] [[$iterm getMTerm] getName]]
-        }
+      foreach iterm [net_sinks $net] {
+        lappend times [pin_arrival [$iterm getInst] [[$iterm getMTerm] getName]]
       }
       dict set groups clk_maps_$side [expr {[tcl::mathfunc::max {*}$times] + $::env(SRAM_CLOCK_LEAD) \
         + [dict get $spread clk_$side]}]
@@ -123,8 +138,8 @@ proc group_arrivals {} {
 # Stages go ahead of every group that is early on the latest group as first
 # measured, one a round, until it is within half a stage of that aim. A group
 # then still early by more than a quarter stage gets the weaker tap driver
-# that brings it nearest. The given command brings the parasitics up to date
-# after each change.
+# that brings it nearest, as long as its edge stays within 0.15 ns. The given
+# command brings the parasitics up to date after each change.
 proc line_up {refresh} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -156,6 +171,7 @@ proc line_up {refresh} {
   }
 
   set weaker {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+  set slew_limit 0.15
   set groups [group_arrivals]
   set aim [tcl::mathfunc::max {*}[dict values $groups]]
   dict for {driver time} $groups {
@@ -170,7 +186,8 @@ proc line_up {refresh} {
       replace_cell [$inst getName] $master
       eval $refresh
       set gap [expr {abs($aim - [dict get [group_arrivals] $driver])}]
-      if {$gap < $best_gap} {
+      set slew [get_property [get_pins [$inst getName]/X] slew_max_rise]
+      if {$gap < $best_gap && $slew <= $slew_limit} {
         set best $master
         set best_gap $gap
       }

@@ -225,6 +225,7 @@ foreach inst [$block getInsts] {
   }
 }
 set buffers [lsort -unique [lmap cell [get_lib_cells */sg13g2_buf_*] {get_name $cell}]]
-set cluster_size [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE)]
+set cluster_size [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_buffer_max_cap_derate $::env(CTS_CAP_DERATE)]
 clock_tree_synthesis {*}$cluster_size -buf_list $buffers -clk_nets $gated
 set ::env(CTS_ARGS) [list {*}$cluster_size -clk_nets [concat $tree_nets $taps]]

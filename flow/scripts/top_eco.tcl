@@ -57,7 +57,7 @@ global_route -start_incremental
 line_up {}
 
 open_channel
-repair_design
+repair_design_helper
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_pin_swap -verbose
 close_channel
 detailed_placement

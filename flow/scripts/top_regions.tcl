@@ -6,6 +6,13 @@
 # placement. The bands are lifted again after it.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+
+# port buffers
+# Every switching port gets a buffer of its own here, ahead of the labelling,
+# so that the buffer takes the band of the logic behind it. The flow's own
+# port buffering (DONT_BUFFER_PORTS) is left out for that reason.
+buffer_ports
+
 set lower {}
 set upper {}
 set parts {}
@@ -95,6 +102,41 @@ foreach net [$block getNets] {
   }
 }
 
+# read data capture
+# the registers that take a score map's read data stand in a strip along the
+# map's pin edge, outside its halo, since the read leaves them little more
+# than a nanosecond
+set dbu [$block getDbUnitsPerMicron]
+set capture {}
+set strips {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
+    continue
+  }
+  set box [$inst getBBox]
+  set y0 [$box yMax]
+  foreach blockage [$block getBlockages] {
+    set halo [$blockage getBBox]
+    if {![$blockage isSoft] && [$halo xMin] <= [$box xMin] && [$halo xMax] >= [$box xMax]
+        && [$halo yMin] <= [$box yMin] && [$halo yMax] >= [$box yMax]} {
+      set y0 [expr {max($y0, [$halo yMax])}]
+    }
+  }
+  dict set strips [$inst getName] [list [$box xMin] $y0 [$box xMax] [expr {$y0 + round(60.0 * $dbu)}]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set register [$load getInst]
+      if {[string match sg13g2_sdf* [[$register getMaster] getName]]} {
+        dict set capture $register [$inst getName]
+      }
+    }
+  }
+}
+
 set south [odb::dbRegion_create $block south_band]
 odb::dbBox_create $south [$core xMin] [$core yMin] [$core xMax] $south_top
 set south_group [odb::dbGroup_create $south south_cells]
@@ -109,10 +151,18 @@ foreach {side y0 y1} [list south [$core yMin] $south_top north $north_bottom [$c
   dict set groups ${side}_mouth [odb::dbGroup_create $region ${side}_mouth_cells]
 }
 
+dict for {map strip} $strips {
+  set region [odb::dbRegion_create $block [string map {. _} $map]_capture]
+  odb::dbBox_create $region {*}$strip
+  dict set groups $map [odb::dbGroup_create $region [string map {. _} $map]_capture_cells]
+}
+
 set counts {south 0 north 0 south_mouth 0 north_mouth 0}
 foreach inst $movable {
   set half south
-  if {[dict exists $mouth $inst]} {
+  if {[dict exists $capture $inst]} {
+    set half [dict get $capture $inst]
+  } elseif {[dict exists $mouth $inst]} {
     set half [dict get $mouth $inst]_mouth
   } elseif {[dict exists $label $inst]} {
     set half [dict get $label $inst]

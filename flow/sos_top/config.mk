@@ -50,8 +50,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/scripts/top_part_straps.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
-# ports get no buffer of their own: the bands that guide global placement are
-# drawn before the flow would add them, and would leave them stranded
+# top_regions.tcl buffers the ports before it draws the bands, so that the
+# buffers join them; the flow's own port buffers would come after the bands
+# and be left stranded
 export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 0
 # Repairs keep a fifth of the load and slew limits in hand, since the routed
@@ -71,6 +72,9 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/top_channel.tcl
 # sinks, the cells' fanout limit. The partitions' insertion comes from their
 # timing views.
 export CTS_CLUSTER_SIZE = 8
+# tree cells drive at most 85% of their load limit, since the widest branches
+# of the band trees came out 5% over it once routed
+export CTS_CAP_DERATE = 0.85
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_post_cts.tcl
