@@ -61,6 +61,22 @@ output_ns = [0.0, 9.0]
 name = ["u_num_map.u_macro/A_DOUT*", "u_den_map.u_macro/A_DOUT*"]
 reason = "The SRAM Liberty states the read data load limit as 6.4e-14 in picofarads, which no wire can meet, where 64 fF is meant."
 
+# inputs that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "The register port takes byte addresses of 32-bit registers, and the interface ignores address bits 1:0."
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "No register is wider than 18 bits, so write data bits 31:18 reach no register."
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[5]", "desc_data[6]", "desc_data[7]", "desc_data[8]", "desc_data[9]", "desc_data[10]", "desc_data[11]", "desc_data[12]", "desc_data[13]", "desc_data[14]", "desc_data[15]"]
+reason = "Descriptor bits 15:5 are not used by the interface's descriptor format."
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sos_top_func.sdc"]
