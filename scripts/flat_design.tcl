@@ -42,7 +42,19 @@ foreach block $blocks {
 }
 
 # a net that no file describes would be timed as an ideal wire
-# Tie cells drive constants, so their nets may go without.
+# Tie cells drive constants, and an input port that nothing reads drives no
+# wire, so their nets may go without.
+proc unread_port {name} {
+  set port [get_ports -quiet $name]
+  if {$port eq "" || [get_property $port direction] ne "input"} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} {
+    return 1
+  }
+  return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0}]
+}
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers\.(.*?)Found} $text -> count listed]} {
   puts "$check_name: the parasitics' annotation was not reported"
@@ -51,9 +63,13 @@ if {![regexp {Found (\d+) unannotated drivers\.(.*?)Found} $text -> count listed
 }
 set unannotated {}
 foreach name [split [string trim $listed] "\n"] {
-  set pin [get_pins -quiet [string trim $name]]
+  set name [string trim $name]
+  if {[unread_port $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
   if {$pin eq "" || ![string match *_tie* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend unannotated [string trim $name]
+    lappend unannotated $name
   }
 }
 if {[llength $unannotated] > 0} {
