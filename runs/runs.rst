@@ -178,3 +178,64 @@ is in the file named in the last column.
      - 0
      - 382,053
      - ``sos_part_signoff.rst``
+   * - cts-1
+     - 2026-12-20
+     - f63ca24
+     - sos_top
+     - clock tree, own trunk (placement estimate)
+     - -0.082
+     - -0.2
+     - +0.101 (fast)
+     - -
+     - -
+     - -
+     - ``sos_top_clock.rst``
+   * - route-1
+     - 2026-12-20
+     - ec4d95f
+     - sos_top
+     - GDS, no repair after routing
+     - -0.400
+     - -1.086
+     - -0.043 (fast)
+     - 210 tracks over the adjusted capacity
+     - 0
+     - 529,165
+     - ``sos_top_routing.rst``
+   * - route-2
+     - 2026-12-20
+     - bd40ca1
+     - sos_top
+     - GDS, repair and clock line-up after routing
+     - +0.036
+     - 0
+     - +0.092 (fast)
+     - 1,786 tracks over the adjusted capacity, none over the raw tracks
+     - 0
+     - 493,146
+     - ``sos_top_routing.rst``
+   * - top-signoff-2
+     - 2026-12-20
+     - bd40ca1
+     - sos_top
+     - whole sign-off: FAIL (structure, DRC, LVS, electrical, levels, record)
+     - +0.010
+     - 0
+     - +0.085
+     - 0
+     - 16,384 (one rule)
+     - 495,966
+     - ``sos_top_signoff.rst``
+   * - flat-1
+     - 2026-12-20
+     - 90eb1df
+     - both, flat
+     - flat timing and clock tree on the sign-off parasitics of signoff-4 and
+       top-signoff-2
+     - +0.011
+     - 0
+     - +0.089
+     -
+     -
+     -
+     - ``sos_top_signoff.rst``
