@@ -410,6 +410,10 @@ apart from repeaters (buffers and inverters) in the central vertical channel,
 which the command bus, the upper row sums, the upper partitions' reset and
 scan, and the clock need over their 2,100 um run.
 
+The measured outlines at the RTL freeze are the figures for a goal on
+``die_area_um2``: 1,841,282 um2 for ``sos_part`` (sign-off run signoff-4)
+and 9,767,142 um2 for ``sos_top`` (top-signoff-2).
+
 Power grid
 ----------
 
