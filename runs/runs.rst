@@ -239,3 +239,15 @@ is in the file named in the last column.
      -
      -
      - ``sos_top_signoff.rst``
+   * - route-3
+     - 2026-12-20
+     - 77b2532
+     - sos_top
+     - GDS, ports buffered, two repair rounds after routing
+     - +0.067
+     - 0
+     - +0.114 (fast)
+     - 1,691 tracks over the adjusted capacity, none over the raw tracks
+     - 0
+     - 497,558
+     - ``sos_top_routing.rst``
