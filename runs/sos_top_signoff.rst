@@ -55,10 +55,18 @@ Causes and fixes
   ``6_final.gds`` of its own results, so the top must name that file (or the
   partition's report).
 * The DRC markers lie over the upper east partition (``u_part3``, R180), on
-  the Metal1 pin shapes, 16,384 of them (the deck's cap). The partition's own
-  DRC is clean, so the markers come from the rotated copy: an off-grid shape
-  is the likely cause of a rotation about a point off the 5 nm grid.
-  Not yet diagnosed further.
+  Metal1 pin shapes. A KLayout query of the Metal1 pin layer (8/2) of the
+  routed GDS (commit 77b2532) finds 28,620 shapes off the 5 nm grid, every
+  one of them inside the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` cells
+  (``RM_IHPSG13_1P_BLDRV``, for example a shape at x = 0.601 um in the
+  macro's own frame), and none elsewhere. The partition's GDS holds the same
+  kind of shapes inside its four SRAMs (3,180), and its own DRC passes,
+  where the kit's macros are judged as black boxes. In the top the SRAMs sit
+  inside ``sos_part``, which the run judged as a block of the project's own
+  because it found no passing run of the partition on that GDS (the same
+  cause as the ``lvs`` and ``levels`` items). Commit 8f17c26 names the
+  partition's passing report for its macro entry; the next whole run shows
+  whether that clears the markers too.
 * ``record`` needs a ``--record`` run once the top passes.
 
 Flat timing and clock tree
