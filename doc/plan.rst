@@ -414,6 +414,33 @@ The measured outlines at the RTL freeze are the figures for a goal on
 ``die_area_um2``: 1,841,282 um2 for ``sos_part`` (sign-off run signoff-4)
 and 9,767,142 um2 for ``sos_top`` (top-signoff-2).
 
+Clock tree
+----------
+
+The core clock enters at the middle of the south edge. A root buffer drives a
+trunk of ``sg13g2_buf_16`` stages, at most 400 um apart, up the central
+channel to a hub halfway between the lower and upper partitions' clock pins,
+and from the hub equal branches run down and up to both ends of the channel.
+At each end one buffer drives the pair of partition clock pins and one the
+band's register tap; the south end also drives the score maps. The tree
+builder grows the gated clocks' trees first and the band trees below the taps
+after them, so the band trees allow for the gates, and a balancing step adds
+delay ahead of the early taps until every group's latest sink meets the
+latest of all. The partitions' pins are served earlier than the bands by the
+partitions' own insertion.
+
+Inside a partition the tree is built of inverters (clusters of eight, within
+the cells' fanout limit of 8), which gave 1.12 to 1.26 ns of insertion at the
+slow corner against 1.55 to 1.65 ns with buffers. Each SRAM gets a clock cell
+of its own beside the tree, chosen so that the macro is clocked about 0.3 ns
+ahead of its lane registers (0.34 to 0.42 ns after routing), which helps both
+the read path and the hold at the macro inputs.
+
+Measured flat through the partitions on the sign-off parasitics of both
+levels (``runs/sos_top_signoff.rst``), the insertion from the block pin is at
+most 2.721 ns against the 5.1 ns limit, and the skew 0.519 ns against 0.7 ns.
+``reg_clk`` has a tree of its own for its 73 registers.
+
 Power grid
 ----------
 
