@@ -251,3 +251,15 @@ is in the file named in the last column.
      - 0
      - 497,558
      - ``sos_top_routing.rst``
+   * - top-signoff-3
+     - 2026-12-20
+     - 77b2532
+     - sos_top
+     - whole sign-off: PASS
+     - +0.044
+     - 0
+     - +0.067
+     - 1,691 tracks over the adjusted capacity, none over the raw tracks
+     - 0
+     - 500,437
+     - ``sos_top_signoff.rst``

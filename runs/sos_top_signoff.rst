@@ -88,3 +88,61 @@ without parasitics)::
 
 The first flat runs stopped on 27 drivers without parasitics, all of them the
 unread input ports above, which carry no wire.
+
+Second whole run
+----------------
+
+The routed top of commit 77b2532, with the unread inputs listed, the ports
+buffered, the clock's long taps split, the partition's passing report named
+for its GDS and a second repair round after routing, passed every check
+(``signoff run signoff/sos_top.toml --out build/signoff/sos_top --record
+-j 4``, 42 minutes). With the partition's report named, the DRC deck took
+the partitions as black boxes, and the SRAM markers were gone::
+
+    PASS  structure    7 of 7 items passed
+            note: unread inputs that are listed: 27
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  lvs          11 of 11 items passed
+            note: black boxes, not checked inside: sos_part (passed in build/signoff/sos_part/report.json)
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS sos_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run (bd40ca1)
+     - second run (77b2532)
+   * - setup slack, slow corner
+     - +0.010 ns
+     - +0.044 ns
+   * - hold slack, fast corner
+     - +0.085 ns
+     - +0.067 ns
+   * - clock latency (top's own registers), skew
+     - 2.524 ns, 0.287 ns
+     - 2.697 ns, 0.279 ns
+   * - port skew
+     -
+     - 0.160 ns
+   * - IR drop
+     - 0.095%
+     - 0.092% (1.11 mV)
+   * - power on the workload
+     - 22.8 mW, the partitions from their Liberty only
+     - 154.4 mW, each partition with the 32.8 mW of its own run
+   * - placed cells, cell area
+     - 23,174, 495,966 um2
+     - 23,734, 500,437 um2
+
+The run wrote the top's figures to ``runs/signoff.csv``. The DRC ran without
+the kit's extra rules and without density rules, as its notes say, and the
+top carries filler cells but no metal fill. The flat figures of this layout
+from the project's own clock report are 2.914 ns of insertion and 0.584 ns
+of skew at the slow corner (``sos_top_clock.rst``).
+
