@@ -402,8 +402,9 @@ R0, ``u_part1`` (lower east) MY, ``u_part2`` (upper west) MX and ``u_part3``
 (upper east) R180, so every port edge faces a band. The north band is
 133.78 um high and holds ``u_row_hi`` and the pins of ``load_data[255:128]``.
 The south band takes the rest, 361.88 um, and holds the other top units and
-the two score maps, which sit along the south edge on the axis of the central
-channel with their pins facing north. The south band is higher than the plan's
+the two score maps, which sit along the south edge 500 um apart, symmetric
+about the axis of the central channel, with their pins facing north and their
+capture registers held in a strip at the pin edge. The south band is higher than the plan's
 first 250 um because the top's own logic came out at about 15,000 cells
 against the 12,000 estimated. The channels between partitions hold no logic,
 apart from repeaters (buffers and inverters) in the central vertical channel,
