@@ -439,7 +439,7 @@ the read path and the hold at the macro inputs.
 
 Measured flat through the partitions on the sign-off parasitics of both
 levels (``runs/sos_top_signoff.rst``), the insertion from the block pin is at
-most 2.721 ns against the 5.1 ns limit, and the skew 0.519 ns against 0.7 ns.
+most 2.905 ns against the 5.1 ns limit, and the skew 0.591 ns against 0.7 ns.
 ``reg_clk`` has a tree of its own for its 73 registers.
 
 Power grid

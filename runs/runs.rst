@@ -263,3 +263,16 @@ is in the file named in the last column.
      - 0
      - 500,437
      - ``sos_top_signoff.rst``
+   * - flat-2
+     - 2026-12-20
+     - 38a24d1
+     - both, flat
+     - flat timing and clock tree on the sign-off parasitics of signoff-4 and
+       top-signoff-3
+     - +0.045
+     - 0
+     - +0.066
+     -
+     -
+     -
+     - ``sos_top_signoff.rst``

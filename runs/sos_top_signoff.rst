@@ -146,3 +146,18 @@ top carries filler cells but no metal fill. The flat figures of this layout
 from the project's own clock report are 2.914 ns of insertion and 0.584 ns
 of skew at the slow corner (``sos_top_clock.rst``).
 
+
+Flat timing and clock tree on the passing top
+---------------------------------------------
+
+The same scripts on the sign-off parasitics of signoff-4 and top-signoff-3
+(run flat-2, at commit 38a24d1)::
+
+    flat_timing func slow: setup 0.045 ns (total 0.000), hold 0.303 ns (total 0.000)
+    flat_timing func fast: setup 2.659 ns (total 0.000), hold 0.066 ns (total 0.000)
+    flat_timing shift slow: setup 0.118 ns (total 0.000), hold 0.310 ns (total 0.000)
+    flat_timing shift fast: setup 5.388 ns (total 0.000), hold 0.066 ns (total 0.000)
+    flat_timing: PASS (setup and hold in func and shift, slow and fast)
+    clock_tree clk: 16998 sinks, insertion 2.905 ns, skew 0.591 ns
+    clock_tree reg_clk: 73 sinks, insertion 0.746 ns, skew 0.035 ns
+    clock_tree: PASS (clk within 5.1 ns of insertion and 0.7 ns of skew)
