@@ -288,14 +288,23 @@ Core reset (``rst_n``)
    dropped. After the reset the block waits for a descriptor: the channel
    memory and the descriptor source must restart at a region boundary, and a
    load beat offered before the next descriptor is not taken. The score maps
-   are not cleared, and a region's first pixel overwrites its entries. The
-   core reset is also synchronized into the ``reg_clk`` domain, where it
-   clears the request state and holds ``cfg_ack`` low. A request that is
-   pending then, or raised during the reset, is performed once the reset has
-   ended, on the reset values.
+   are not cleared, and a region's first pixel overwrites its entries.
+
+   The core reset is also synchronized into the ``reg_clk`` domain, and
+   ``cfg_ack`` never rises while it lasts. A request that has not been
+   acknowledged when the reset arrives is withdrawn and performed once the
+   reset has ended, on the reset values, even if the core had already
+   performed it. A request raised during the reset waits for its end in the
+   same way. An access that has been acknowledged is never performed again.
+   If ``cfg_ack`` is high when the core reset arrives, it stays high until
+   ``cfg_req`` falls and then falls as after any access, so the four-phase
+   order holds across the reset and the next request gets its own
+   acknowledge.
 
 Register port reset (``reg_rst_n``)
-   The request state and ``cfg_ack`` are cleared. The core domain keeps
+   The request state and ``cfg_ack`` are cleared at once, whatever
+   ``cfg_req`` does, because this is the reset of the requester's own domain
+   and the requester is expected to restart with it. The core domain keeps
    running. The address, write data and read data held across the crossing
    have no reset, so an access that the core had already taken completes
    with its own data, and an access whose request is still high after the
