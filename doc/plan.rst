@@ -134,15 +134,29 @@ Admissible geometry
 -------------------
 
 The window bases are chosen by the channel memory and taken as given, so the
-block never repeats its arithmetic. The recommended base of channel ``g`` is
-the least sample index over the region at the fastest speed in the table,
+block never repeats its arithmetic, nor the channel memory the block's. Both
+rules below are stated in real arithmetic. Let ``D(pixel, g, s)`` be the
+delay in samples, ``(dT + dR) * SCALE[s] / 2^20``, with real square roots and
+the real channel position ``(2g - 63) * PITCH / 32``, and let ``s_fast`` be
+the entry with the smallest ``SCALE``. The recommended base of channel ``g``
+is one sample below the least delay over the region at the fastest speed,
 
-``base(g) = min over pixels of k(pixel, g, s_fast)``,
+``base(g) = floor(min over pixels of D(pixel, g, s_fast)) - 1``.
 
-where ``s_fast`` is the entry with the smallest ``SCALE``. With that base a
-region is admissible when, for every channel,
+A region is admissible when, for every channel,
 
-``max over pixels and speeds of k(pixel, g, s) - base(g) <= 383``.
+``max over pixels and speeds of D(pixel, g, s) - min over pixels of D(pixel, g, s_fast) <= 381``.
+
+The block's own delay ``t / 2^20`` (the index ``k`` with its fraction) lies
+below ``D`` by less than 0.35 samples (the floors of both square roots and of
+the channel position, at most 0.108 samples a length unit, and the rounding
+of ``SCALE``) and above it by less than 0.15. With the recommended base an
+admissible region therefore gives ``0 <= r <= 383`` for every delay, and no
+delay is clamped. The sample of margin at the low end also covers an error of
+up to 0.6 samples in the channel memory's own computation of the least delay.
+A base taken as the floor of the least delay, without that sample, clamps a
+delay whenever the block's ``k`` falls below the channel memory's figure,
+which happens in a large share of ordinary regions.
 
 Since ``k`` is ``d * SCALE >> 20``, the spread that the table adds to one path
 is ``d * (SCALE_max - SCALE_min) / 2^20`` samples, which with the reset table
