@@ -94,7 +94,7 @@ part-route: part-cts
 
 # the eco runs inside the final report, which an edit of it starts again
 $(STAMPS)/sos_part-eco: FORCE
-	@$(STAMP) $@ flow/scripts/part_eco.tcl flow/scripts/part_parasitics.tcl
+	@$(STAMP) $@ $(addprefix flow/scripts/,part_eco.tcl eco_common.tcl part_parasitics.tcl)
 
 part-final: part-route $(STAMPS)/sos_part-eco
 	@if [ $(STAMPS)/sos_part-eco -nt $(PART_LOGS)/6_report.log ]; then rm -fv $(PART_LOGS)/6_report.log; fi
@@ -211,7 +211,7 @@ top-route: top-cts
 
 # the eco runs inside the final report, which an edit of it starts again
 $(STAMPS)/sos_top-eco: FORCE
-	@$(STAMP) $@ $(addprefix flow/scripts/,top_eco.tcl top_parasitics.tcl top_clock_groups.tcl \
+	@$(STAMP) $@ $(addprefix flow/scripts/,top_eco.tcl eco_common.tcl top_parasitics.tcl top_clock_groups.tcl \
 	    top_clock_views.tcl top_channel.tcl)
 
 top-final: top-route $(STAMPS)/sos_top-eco
