@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
+import math
 import os
+import random
 import sys
 import traceback
 
@@ -24,7 +26,7 @@ def check_reset_tables():
     assert registers.apod[0] == 153
     assert registers.apod[31] == registers.apod[32] == 65497
     assert registers.apod == registers.apod[::-1]
-    assert model.fastest_speed(registers.scale) == 15
+    assert min(registers.scale) == registers.scale[15]
 
 
 def check_channel_position():
@@ -145,10 +147,114 @@ def check_admissible():
     registers = model.Registers()
     shallow = model.Descriptor(0, -39, -577, 3840)
     bases = model.recommended_bases(registers, shallow)
-    assert model.window_span(registers, shallow, bases)[0] == 0
     assert model.is_admissible(registers, shallow)
-    assert not model.is_admissible(registers, shallow, [base + 1 for base in bases])
+    least, largest = model.window_positions(registers, shallow, bases)
+    assert 0 <= least <= 1 and largest <= model.WINDOW_LAST
+    assert model.window_positions(registers, shallow, [base + 2 for base in bases])[0] < 0
     assert not model.is_admissible(registers, model.Descriptor(0, 2458, -577, 12288))
+
+    # a least delay under one sample gives base 0, not -1
+    registers.pitch = 0
+    assert model.recommended_bases(registers, model.Descriptor(0, 0, 0, 0)) == [0] * model.CHANNELS
+
+
+# random registers and descriptor within the formats, drawn again until the region is admissible
+def random_region(generator):
+    while True:
+        registers = model.Registers()
+        kind = generator.randrange(3)
+        if kind == 1:
+            registers.scale = model.scale_table(generator.uniform(20e6, 60e6))
+        elif kind == 2:
+            fast = generator.randrange(1 << 14, 1 << 17)
+            registers.scale = [min((1 << 18) - 1, round(fast * generator.uniform(1.0, 1.15)))
+                               for _ in range(model.SPEEDS)]
+
+        # PITCH stays where every channel position fits its signed 16-bit format
+        registers.pitch = generator.randrange(16644)
+        registers.line_step = generator.randrange(1 << generator.randrange(1, 11))
+        registers.row_step = generator.randrange(1 << generator.randrange(1, 10))
+        reach = 1 << generator.randrange(8, 16)
+        descriptor = model.Descriptor(0, generator.randrange(-reach, reach), generator.randrange(-reach, reach),
+                                      generator.randrange(reach))
+        if model.is_admissible(registers, descriptor):
+            return registers, descriptor
+
+
+# least and largest block index k of each channel, and the real path less the block's path
+def block_delays(registers, descriptor):
+    geometry = model.Geometry(registers, descriptor)
+    exact = [geometry.paths(x, z) for x, z in geometry.pixels()]
+    by_channel = list(zip(*exact))
+    low = min(registers.scale)
+    high = max(registers.scale)
+    least = [model.sample_index(min(paths), low)[0] for paths in by_channel]
+    largest = [model.sample_index(max(paths), high)[0] for paths in by_channel]
+
+    real = model.real_paths(registers, descriptor)
+    errors = [value - path for real_row, exact_row in zip(real, exact) for value, path in zip(real_row, exact_row)]
+    return least, largest, min(errors), max(errors)
+
+
+def clamps_any(bases, least, largest):
+    return any(low - base < 0 or high - base > model.WINDOW_LAST for base, low, high in zip(bases, least, largest))
+
+
+def check_base_margin():
+    generator = random.Random(381)
+    regions = [(model.Registers(), model.Descriptor(0, -39, -577, 3840))]
+    regions += [random_region(generator) for _ in range(299)]
+    reset_scale = model.Registers().scale
+
+    below = above = 0.0
+    reset_below = reset_above = 0.0
+    unit_below = unit_above = 0.0
+    clamped = []
+    tolerance_clamped = []
+    floor_clamped = 0
+    for registers, descriptor in regions:
+        least, largest, low_error, high_error = block_delays(registers, descriptor)
+        bases = model.recommended_bases(registers, descriptor)
+        if clamps_any(bases, least, largest):
+            clamped.append((registers.pitch, descriptor.encode()))
+
+        # block delay t / 2^20 against D, worst at the largest SCALE
+        per_unit = max(registers.scale) / 2 ** 20
+        below = max(below, high_error * per_unit)
+        above = max(above, -low_error * per_unit)
+        unit_below = max(unit_below, high_error)
+        unit_above = max(unit_above, -low_error)
+        if registers.scale == reset_scale:
+            reset_below = max(reset_below, high_error * per_unit)
+            reset_above = max(reset_above, -low_error * per_unit)
+
+        # the channel memory may misjudge the least delay by 0.6 samples either way
+        near, _ = model.path_range(registers, descriptor)
+        fast = min(registers.scale) / 2 ** 20
+        if registers.scale == reset_scale:
+            for error in (-0.6, 0.6):
+                shifted = [max(0, math.floor(path * fast + error) - 1) for path in near]
+                if clamps_any(shifted, least, largest):
+                    tolerance_clamped.append((error, descriptor.encode()))
+
+        # the floor of the least delay, without the sample of margin
+        floor_bases = [math.floor(path * fast) for path in near]
+        floor_clamped += clamps_any(floor_bases, least, largest)
+
+    tables = sum(registers.scale == reset_scale for registers, _ in regions)
+    print(f"  {len(regions)} admissible regions ({tables} with the reset SCALE table)")
+    print(f"  block delay below D by up to {below:.3f} samples ({reset_below:.3f} with the reset table), "
+          f"{unit_below:.3f} length units")
+    print(f"  block delay above D by up to {above:.3f} samples ({reset_above:.3f} with the reset table), "
+          f"{unit_above:.3f} length units")
+    print(f"  recommended bases: {len(clamped)} regions clamp, "
+          f"with 0.6 samples of error in the least delay: {len(tolerance_clamped)}")
+    print(f"  bases at the floor of the least delay: {floor_clamped} regions clamp")
+    assert not clamped, f"recommended bases clamp in {clamped[:4]}"
+    assert not tolerance_clamped, f"bases with 0.6 samples of error clamp in {tolerance_clamped[:4]}"
+    assert unit_below < 3 and unit_above < 1
+    assert reset_below < 0.35 and reset_above < 0.15
+    assert floor_clamped > 0, "bases without the sample of margin never clamped, so the check cannot see a fault"
 
 
 def check_region_tie_and_reuse():

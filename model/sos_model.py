@@ -13,6 +13,7 @@ LANE_CHANNELS = 8
 CHANNEL_WORDS = 128
 WINDOW_SAMPLES = 385
 WINDOW_LAST = 383
+ADMISSIBLE_SPAN = 381
 HEADER_BEATS = 4
 BEATS = HEADER_BEATS + 16 * CHANNEL_WORDS
 SLOTS = 32
@@ -149,24 +150,51 @@ def sample_index(path, scale):
     return t >> 20, (t >> 12) & 0xFF
 
 
-def fastest_speed(scale):
-    return min(range(SPEEDS), key=lambda s: (scale[s], s))
+# paths in real arithmetic, as the channel memory may compute them
+
+def real_position(g, pitch):
+    return (2 * g - 63) * pitch / 32
+
+
+def real_paths(registers, descriptor):
+    geometry = Geometry(registers, descriptor)
+    positions = [real_position(g, registers.pitch) for g in range(CHANNELS)]
+    paths = []
+    for x, z in geometry.pixels():
+        z2 = float(z * z)
+        transmit = math.sqrt((x - geometry.x_tx) ** 2 + z2)
+        paths.append([transmit + math.sqrt((x - xc) ** 2 + z2) for xc in positions])
+    return paths
+
+
+# least and largest real path of each channel over the region
+def path_range(registers, descriptor):
+    by_channel = list(zip(*real_paths(registers, descriptor)))
+    return [min(paths) for paths in by_channel], [max(paths) for paths in by_channel]
 
 
 def recommended_bases(registers, descriptor):
-    geometry = Geometry(registers, descriptor)
-    fast = geometry.scale[fastest_speed(geometry.scale)]
-    bases = [None] * CHANNELS
-    for x, z in geometry.pixels():
-        for g, path in enumerate(geometry.paths(x, z)):
-            k = (path * fast) >> 20
-            if bases[g] is None or k < bases[g]:
-                bases[g] = k
-    return bases
+    fast = min(registers.scale)
+    least, _ = path_range(registers, descriptor)
+
+    # bases are unsigned, so a least delay under one sample takes base 0
+    return [max(0, math.floor(path * fast / 2 ** 20) - 1) for path in least]
 
 
-# least and largest k - base(g) over pixels, speeds and channels
-def window_span(registers, descriptor, bases):
+# largest real delay span of any channel, fastest least delay to slowest largest delay
+def window_span(registers, descriptor):
+    least, largest = path_range(registers, descriptor)
+    low = min(registers.scale)
+    high = max(registers.scale)
+    return max((far * high - near * low) / 2 ** 20 for near, far in zip(least, largest))
+
+
+def is_admissible(registers, descriptor):
+    return window_span(registers, descriptor) <= ADMISSIBLE_SPAN
+
+
+# least and largest k - base(g) of the block over pixels, speeds and channels
+def window_positions(registers, descriptor, bases):
     geometry = Geometry(registers, descriptor)
     low = min(geometry.scale)
     high = max(geometry.scale)
@@ -180,13 +208,6 @@ def window_span(registers, descriptor, bases):
             least = first if least is None else min(least, first)
             largest = last if largest is None else max(largest, last)
     return least, largest
-
-
-def is_admissible(registers, descriptor, bases=None):
-    if bases is None:
-        bases = recommended_bases(registers, descriptor)
-    least, largest = window_span(registers, descriptor, bases)
-    return least >= 0 and largest <= WINDOW_LAST
 
 
 # channel data
