@@ -79,11 +79,12 @@ def constant_samples(value):
 # cases
 
 class Region:
-    def __init__(self, slot, x_tx, x0, z0, acquisition=None, constant=None, base_offsets=None):
+    def __init__(self, slot, x_tx, x0, z0, acquisition=None, constant=None, base_offsets=None, floor_rule=False):
         self.descriptor = model.Descriptor(slot, x_tx, x0, z0)
         self.acquisition = acquisition
         self.constant = constant
         self.base_offsets = base_offsets or {}
+        self.floor_rule = floor_rule
 
 
 class Case:
@@ -128,23 +129,28 @@ def triangle_weights():
 
 
 def workload():
-    first = Region(0, x_tx=-39, x0=-577, z0=mm(15.0),
+    first = Region(0, x_tx=-39, x0=-577, z0=mm(15.0), floor_rule=True,
                    acquisition=Acquisition([(5, 9, 1.0), (10, 17, 0.8), (7, 26, 0.9)], seed=101))
-    second = Region(1, x_tx=mm(3.0), x0=mm(-1.0), z0=mm(22.0),
+    second = Region(1, x_tx=mm(3.0), x0=mm(-1.0), z0=mm(22.0), floor_rule=True,
                     acquisition=Acquisition([(3, 12, 0.9), (9, 6, 1.0), (12, 22, 0.7), (7, 29, 0.6)], seed=102))
     return Case("workload", "Sustained workload with reset tables: point scatterers at a true speed of "
-                "1,540 m/s (index 9) in admissible regions, two slots back to back.", [first, second])
+                "1,540 m/s (index 9) in admissible regions, two slots back to back. The bases are one sample "
+                "below the least real delay, as recommended, and no delay is clamped. Bases at the floor of "
+                "the least delay, without that sample, would clamp the delays counted below, so the result "
+                "would carry the out-of-window flag.", [first, second])
 
 
 def offcentre():
     # a base one below the rule moves every window position up by one
     lowered = {0: -1, 1: -1, 17: -1, 40: -1, 63: -1}
-    region = Region(2, x_tx=mm(13.2), x0=mm(-9.6), z0=mm(10.0), base_offsets=lowered,
+    region = Region(2, x_tx=mm(13.0), x0=mm(-9.6), z0=mm(10.0), base_offsets=lowered,
                     acquisition=Acquisition([(4, 11, 1.0), (9, 19, 0.9), (13, 25, 0.8)], frequency=8e6, seed=201))
-    return Case("offcentre", "Off-centre transmitter: channel 0's least delay (base 793) lies at the region's "
-                "far corner, while its nearest pixel gives 872. Bases follow the recommended rule, except "
-                "channels 0, 1, 17, 40 and 63, whose bases are one lower. The transmitter sits at +13.2 mm "
-                "because at +14.4 mm channel 63 would need k - base up to 384.", [region])
+    return Case("offcentre", "Off-centre transmitter: channel 0's least delay (789.49 samples, base 788) lies "
+                "at the region's far corner, while its nearest pixel gives 867.90. Bases follow the recommended "
+                "rule, except channels 0, 1, 17, 40 and 63, whose bases are one lower. The transmitter sits at "
+                "+13.0 mm, where channel 63 spans 380.95 samples, just inside the admissible 381, and its "
+                "lowered base takes k - base to 383, the last position without a clamp. At +13.2 mm the span "
+                "would be 381.40.", [region])
 
 
 def deep():
@@ -439,14 +445,28 @@ def write_list(path, writes):
     write_lines(path, [f"{address:04x}{data:08x}" for address, data in writes] + [f"{model.END_OF_WRITES:012x}"])
 
 
-def describe(descriptor, registers, span):
+# delays that bases at the floor of the least delay, without the sample of margin, would clamp
+def floor_rule_clamps(registers, descriptor):
+    least, _ = model.path_range(registers, descriptor)
+    fast = min(registers.scale)
+    bases = [math.floor(path * fast / 2 ** 20) for path in least]
+    geometry = model.Geometry(registers, descriptor)
+    count = 0
+    for x, z in geometry.pixels():
+        for g, path in enumerate(geometry.paths(x, z)):
+            for scale in geometry.scale:
+                count += model.clamp_window(model.sample_index(path, scale)[0] - bases[g], 0)[2]
+    return count
+
+
+def describe(descriptor, registers, span, positions):
     x_first = descriptor.x0 * UNIT_MM
     x_last = (descriptor.x0 + 15 * registers.line_step) * UNIT_MM
     z_first = descriptor.z0 * UNIT_MM
     z_last = (descriptor.z0 + 31 * registers.row_step) * UNIT_MM
     return (f"slot {descriptor.slot}, x_tx {descriptor.x_tx * UNIT_MM:.2f} mm, "
             f"lines {x_first:.2f} to {x_last:.2f} mm, depth {z_first:.2f} to {z_last:.2f} mm, "
-            f"k - base from {span[0]} to {span[1]}")
+            f"real span {span:.2f} samples, k - base from {positions[0]} to {positions[1]}")
 
 
 def generate(case, folder):
@@ -470,10 +490,13 @@ def generate(case, folder):
             samples = constant_samples(region.constant)
         else:
             samples = region.acquisition.samples(registers, descriptor, bases)
-        span = model.window_span(registers, descriptor, bases)
+        span = model.window_span(registers, descriptor)
+        positions = model.window_positions(registers, descriptor, bases)
         descriptors.append(f"{descriptor.encode():016x}")
         beats.extend(f"{beat:064x}" for beat in model.encode_load(bases, samples))
-        text = f"region {index}: " + describe(descriptor, registers, span)
+        text = f"region {index}: " + describe(descriptor, registers, span, positions)
+        if region.floor_rule:
+            text += f", {floor_rule_clamps(registers, descriptor)} delays clamped with bases at the floor"
         if region.acquisition is not None:
             scatterers = region.acquisition.scatterers(registers, descriptor)
             points = ", ".join(f"({x:.2f}, {z:.2f})" for x, z, _ in scatterers)
