@@ -90,6 +90,33 @@ Budgets count from the mean clock arrival at the block's registers.
 
 Drivers are taken as ``sg13g2_buf_4`` and loads as 15 fF.
 
+Window bases
+------------
+
+The channel memory sends a window base for each of the 64 channels in the
+four header beats of every load, and the block uses each base as given. The
+base of channel ``g`` should be one sample below the channel's least delay
+over the region at the fastest speed, computed in real arithmetic:
+
+``base(g) = floor(min over pixels of (dT + dR) * SCALE_min / 2^20) - 1``
+
+Here ``dT`` and ``dR`` are the real transmit and receive distances in units of
+1/256 mm, the channel lies at ``(2g - 63) * PITCH / 32`` and ``SCALE_min`` is
+the smallest entry of the speed table. A base that would be negative is sent
+as 0. The sample of margin absorbs the rounding of the block's integer delay
+law and an error of up to 0.6 samples in the channel memory's own figure, so
+the channel memory need not repeat the block's arithmetic. Bases taken as the
+floor of the least delay, without that sample, clamp a few delays in most
+ordinary regions.
+
+A window holds 385 samples. A region is admissible when no channel's delays,
+from its least delay at the fastest speed to its largest delay at the slowest
+speed, span more than 381 samples, and with the bases above such a region
+clamps no delay. A larger region is still processed, but its delays outside
+the window are clamped to the window's edge and counted in ``CLAMP_COUNT``,
+and its result carries the out-of-window flag. Both rules are derived in
+``plan.rst``, "Admissible geometry".
+
 Resets and start-up
 -------------------
 
