@@ -141,22 +141,24 @@ the real channel position ``(2g - 63) * PITCH / 32``, and let ``s_fast`` be
 the entry with the smallest ``SCALE``. The recommended base of channel ``g``
 is one sample below the least delay over the region at the fastest speed,
 
-``base(g) = floor(min over pixels of D(pixel, g, s_fast)) - 1``.
+``base(g) = max(0, floor(min over pixels of D(pixel, g, s_fast)) - 1)``.
 
 A region is admissible when, for every channel,
 
 ``max over pixels and speeds of D(pixel, g, s) - min over pixels of D(pixel, g, s_fast) <= 381``.
 
 The block's own delay ``t / 2^20`` (the index ``k`` with its fraction) lies
-below ``D`` by less than 0.35 samples (the floors of both square roots and of
-the channel position, at most 0.108 samples a length unit, and the rounding
-of ``SCALE``) and above it by less than 0.15. With the recommended base an
+below ``D`` by less than 3 length units of path (the floors of both square
+roots and of the channel position) and above it by less than 1, that is by
+under 0.33 and 0.11 samples with the reset table. With the recommended base an
 admissible region therefore gives ``0 <= r <= 383`` for every delay, and no
-delay is clamped. The sample of margin at the low end also covers an error of
-up to 0.6 samples in the channel memory's own computation of the least delay.
-A base taken as the floor of the least delay, without that sample, clamps a
-delay whenever the block's ``k`` falls below the channel memory's figure,
-which happens in a large share of ordinary regions.
+delay is clamped. With the reset table the sample of margin at the low end
+also covers an error of up to 0.6 samples in the channel memory's own
+computation of the least delay. A base taken as the floor of the least delay,
+without that sample, clamps a delay whenever the block's ``k`` falls below the
+channel memory's figure, which happens in most ordinary regions. Both rules
+assume that no position wraps, so ``PITCH`` is at most 16,643 and every line
+and row position stays within its 16-bit format.
 
 Since ``k`` is ``d * SCALE >> 20``, the spread that the table adds to one path
 is ``d * (SCALE_max - SCALE_min) / 2^20`` samples, which with the reset table
