@@ -32,7 +32,7 @@ TOP_EARLY_INPUT = $(TOP_SYNTH)/synth.v
 .DEFAULT_GOAL := all
 include flow/flow.mk
 
-.PHONY: all tech check-withdrawn synth synth-part synth-top sim \
+.PHONY: all tech check-withdrawn check-model synth synth-part synth-top sim \
         signoff-design signoff-design-part signoff-design-top signoff-mutants-top signoff-mutants-part \
         signoff-early signoff-early-part signoff-early-top ci tool-versions FORCE
 
@@ -95,6 +95,11 @@ SIM_SCRIPT ?= tb/run_bench.sh
 sim:
 	VERILATOR="$(VERILATOR)" FOUR_STATE_SIM="$(SIM_FOUR_STATE_CMD)" bash $(SIM_SCRIPT)
 
+# reference model against its own properties, and the cases against the model
+check-model:
+	$(PYTHON_EXE) model/check_model.py
+	$(PYTHON_EXE) model/make_cases.py --check
+
 # sign-off of sources and constraints
 signoff-design-top:
 	$(SIGNOFF) run signoff/sos_top.toml --only lock,design,bench -j $(SIGNOFF_THREADS)
@@ -124,7 +129,7 @@ signoff-early: signoff-early-part signoff-early-top
 # The mutants take most of the run, so they go on beside the other steps and
 # their log is shown at the end.
 CI_BACKGROUND_STEPS = signoff-mutants-top signoff-mutants-part
-CI_STEPS = synth check-withdrawn $(CI_FLOW_TARGETS) \
+CI_STEPS = check-model synth check-withdrawn $(CI_FLOW_TARGETS) \
            check-global-place check-global-place-planted equiv-part equiv-part-planted \
            checks-planted signoff-early-part signoff-early-top
 CI_LOGS := $(BUILD)/ci
