@@ -27,9 +27,12 @@ Hand-off views
    * - parasitics
      - ``sos_top_{slow,typ,fast}.spef`` and ``sos_part_{slow,typ,fast}.spef``
    * - constraints
-     - ``sos_top_func.sdc``, ``sos_top_shift.sdc``; they take the port
+     - ``sos_top_func.sdc``, ``sos_top_shift.sdc``, which take the port
        budgets from the mean clock arrival through the sign-off command's
-       helper (``/opt/signoff/sdc.tcl``), which the reading tool must have
+       helper (``/opt/signoff/sdc.tcl``), and ``sos_top_func.resolved.sdc``,
+       ``sos_top_shift.resolved.sdc``, the same constraints written out on the
+       layout with the reference pin that the helper chose at the slow
+       corner, for tools without the helper
    * - partition abstracts
      - ``sos_part.lef`` (TopMetal1 open apart from its supply pins),
        ``sos_part_{slow,typ,fast}.lib``

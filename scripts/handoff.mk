@@ -21,7 +21,7 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/, \
     sos_top.gds sos_top.lef $(foreach corner,$(HANDOFF_CORNERS),sos_top_$(corner).lib) \
     sos_top.v sos_part.v \
     $(foreach level,sos_top sos_part,$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef)) \
-    sos_top_func.sdc sos_top_shift.sdc \
+    sos_top_func.sdc sos_top_shift.sdc sos_top_func.resolved.sdc sos_top_shift.resolved.sdc \
     sos_part.lef $(foreach corner,$(HANDOFF_CORNERS),sos_part_$(corner).lib) plan.rst)
 
 handoff_session = HANDOFF_STEP=$(1) HANDOFF_NAME=$(2) HANDOFF_DB=$(3) HANDOFF_OUT=$(abspath $(HANDOFF)) \
@@ -88,6 +88,16 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sos_top_$(corner).lib): $(HANDOFF
 	    $(call handoff_session,timing,sos_top,$<) > $(HANDOFF)/sos_top_$*_timing.log 2>&1 || \
 	    { tail -20 $(HANDOFF)/sos_top_$*_timing.log; exit 1; }
 	@grep -h "^handoff:" $(HANDOFF)/sos_top_$*_timing.log
+
+# constraints whose port budgets name the reference pins that the sign-off
+# helper chose on the layout, for tools that lack the helper
+$(foreach mode,func shift,$(HANDOFF)/sos_top_$(mode).resolved.sdc): $(HANDOFF)/sos_top_%.resolved.sdc: \
+        $(TOP_RESULTS)/6_final.odb $(HANDOFF)/sos_top_slow.spef $(PART_VIEWS_DIR)/sos_part_slow.lib \
+        constraints/sos_top_%.sdc scripts/handoff.tcl
+	HANDOFF_MODE=$* HANDOFF_LIBS="$(HANDOFF_LIBS_slow) $(PART_VIEWS_DIR)/sos_part_slow.lib" \
+	    HANDOFF_SPEF=$(abspath $(HANDOFF))/sos_top_slow.spef HANDOFF_SDC=constraints/sos_top_$*.sdc \
+	    $(call handoff_session,constraints,sos_top,$<) > $(HANDOFF)/sos_top_$*_constraints.log 2>&1 || \
+	    { tail -20 $(HANDOFF)/sos_top_$*_constraints.log; exit 1; }
 
 $(HANDOFF)/sos_top.lef: $(TOP_RESULTS)/6_final.odb scripts/handoff.tcl
 	@mkdir -p $(@D)

@@ -25,6 +25,8 @@ CONTENTS = [
     ("sos_part_fast.spef", "parasitics of the partition, fast corner"),
     ("sos_top_func.sdc", "constraints of the functional mode"),
     ("sos_top_shift.sdc", "constraints of the scan shift mode"),
+    ("sos_top_func.resolved.sdc", "constraints of the functional mode, port budgets on the layout's reference pins"),
+    ("sos_top_shift.resolved.sdc", "constraints of the scan shift mode, port budgets on the layout's reference pins"),
     ("sos_part.lef", "abstract of the partition, TopMetal1 open apart from its supply pins"),
     ("sos_part_slow.lib", "timing model of the partition, slow corner"),
     ("sos_part_typ.lib", "timing model of the partition, typical corner"),

@@ -64,6 +64,22 @@ switch $step {
     write_timing_model -scene $corner [file join $out ${name}_$corner.lib]
   }
 
+  constraints {
+    # The port budgets are set against the layout's mean clock arrival by the
+    # sign-off helper that the SDC sources. Written out here, they name the
+    # reference pin that it chose at the slow corner, so the copy reads in any
+    # tool without the helper.
+    define_corners slow
+    foreach library $::env(HANDOFF_LIBS) {
+      read_liberty -corner slow $library
+    }
+    read_spef -corner slow $::env(HANDOFF_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(HANDOFF_SDC)
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp [file join $out ${name}_$::env(HANDOFF_MODE).resolved.sdc]
+  }
+
   abstract {
     # Metal1 to Metal5 are closed over the whole die. TopMetal1 holds the
     # supply straps, which the chip reaches from TopMetal2, so every strap
