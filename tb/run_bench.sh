@@ -17,6 +17,7 @@ runs=(
   "sos_tb +test=reuse"
   "sos_tb +test=backpressure +seed=7"
   "sos_tb +test=core_reset"
+  "sos_tb +test=core_reset_ack"
   "sos_tb +test=reg_reset"
   "sos_tb +test=regs"
   "sos_part_tb +seed=1"
