@@ -95,7 +95,7 @@ reason = "in scan shift the tester drives both reset pins, which test_mode takes
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-reason = "both resets are asserted asynchronously and released through synchronizers, and the register port's synchronizer takes both pins"
+reason = "both resets are asserted asynchronously and released through synchronizers, and in reg_clk the port state has one for reg_rst_n and the request level one for both pins"
 
 [[crossing]]
 scheme = "synchroniser"
