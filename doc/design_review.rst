@@ -7,7 +7,8 @@ ordinary operation, limits and errors, mode changes, and the budgets of area,
 pins, timing, clock and power. Each finding below has a failing case, a fix
 and the test or run that covers it. Findings R16 and R17 come from the same
 kind of review of the specification's own changes (the configuration commands
-and the descriptor rule).
+and the descriptor rule), and R18 and R19 from a second reading of the plan
+against the requirements after the RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +152,24 @@ and the descriptor rule).
      - A descriptor is accepted only once the region's last partial sums have
        left the partitions.
      - bench runs ``workload`` and ``reuse`` (back-to-back regions)
+   * - R18
+     - Write A is acknowledged and ``cfg_req`` is still high when ``rst_n``
+       pulses. Clearing the request state drops ``cfg_ack`` under the high
+       request, the port performs A again after the reset, and a requester
+       that lowers ``cfg_req`` at once and raises read B takes the repeated
+       A's acknowledge for B, which is never performed.
+     - serious
+     - The core reset withdraws only requests that are not yet
+       acknowledged. An acknowledged access keeps ``cfg_ack`` until
+       ``cfg_req`` falls and is never performed again.
+     - bench run ``core_reset_ack``; the handshake monitor of every run
+   * - R19
+     - The recommended base, the least index in the block's own arithmetic,
+       cannot be reproduced by the channel memory. A least delay of
+       2000.004 samples gives base 2000, while the block's index may be
+       1999, so a legal region is clamped and flagged.
+     - serious
+     - Base and admissible span are stated in real arithmetic, the base one
+       sample below the floor of the least delay and the span 381 samples.
+     - model check with bases from floating point over random regions, the
+       old rule seen to clamp; bench cases with such bases
