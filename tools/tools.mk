@@ -12,7 +12,8 @@ LAYOUT_VERSION_CMD = $(LAYPNR) --version
 
 # simulation
 POPPY ?= poppy
-SIM_FOUR_STATE_CMD = $(POPPY) sim
+# testbench runs in four states: tools/bench_sim --top TOP --out DIR FILES PLUSARGS
+SIM_FOUR_STATE_CMD = tools/bench_sim
 VERILATOR ?= verilator
 SIM_VERSION_CMD = $(POPPY) --version; $(VERILATOR) --version
 # gate netlists in four states: tools/netlist_sim --top TOP --out DIR FILES
