@@ -41,35 +41,49 @@ for bench in sos_tb sos_part_tb; do
   fi
 done
 
-# runs
+# runs, in two states and, where make gives the simulator, in four
 cd "$root"
 failed=0
 passed=0
 total_start=$(date +%s.%N)
-for entry in "${runs[@]}"; do
-  bench=${entry%% *}
-  run=${entry#* }
-  name=$(echo "$run" | sed 's/+//g; s/ /,/g')
-  test=$(echo "$run" | sed -n 's/.*+test=\([a-z_]*\).*/\1/p')
-  test=${test:-$bench}
-  if [ $# -gt 0 ] && [[ ! " $* " =~ " $test " ]]; then
-    continue
-  fi
-  log=$build/$bench.$name.log
-  start=$(date +%s.%N)
-  # shellcheck disable=SC2086
-  "$build/$bench/$bench" $run +period_ns=$period_ns > "$log" 2>&1
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  # a run passes when its last line is BENCH PASS, after the simulator's own report lines
-  last=$(grep -v "^- " "$log" | tail -n 1)
-  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
-    passed=$((passed + 1))
-    printf '%-36s pass %6.1f s  %s\n' "$bench $name" "$seconds" "$(grep -h '^FIGURE' "$log")"
-  else
-    failed=$((failed + 1))
-    printf '%-36s FAIL %6.1f s\n' "$bench $name" "$seconds"
-    grep -m 5 "BENCH FAIL\|Error\|error" "$log" | sed 's/^/    /'
-  fi
+states="two"
+if [ -n "${FOUR_STATE_SIM:-}" ]; then
+  states="two four"
+fi
+for state in $states; do
+  for entry in "${runs[@]}"; do
+    bench=${entry%% *}
+    run=${entry#* }
+    name=$(echo "$run" | sed 's/+//g; s/ /,/g')
+    test=$(echo "$run" | sed -n 's/.*+test=\([a-z_]*\).*/\1/p')
+    test=${test:-$bench}
+    if [ $# -gt 0 ] && [[ ! " $* " =~ " $test " ]]; then
+      continue
+    fi
+    log=$build/$bench.$name.$state.log
+    start=$(date +%s.%N)
+    if [ "$state" = "two" ]; then
+      # shellcheck disable=SC2086
+      "$build/$bench/$bench" $run +period_ns=$period_ns > "$log" 2>&1
+    else
+      # shellcheck disable=SC2086
+      $FOUR_STATE_SIM --top "$bench" --out "$build/four_state" -DFUNCTIONAL \
+        "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+        "$root/tb/models/sg13g2_slgcp_1.v" "$root"/rtl/*.sv "$root/tb/$bench.sv" \
+        $run +period_ns=$period_ns > "$log" 2>&1
+    fi
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    # a run passes when its last line is BENCH PASS, after the simulator's own report lines
+    last=$(grep -v "^- " "$log" | tail -n 1)
+    if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+      passed=$((passed + 1))
+      printf '%-44s pass %6.1f s  %s\n' "$bench $name, $state states" "$seconds" "$(grep -h '^FIGURE' "$log")"
+    else
+      failed=$((failed + 1))
+      printf '%-44s FAIL %6.1f s\n' "$bench $name, $state states" "$seconds"
+      grep -m 5 "BENCH FAIL\|Error\|error" "$log" | sed 's/^/    /'
+    fi
+  done
 done
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
 printf 'all runs %.1f s\n' "$total"
