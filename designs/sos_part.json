@@ -40,6 +40,7 @@
       "+test=reuse",
       "+test=backpressure +seed=7",
       "+test=core_reset",
+      "+test=core_reset_ack",
       "+test=reg_reset",
       "+test=regs"
     ]
