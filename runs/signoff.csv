@@ -14,16 +14,16 @@ sos_part,synth_cells,18516
 sos_part,timed_endpoints,13125
 sos_part,wire_length_um,1.23526e+06
 sos_top,bench_region_cycles,67622
-sos_top,cell_area_um2,500437
+sos_top,cell_area_um2,499590
 sos_top,core_area_um2,9.71378e+06
 sos_top,die_area_um2,9.76714e+06
-sos_top,excepted_endpoints,9704
+sos_top,excepted_endpoints,9854
 sos_top,exceptions,16
-sos_top,hold_slack_ns,0.066554
+sos_top,hold_slack_ns,0.089206
 sos_top,max_delays_ns,8.5
 sos_top,period_ns,8.5
 sos_top,power_mw,154.356
-sos_top,setup_slack_ns,0.044466
-sos_top,synth_cells,15037
-sos_top,timed_endpoints,24506
-sos_top,wire_length_um,3.4503e+06
+sos_top,setup_slack_ns,0.071488
+sos_top,synth_cells,14965
+sos_top,timed_endpoints,24518
+sos_top,wire_length_um,3.33963e+06
