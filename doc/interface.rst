@@ -175,9 +175,8 @@ score maps and its 16 coherence factors have been divided. ``res_valid`` and
 the next region can be loaded, but its compute phase does not start.
 
 Outputs are defined only where this page says so. ``res_data`` outside
-``res_valid``, ``cfg_rdata`` outside an acknowledged read, the partition's
-``psum_*`` sums outside ``psum_valid`` and ``scan_out`` in ``func`` may hold
-any value, and a user must not read them.
+``res_valid``, ``cfg_rdata`` outside an acknowledged read and ``scan_out`` in
+``func`` may hold any value, and a user must not read them.
 
 Register port
 -------------
@@ -424,7 +423,9 @@ A channel command updates the lane that owns ``g`` (partition
 starts eight cycles of work in each lane, one channel a cycle from channel 0,
 and pixel commands come at most once every eight cycles. Each pixel command
 gives exactly one ``psum_valid`` cycle, in the order of the commands and at a
-fixed latency, for both lanes together. A partition accepts no command and no
+fixed latency, for both lanes together. The sums and clamp counts of both lanes
+change only in a ``psum_valid`` cycle and hold until the next one, and they
+are 0 from a reset until the first. A partition accepts no command and no
 load word while it is in reset, and the top sends neither then.
 
 A partition is reset only with the whole core domain. Its reset drops the
