@@ -115,6 +115,22 @@ in CI. The run says so::
 The top's constraints are therefore checked in CI only on paths that stay in
 the top.
 
+Run with the model check
+------------------------
+
+Commit 2c14e4a added the reference model's own checks and the cases' match
+with the generator as the first step, and two bench runs. CI was run again as
+above, in a fresh clone beside the locked limits with an empty ``HOME``
+(``.ci/run``), and ended ``ci: 14 passed, 0 failed`` after 15.6 minutes. The
+model step took under a minute. The partition's mutants left two survivors
+and the top's seven, the same places as in the whole sign-off build of
+26e6954 less the two that the partition's new hold check catches
+(``make_signoff.rst`` gives the reason for each that is left)::
+
+    PASS  mutants      2 of 2 items passed, 733 s
+            note: survivor 8 (all): rtl/sos_lane.sv:78: u_lane0.issue_channel is never reset
+            note: survivor 93 (control): rtl/sos_lane.sv:110: u_lane0.stage_valid[7] stuck at 1 in ...
+
 What was not checked
 --------------------
 
