@@ -276,3 +276,28 @@ is in the file named in the last column.
      -
      -
      - ``sos_top_signoff.rst``
+   * - clean-1
+     - 2026-12-20
+     - 26e6954
+     - both
+     - ``make signoff`` from a clean checkout: ``sos_part`` PASS, ``sos_top``
+       FAIL (gatesim, record), own checks PASS
+     - +0.071 (top), +0.071 (flat)
+     - 0
+     - +0.089 (top), +0.086 (flat)
+     - 1,617 tracks over the adjusted capacity, none over the raw tracks
+     - 0
+     - 499,590
+     - ``make_signoff.rst``
+   * - clean-2
+     - 2026-12-20
+     - 2c14e4a
+     - both
+     - ``make signoff`` from a clean checkout
+     - +0.071 (top), +0.071 (flat)
+     - 0
+     - +0.089 (top), +0.086 (flat)
+     - 1,617 tracks over the adjusted capacity, none over the raw tracks
+     - 0
+     - 499,590
+     - ``make_signoff.rst``

@@ -1,0 +1,124 @@
+Whole sign-off from a clean checkout
+====================================
+
+``make signoff`` was run in a fresh clone with an empty build folder, as the
+release runs it. It synthesizes both levels, takes the partition and then the
+top to GDS, runs the sign-off command whole on each level and then the
+project's own checks.
+
+First run, commit 26e6954
+-------------------------
+
+The run took 91 minutes with the Makefile's thread counts. The build passed, the
+partition gave SIGNOFF PASS, every own check passed, and the top failed two
+checks::
+
+    SIGNOFF PASS sos_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    FAIL  gatesim      11 of 22 items passed, 1601 s
+            fail final/test=workload: fails from seed1: %Error: sos_lane.sv:362: Assertion failed in sos_tb.dut.u_u_part1.u_lane0.read_latency: 'assert' failed.
+    FAIL  record       14 of 16 items passed, 0 s
+            fail excepted_endpoints: 9854, recorded as 9704 (within 0.02)
+            fail wire_length_um: 3.3396e+06, recorded as 3.4503e+06 (within 6.9e+04)
+    SIGNOFF FAIL sos_top (not signed off): 29 passed; failed: gatesim, record; not applicable: frozen, rebuilt, faults
+
+Every run of the final netlist failed from the random start ``seed1`` and
+passed from the other three starts, and the synthesized netlist passed from
+all four. The first failure came on the first clock edge. In that start the
+top's reset synchronizer began at 0, so the partition's reset input never
+fell, and the partition's own synchronizer began at 1. The lanes then saw one
+clock edge out of reset with random state, where the read-latency assertion
+compared two random registers. The layout is not at fault: a reset that is
+low from power-up holds every flop in silicon, and only the simulator needs
+a falling edge to apply it. Commit 2886546 starts the read-latency check after
+a reset has acted, and a gate-level rerun on the same layout then failed in
+the same way on the command-spacing assertion. Commit d7cd58e guards it and
+the lane-alignment assertion alike, and the rerun
+(``signoff run signoff/sos_top.toml --only gatesim``) passed 22 of 22. Each
+guarded assertion still fails on a wrong condition in the bench. Synthesis
+leaves the guard out, so the netlists are unchanged.
+
+The record check failed because the new register port and a new layout moved
+two of the top's figures by more than 2% against ``runs/signoff.csv``, which
+held the figures of the last whole run. Commit d54ce94 records the figures of
+this build with ``--record`` over the checks that give them. The power figure
+keeps the last whole run's value (154.4 mW against 154.2 mW here), because a
+partial run has no partition power and gave 23.0 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-signoff-3 (77b2532)
+     - clean-1 (26e6954)
+   * - top setup slack, slow corner
+     - +0.044 ns
+     - +0.071 ns
+   * - top hold slack, fast corner
+     - +0.067 ns
+     - +0.089 ns
+   * - flat setup, func slow
+     - +0.045 ns
+     - +0.071 ns
+   * - flat hold, func fast
+     - +0.066 ns
+     - +0.086 ns
+   * - flat clock insertion, skew
+     - 2.905 ns, 0.591 ns
+     - 2.967 ns, 0.546 ns
+   * - top placed cells, cell area
+     - 23,734, 500,437 um2
+     - 23,271, 499,590 um2
+   * - top global route overflow (adjusted capacity)
+     - 1,691 tracks
+     - 1,617 tracks, none over the raw tracks
+
+The partition's mutants left four survivors and the top's seven. Two of the
+partition's changed only sums outside ``psum_valid``, which the interface left
+undefined. Commit 050b93d defines those outputs as held, and commit 2c14e4a
+checks it in the partition's bench, which then fails on both mutants applied
+by hand. The other nine were each applied by hand and compared with the
+design at every output port in every cycle of the top's runs (the
+partition's for its own), and no difference showed. One of them, lane 0's
+``last_channel`` stuck at 1, breaks the rule of one ``psum_valid`` a pixel
+command. The partition's bench catches it, but the top's bench cannot, since
+the row port combines the two partitions' valid bits and hides the extra
+pulses. The others are redundant at their ports: a field that is reloaded
+before use, an early ``ready`` that nothing reads until the load ends, and a
+one-cycle gap that no load can reach. One of them (``sos_cf``'s step clear) was
+proved redundant by induction with sby. The others are shown only by reading
+the RTL and by the comparisons.
+
+Second run, commit 2c14e4a
+--------------------------
+
+The run took 93 minutes, beside a CI run for its first quarter hour. The
+synthesized netlists of both levels and the top's routed DEF came out equal,
+byte for byte, to those of the first run, since only assertions and tests had
+changed, so the figures are the same. Both levels passed and every own check
+passed::
+
+    SIGNOFF PASS sos_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    PASS  gatesim      22 of 22 items passed, 1865 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sos_top: 31 passed; not applicable: frozen, rebuilt, faults
+    flat_timing func slow: setup 0.071 ns (total 0.000), hold 0.303 ns (total 0.000)
+    flat_timing func fast: setup 2.765 ns (total 0.000), hold 0.086 ns (total 0.000)
+    flat_timing shift slow: setup 0.156 ns (total 0.000), hold 0.310 ns (total 0.000)
+    clock_tree clk: 16998 sinks, insertion 2.967 ns, skew 0.546 ns
+    clock_tree reg_clk: 75 sinks, insertion 0.722 ns, skew 0.018 ns
+    reset_x: PASS (desc_ready, load_ready, res_valid, cfg_ack known from the fourth cycle of reset on)
+    read_latency: PASS (5 register stages from the bank address to the interpolated sample in 2 lanes)
+    make signoff: PASS (both levels signed off, every own check passed)
+
+The partition's mutants left the two survivors that CI also left, and the
+top's the seven of the first run, each with its reason above.
+
+Not checked
+-----------
+
+The DRC deck ran without the kit's extra rules (``[decks] extra_rules =
+false``, as the command allows above 10,000 cells) and without density,
+since the block carries no metal fill. Power and IR drop at the top take the
+partitions from their Liberty only and are estimates. The top's global route
+ends 1,617 tracks over the adjusted capacity of its layers, none over the raw
+tracks, and detailed routing is clean.
