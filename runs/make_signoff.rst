@@ -111,7 +111,11 @@ passed::
     make signoff: PASS (both levels signed off, every own check passed)
 
 The partition's mutants left the two survivors that CI also left, and the
-top's the seven of the first run, each with its reason above.
+top's the seven of the first run, each with its reason above. ``make
+handoff`` in the same clone then wrote and checked the 22 hand-off files,
+among them the constraints with resolved reference pins, and ended
+``handoff: PASS (22 files)``. The layout picture ``sos_top_routed.png`` is of
+this run's top.
 
 Not checked
 -----------
