@@ -454,9 +454,9 @@ ahead of its lane registers (0.34 to 0.42 ns after routing), which helps both
 the read path and the hold at the macro inputs.
 
 Measured flat through the partitions on the sign-off parasitics of both
-levels (``runs/sos_top_signoff.rst``), the insertion from the block pin is at
-most 2.905 ns against the 5.1 ns limit, and the skew 0.591 ns against 0.7 ns.
-``reg_clk`` has a tree of its own for its 73 registers.
+levels (``runs/make_signoff.rst``), the insertion from the block pin is at
+most 2.967 ns against the 5.1 ns limit, and the skew 0.546 ns against 0.7 ns.
+``reg_clk`` has a tree of its own for its 75 registers.
 
 Power grid
 ----------
