@@ -126,3 +126,9 @@ since the block carries no metal fill. Power and IR drop at the top take the
 partitions from their Liberty only and are estimates. The top's global route
 ends 1,617 tracks over the adjusted capacity of its layers, none over the raw
 tracks, and detailed routing is clean.
+
+The sign-off antenna check reads the technology LEF's rules, which the
+partition's abstract leaves without antenna areas. A stricter copy of the
+kit's antenna deck, which counts no diode that only a higher metal joins to a
+gate, was therefore run by hand on the merged hand-off GDS of this run, with
+the partitions and SRAMs in it (KLayout, 22 minutes). It reported no marker.
