@@ -20,7 +20,7 @@ TOP_FINAL = $(TOP_RESULTS)/6_final
 
 .PHONY: check-global-place check-global-place-planted equiv-part equiv-part-planted \
         check-latency check-scan check-reset check-flat-timing check-clock \
-        checks-planted signoff signoff-build signoff-part signoff-top
+        checks-planted signoff signoff-build signoff-part signoff-top drc-full-top
 
 # after global placement of the partition
 # The flow goes on past an unmatched name, an unconstrained endpoint, an
@@ -177,6 +177,18 @@ signoff-part:
 signoff-top:
 	-$(SIGNOFF) run signoff/sos_top.toml --out $(SIGNOFF_OUT)/sos_top -j $(SIGNOFF_THREADS)
 	@$(call signoff_verdict,sos_top)
+
+# the top's DRC with the kit's extra rules, which its release run leaves out
+# (the partition's sign-off runs them every time)
+DRC_FULL := $(BUILD)/drc_full
+
+drc-full-top:
+	@mkdir -p $(DRC_FULL)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/sos_top.toml > $(DRC_FULL)/sos_top.toml
+	@grep -q '^extra_rules = true$$' $(DRC_FULL)/sos_top.toml || { echo "drc-full-top: no extra_rules line to turn on"; exit 1; }
+	-$(SIGNOFF) run $(DRC_FULL)/sos_top.toml --only drc --out $(DRC_FULL)/sos_top -j $(SIGNOFF_THREADS)
+	@$(PYTHON_EXE) -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
+	    print(f"drc-full-top: {verdict}"); sys.exit(verdict not in ("PASS", "PARTIAL"))' $(DRC_FULL)/sos_top/report.json
 
 signoff:
 	@mkdir -p $(CHECKS)
