@@ -20,7 +20,7 @@ TOP_FINAL = $(TOP_RESULTS)/6_final
 
 .PHONY: check-global-place check-global-place-planted equiv-part equiv-part-planted \
         check-latency check-scan check-reset check-flat-timing check-clock \
-        checks-planted signoff signoff-build signoff-part signoff-top drc-full-top
+        checks-planted signoff signoff-build signoff-part signoff-top drc-full-top cell-account
 
 # after global placement of the partition
 # The flow goes on past an unmatched name, an unconstrained endpoint, an
@@ -154,13 +154,26 @@ checks-planted: tech
 	if [ $$failed -eq 0 ]; then echo "checks-planted: PASS (the extra read stage, the open scan enable and the unreset valid are caught)"; \
 	else echo "checks-planted: FAIL"; exit 1; fi
 
+# placed cells by kind, from the final databases
+cell_account = ACCOUNT_LEVEL=$(1) ACCOUNT_DB=$(2).odb ACCOUNT_SYNTH=$(3)/synth.v \
+    timeout $(CHECK_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads 1 scripts/cell_account.tcl
+
+cell-account:
+	@mkdir -p $(CHECKS)
+	@failed=0; \
+	$(call cell_account,sos_part,$(PART_FINAL),$(PART_SYNTH)) > $(CHECKS)/cell_account_sos_part.log 2>&1 || failed=1; \
+	$(call cell_account,sos_top,$(TOP_FINAL),$(TOP_SYNTH)) > $(CHECKS)/cell_account_sos_top.log 2>&1 || failed=1; \
+	grep -h "^cell_account" $(CHECKS)/cell_account_sos_part.log $(CHECKS)/cell_account_sos_top.log; \
+	if [ $$failed -eq 0 ]; then echo "cell_account: PASS (every placed cell of both levels has a kind)"; \
+	else echo "cell_account: FAIL"; exit 1; fi
+
 # sign-off
 # Every level is built to GDS, the sign-off command runs whole on the
 # partition and then on the top, and the own checks follow. A build that fails
 # leaves the rest unjudged, since they would read older layouts.
 SIGNOFF_BUILD_TARGETS = all part-final part-views top-final
 SIGNOFF_STEPS = signoff-part signoff-top check-withdrawn part-check top-check check-latency \
-                check-scan check-reset check-flat-timing check-clock
+                check-scan check-reset check-flat-timing check-clock cell-account
 
 signoff-build:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_TARGETS)
