@@ -227,6 +227,14 @@ switch $step {
       lappend problems "$name.lef does not read back with every pin of the block"
     }
 
+    # antenna areas of the pins against the layout, with the inputs that
+    # sign-off lets stay unread
+    if {$master ne "NULL"} {
+      set project [file dirname [file dirname [file normalize [info script]]]]
+      source [file join $project flow scripts pin_antennas.tcl]
+      lappend problems {*}[check_pin_antennas $master [unread_inputs [file join $project signoff $name.toml]]]
+    }
+
     dict for {net boxes} $pins {
       puts "handoff: $name.lef: $net has [llength $boxes] TopMetal1 pin shapes"
     }

@@ -2,6 +2,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] part_parasitics.tcl]
+source [file join [file dirname [info script]] pin_antennas.tcl]
 set corner [lindex $::env(CORNERS) 0]
 file mkdir $::env(VIEWS_DIR)
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
@@ -42,9 +43,13 @@ write_timing_model -scene $corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.
 # metal1 to metal5 are the partition's, so they are closed over the whole
 # outline; topmetal1 keeps only the supply pins, which the top's straps cover
 set lef $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
-write_abstract_lef -bloat_occupied_layers $lef.full
-set source [open $lef.full]
-set target [open $lef w]
+# Each corner's session writes the abstract under a name of its own and moves
+# it in place once checked, so that sessions side by side never read a
+# half-written file.
+set written $lef.$corner
+write_abstract_lef -bloat_occupied_layers $written.full
+set source [open $written.full]
+set target [open $written w]
 set obstruction 0
 set skip 0
 foreach line [split [read $source] "\n"] {
@@ -62,4 +67,17 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $target
-file delete $lef.full
+file delete $written.full
+
+# antenna areas of the pins, read back as the top reads them
+read_lef $written
+set problems [check_pin_antennas [[ord::get_db] findMaster $::env(DESIGN_NAME)] \
+  [unread_inputs [file join [file dirname [info script]] .. .. signoff $::env(DESIGN_NAME).toml]]]
+foreach problem [lrange $problems 0 9] {
+  utl::warn FLW 151 $problem
+}
+if {[llength $problems] > 0} {
+  file delete $written $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+  utl::error FLW 152 "[llength $problems] problems with the antenna areas of $lef"
+}
+file rename -force $written $lef
