@@ -30,10 +30,12 @@ handoff_session = HANDOFF_STEP=$(1) HANDOFF_NAME=$(2) HANDOFF_DB=$(3) HANDOFF_OU
 .PHONY: handoff handoff-views
 
 # Both levels are built first, the partition's views before the top, which
-# reads them. handoff-views alone packs the databases that are there.
+# reads them. handoff-views alone packs the databases that are there, and the
+# timing models are then held to the layout.
 handoff:
 	$(MAKE) --no-print-directory part-views top-final
 	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-models
 
 handoff-views: $(HANDOFF)/manifest.txt
 
@@ -112,3 +114,106 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(PART_VIEWS_DIR)/sos_part.gds scripts
 	$(PYTHON_EXE) scripts/check_withdrawn $(HANDOFF)
 	$(PYTHON_EXE) scripts/handoff.py --folder $(HANDOFF) --partition-gds $(PART_VIEWS_DIR)/sos_part.gds \
 	    --sram $(HANDOFF_SRAM)
+
+# timing models against the layout
+# Each port group's worst setup and hold slack through a level's model is
+# compared with the same group's in timing of its layout, on parasitics that
+# the sign-off command extracts afresh from the layout handed off. With
+# MODEL_PARASITICS=handoff the layout is timed on the hand-off's own netlists
+# and parasitics, from which the models were written.
+MODEL_CHECK = $(BUILD)/model_timing
+MODEL_SIGNOFF = $(MODEL_CHECK)/signoff
+MODEL_LIBRARY_DIR = $(HANDOFF)
+MODEL_PARASITICS ?= signoff
+MODEL_CORNERS := slow fast
+MODEL_TOLERANCE_PS := 20
+MODEL_TOLERANCE_REASON := under half the 50 ps hold uncertainty, the smallest margin that the constraints keep
+MODEL_GROUPS_sos_top_func := load load_* desc desc_* res res_* cfg cfg_*
+MODEL_GROUPS_sos_top_shift := scan scan_*
+MODEL_GROUPS_sos_part_func := part_id part_id* ld ld_* cmd cmd_* psum psum_*
+MODEL_GROUPS_sos_part_shift := scan scan_*
+MODEL_RUNS := $(foreach level,sos_part sos_top,$(foreach mode,func shift,$(foreach corner,$(MODEL_CORNERS),$(level).$(mode).$(corner))))
+
+model_spef_signoff = $(MODEL_SIGNOFF)/$(1)/parasitics/$(PARASITICS_$(2)).spef
+model_spef_handoff = $(HANDOFF)/$(1)_$(2).spef
+model_netlist_signoff = $(MODEL_SIGNOFF)/$(1)/layout/final.v
+model_netlist_handoff = $(HANDOFF)/$(1).v
+model_spef = $(call model_spef_$(MODEL_PARASITICS),$(1),$(2))
+model_netlist = $(call model_netlist_$(MODEL_PARASITICS),$(1))
+
+# the whole block flat, as flat timing loads it, or the partition alone
+model_layout_sos_top = FLAT_NETLISTS="$(call model_netlist,sos_part) $(call model_netlist,sos_top)" \
+    FLAT_TOP=sos_top FLAT_BLOCK=sos_part \
+    FLAT_TOP_SPEF=$(call model_spef,sos_top,$(1)) FLAT_BLOCK_SPEF=$(call model_spef,sos_part,$(1))
+model_layout_sos_part = MODEL_NETLIST=$(call model_netlist,sos_part) MODEL_SPEF=$(call model_spef,sos_part,$(1))
+
+# port budgets of the top as handed off, and of the partition from its own constraints
+model_constraints_sos_top = $(HANDOFF)/sos_top_$(1).resolved.sdc
+model_constraints_sos_part = constraints/sos_part_$(1).sdc
+
+# step, level, mode and corner
+model_budgets = $(abspath $(MODEL_CHECK))/$(2)_$(3)_$(4).sdc
+model_session = MODEL_STEP=$(1) MODEL_NAME=$(2) MODEL_MODE=$(3) MODEL_CORNER=$(4) \
+    MODEL_WORK=$(abspath $(MODEL_CHECK)) MODEL_LIBS="$(LIBS_$(4))" MODEL_GROUPS="$(MODEL_GROUPS_$(2)_$(3))" \
+    MODEL_BUDGETS=$(call model_budgets,$(1),$(2),$(3),$(4)) \
+    MODEL_SDC=$(if $(filter budgets,$(1)),$(call model_constraints_$(2),$(3)),$(call model_budgets,$(1),$(2),$(3),$(4))) \
+    MODEL_LIBRARY=$(MODEL_LIBRARY_DIR)/$(2)_$(4).lib $(call model_layout_$(2),$(4)) \
+    timeout $(CHECK_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/model_timing.tcl \
+    > $(MODEL_CHECK)/$(2)_$(3)_$(4)_$(1).log 2>&1
+
+# corners, and levels with their modes
+space := $(subst ,, )
+comma := ,
+model_compare = $(PYTHON_EXE) scripts/model_compare.py --tolerance-ps $(MODEL_TOLERANCE_PS) \
+    --reason "$(MODEL_TOLERANCE_REASON)" --corners $(subst $(space),$(comma),$(1)) \
+    $(foreach level,$(2),--expect '$(level)=$(MODEL_GROUPS_$(subst /,_,$(level)))')
+model_logs = $(1)/*_budgets.log $(1)/*_layout.log $(1)/*_model.log
+
+model_field = $(word $(1),$(subst ., ,$*))
+
+.PHONY: handoff-models handoff-models-planted model-parasitics $(addprefix model-run-,$(MODEL_RUNS))
+
+$(MODEL_SIGNOFF)/sos_part/parasitics/$(PARASITICS_slow).spef: $(PART_RESULTS)/6_final.odb
+$(MODEL_SIGNOFF)/sos_top/parasitics/$(PARASITICS_slow).spef: $(TOP_RESULTS)/6_final.odb
+$(MODEL_SIGNOFF)/%/parasitics/$(PARASITICS_slow).spef:
+	@mkdir -p $(MODEL_CHECK)
+	$(SIGNOFF) run signoff/$*.toml --only parasitics --out $(MODEL_SIGNOFF)/$* -j $(SIGNOFF_THREADS) \
+	    > $(MODEL_CHECK)/$*_parasitics.log 2>&1 || { tail -5 $(MODEL_CHECK)/$*_parasitics.log; exit 1; }
+
+model-parasitics: $(if $(filter signoff,$(MODEL_PARASITICS)), \
+    $(foreach level,sos_part sos_top,$(MODEL_SIGNOFF)/$(level)/parasitics/$(PARASITICS_slow).spef))
+
+# A session that fails leaves its groups without figures, which the
+# comparison reports.
+$(addprefix model-run-,$(MODEL_RUNS)): model-run-%: model-parasitics
+	@mkdir -p $(MODEL_CHECK)
+	@$(call model_session,budgets,$(call model_field,1),$(call model_field,2),$(call model_field,3)); \
+	$(call model_session,layout,$(call model_field,1),$(call model_field,2),$(call model_field,3)); \
+	$(call model_session,model,$(call model_field,1),$(call model_field,2),$(call model_field,3)); \
+	true
+
+handoff-models:
+	@rm -f $(call model_logs,$(MODEL_CHECK))
+	@$(MAKE) --no-print-directory $(addprefix model-run-,$(MODEL_RUNS))
+	$(call model_compare,$(MODEL_CORNERS),sos_part/func sos_part/shift sos_top/func sos_top/shift) \
+	    --rst $(MODEL_CHECK)/figures.rst $(call model_logs,$(MODEL_CHECK))
+
+# a partition model whose clock-to-output delay of psum_valid is 10% long
+# must fail on the psum group's setup alone, against the hand-off's own
+# parasitics, on which the true model agrees
+handoff-models-planted:
+	@mkdir -p $(MODEL_CHECK)/planted
+	@rm -f $(call model_logs,$(MODEL_CHECK)/planted)
+	$(PYTHON_EXE) tests/cases/model_scaled_arc.py --pin psum_valid --factor 1.1 \
+	    $(HANDOFF)/sos_part_slow.lib $(MODEL_CHECK)/planted/sos_part_slow.lib
+	@$(MAKE) --no-print-directory model-run-sos_part.func.slow MODEL_CHECK=$(MODEL_CHECK)/planted \
+	    MODEL_LIBRARY_DIR=$(MODEL_CHECK)/planted MODEL_PARASITICS=handoff MODEL_CORNERS=slow
+	@log=$(MODEL_CHECK)/planted/compare.log; \
+	if $(call model_compare,slow,sos_part/func) $(call model_logs,$(MODEL_CHECK)/planted) > $$log 2>&1; then \
+	    cat $$log; echo "handoff-models-planted: the scaled arc passed"; exit 1; \
+	elif [ "$$(grep -c "^model_timing: sos_part func slow .*difference" $$log)" != 1 ] || \
+	        ! grep -q "^model_timing: sos_part func slow psum setup: .*difference -" $$log; then \
+	    cat $$log; echo "handoff-models-planted: failed for another reason"; exit 1; \
+	else \
+	    grep "difference\|FAIL" $$log; echo "handoff-models-planted: PASS (the scaled arc is caught)"; \
+	fi
