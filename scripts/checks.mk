@@ -20,7 +20,7 @@ TOP_FINAL = $(TOP_RESULTS)/6_final
 
 .PHONY: check-global-place check-global-place-planted equiv-part equiv-part-planted \
         check-latency check-scan check-reset check-flat-timing check-clock \
-        checks-planted signoff signoff-build signoff-part signoff-top drc-full-top cell-account
+        checks-planted signoff signoff-build signoff-part signoff-top drc-full-top cell-account worst-paths
 
 # after global placement of the partition
 # The flow goes on past an unmatched name, an unconstrained endpoint, an
@@ -124,11 +124,43 @@ check-flat-timing:
 	if [ $$failed -eq 0 ]; then echo "flat_timing: PASS (setup and hold in func and shift, slow and fast)"; \
 	else echo "flat_timing: FAIL"; exit 1; fi
 
+# the limits are the slow corner's, and the fast corner's arrivals are
+# reported for the chip's balancing
 check-clock:
 	@mkdir -p $(CHECKS)/flat
 	@$(call flat,func,slow,clock_tree) || failed=1; \
-	grep -h "^clock_tree\|^clk \|^reg_clk " $(CHECKS)/flat/clock_tree_func_slow.log; \
+	$(call flat,func,fast,clock_tree) || failed=1; \
+	for corner in slow fast; do \
+	    echo "clock_tree, $$corner corner:"; \
+	    grep -h "^clock_tree\|^clk\b\|^reg_clk\b" $(CHECKS)/flat/clock_tree_func_$$corner.log; \
+	done; \
 	[ -z "$$failed" ]
+
+# the ten worst setup and hold paths of each level, on the sign-off runs'
+# netlists and parasitics: the partition alone and the top through its
+# partitions
+worst_paths = WORST_LEVEL=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/$(1)_func.sdc FLAT_LIBS="$(LIBS_$(2))" \
+    FLAT_NETLISTS="$(SIGNOFF_OUT)/sos_part/layout/final.v $(if $(filter sos_top,$(1)),$(SIGNOFF_OUT)/sos_top/layout/final.v)" \
+    FLAT_TOP=sos_top FLAT_BLOCK=sos_part \
+    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/sos_top/parasitics/$(PARASITICS_$(2)).spef \
+    FLAT_BLOCK_SPEF=$(SIGNOFF_OUT)/sos_part/parasitics/$(PARASITICS_$(2)).spef \
+    timeout $(CHECK_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/worst_paths.tcl \
+    > $(CHECKS)/flat/worst_paths_$(1)_$(2).log 2>&1
+
+worst-paths:
+	@mkdir -p $(CHECKS)/flat
+	@failed=0; \
+	for level in sos_part sos_top; do \
+	    for corner in slow fast; do \
+	        $(MAKE) --no-print-directory worst-paths-$$level-$$corner || failed=1; \
+	    done; \
+	done; \
+	sed -n '/^worst_paths .*worst paths$$/,/^worst_paths .*: \(PASS\|FAIL\)/p' $(CHECKS)/flat/worst_paths_*.log; \
+	[ $$failed -eq 0 ]
+
+worst-paths-%:
+	@$(call worst_paths,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) || \
+	    { tail -5 $(CHECKS)/flat/worst_paths_$(word 1,$(subst -, ,$*))_$(word 2,$(subst -, ,$*)).log; exit 1; }
 
 # planted inputs of the checks above that need no layout
 checks-planted: tech
@@ -173,7 +205,7 @@ cell-account:
 # leaves the rest unjudged, since they would read older layouts.
 SIGNOFF_BUILD_TARGETS = all part-final part-views top-final
 SIGNOFF_STEPS = signoff-part signoff-top check-withdrawn part-check top-check check-latency \
-                check-scan check-reset check-flat-timing check-clock cell-account
+                check-scan check-reset check-flat-timing check-clock cell-account worst-paths
 
 signoff-build:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_TARGETS)
