@@ -24,7 +24,8 @@ TOP_FLOW = $(call flow_make,sos_top,$(TOP_SYNTH),$(TOP_SDC),$(TOP_RESULTS)) PART
 # restart points
 # A new netlist or SDC restarts a level at the netlist's database, a new
 # setting, floorplan script or partition view at the floorplan, a placement
-# script at global placement and a clock script at the tree.
+# script at global placement, a clock script at the tree and a routing script
+# at global routing.
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,tracks.tcl fastroute.tcl scan_swap.tcl \
     part_macros.tcl part_pins.tcl rows.tcl part_pdn.tcl grid_check.tcl \
     top_macros.tcl top_rows.tcl top_pins.tcl top_pdn.tcl top_part_straps.tcl)
@@ -32,6 +33,7 @@ PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl top_regions.tcl \
     top_global_placed.tcl top_repeaters.tcl top_channel.tcl)
 CTS_SCRIPTS := $(addprefix flow/scripts/,cts_macros.tcl post_cts.tcl top_clock_trunk.tcl \
     top_clock_balance.tcl top_clock_groups.tcl top_clock_views.tcl top_post_cts.tcl)
+ROUTE_SCRIPTS := $(addprefix flow/scripts/,part_antennas.tcl top_global_route.tcl)
 
 # a level's stamps leave out the other level's own scripts
 level_scripts = $(filter-out flow/scripts/$(if $(filter sos_part,$(1)),top,part)_%,$(2))
@@ -50,12 +52,16 @@ $(STAMPS)/$(1)-place: FORCE
 $(STAMPS)/$(1)-cts: FORCE
 	@$$(STAMP) $$@ $$(call level_scripts,$(1),$$(CTS_SCRIPTS))
 
-$(4)/1_2_yosys.v: $(STAMPS)/$(1)-netlist $(STAMPS)/$(1)-floorplan $(STAMPS)/$(1)-place $(STAMPS)/$(1)-cts
+$(STAMPS)/$(1)-route: FORCE
+	@$$(STAMP) $$@ $$(call level_scripts,$(1),$$(ROUTE_SCRIPTS))
+
+$(4)/1_2_yosys.v: $(STAMPS)/$(1)-netlist $(STAMPS)/$(1)-floorplan $(STAMPS)/$(1)-place $(STAMPS)/$(1)-cts \
+        $(STAMPS)/$(1)-route
 	@mkdir -p $(4)
 	@if ! cmp -s $(2)/synth.v $$@ || ! cmp -s $(3) $(4)/1_2_yosys.sdc; then \
 	    cp $(2)/synth.v $$@; cp $(3) $(4)/1_2_yosys.sdc; rm -f $(4)/1_synth.odb; \
 	fi
-	@for point in floorplan:2_1_floorplan place:3_3_place_gp cts:4_1_cts; do \
+	@for point in floorplan:2_1_floorplan place:3_3_place_gp cts:4_1_cts route:5_1_grt; do \
 	    if [ $(STAMPS)/$(1)-$$$${point%%:*} -nt $$@ ]; then rm -fv $(4)/$$$${point#*:}.odb; fi; \
 	done
 	@touch $$@
@@ -68,7 +74,7 @@ $(eval $(call restart_points,sos_top,$(TOP_SYNTH),$(TOP_SDC),$(TOP_RESULTS),part
 PART_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
             $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
-.PHONY: part-floorplan part-global-place part-place part-report part-cts part-route part-final part-picture \
+.PHONY: part-floorplan part-global-place part-place part-report part-cts part-route part-final part-picture part-check-antennas part-check-antennas-planted \
         part-routed-picture part-views \
         part-check part-check-planted
 
@@ -135,7 +141,8 @@ part-routed-picture: part-final
 # corner a session, since with both corners loaded the fast model would take
 # the slow clock-to-output. Each session writes the same abstract.
 $(STAMPS)/sos_part-views: FORCE
-	@$(STAMP) $@ flow/scripts/abstract.tcl flow/scripts/part_parasitics.tcl $(PART_SDC)
+	@$(STAMP) $@ flow/scripts/abstract.tcl flow/scripts/pin_antennas.tcl flow/scripts/part_parasitics.tcl \
+	    $(PART_SDC) signoff/sos_part.toml
 
 $(PART_VIEWS_DIR)/sos_part_%.lib: $(PART_RESULTS)/6_final.odb $(STAMPS)/sos_part-views
 	$(PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$* \
@@ -149,6 +156,26 @@ $(PART_VIEWS_DIR)/sos_part.gds: $(PART_RESULTS)/6_final.gds
 part-views: part-final
 	@$(MAKE) --no-print-directory $(PART_VIEWS) $(PART_VIEWS_DIR)/sos_part.gds
 	@grep -h "FLW-0070" $(PART_LOGS)/abstract_*.log
+	@grep -h "FLW-0150" $(PART_LOGS)/abstract_slow.log
+
+# antenna areas on the abstract's pins, read back in a fresh session
+pin_antenna_check = CHECK_LEF=$(1) CHECK_LEFS="$(2)" CHECK_LAYOUT=$(3) CHECK_CONFIG=$(4) \
+    $(OPENROAD_EXE) -exit -no_init -threads 1 scripts/check_pin_antennas.tcl
+
+part-check-antennas: part-views
+	$(call pin_antenna_check,$(PART_VIEWS_DIR)/sos_part.lef,$(PLATFORM_DIR)/lef/sg13g2_tech.lef,$(PART_RESULTS)/6_final.odb,signoff/sos_part.toml)
+
+part-check-antennas-planted: tech
+	@mkdir -p $(BUILD)/layout
+	@if $(call pin_antenna_check,tests/cases/pin_antennas_bad.lef,$(PART_LEFS),tests/cases/pin_antennas_bad.def,signoff/sos_part.toml) \
+	        > $(BUILD)/layout/pin_antennas_planted.log 2>&1; then \
+	    cat $(BUILD)/layout/pin_antennas_planted.log; echo "part-check-antennas-planted: the bad abstract passed"; exit 1; \
+	elif ! grep -q "FAIL pin_antennas" $(BUILD)/layout/pin_antennas_planted.log; then \
+	    cat $(BUILD)/layout/pin_antennas_planted.log; echo "part-check-antennas-planted: failed for another reason"; exit 1; \
+	else \
+	    grep "FAIL pin_antennas" $(BUILD)/layout/pin_antennas_planted.log; \
+	    echo "part-check-antennas-planted: the bad abstract is caught"; \
+	fi
 
 # floorplan check
 # the check reads the legalized placement, since global placement still lets
@@ -248,4 +275,4 @@ top-routed-picture: top-final
 	    $(PICTURE_EXE) -exit -no_init flow/scripts/picture.tcl
 
 FLOW_TARGETS += part-place top-place
-CI_FLOW_TARGETS += part-check part-check-planted
+CI_FLOW_TARGETS += part-check part-check-planted part-check-antennas-planted

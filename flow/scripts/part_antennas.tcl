@@ -1,6 +1,6 @@
-# The top sees the partition through an abstract without antenna areas, so
-# its check can't tell that a long wire into an input pin ends on gates in
-# here. Each input net therefore gets a diode in the row beside its pin.
+# Each input net gets a diode in the row beside its pin, so that a long wire
+# of the top can end on any input without a diode of its own. The abstract
+# states the diode's diffusion on the pin.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set core_y [[$block getCoreArea] yMin]

@@ -44,6 +44,11 @@ export PLACE_DENSITY = 0.55
 # nets keep 15% below the load limit, since the slow corner's wires carry 12%
 # more capacitance than the flow's extraction
 export CAP_MARGIN = 15
+# Timing-driven placement stays off. On, it took the scan outputs' port
+# buffers that the chain stitching needs. With those restored it gained 41 ps
+# of setup here (+0.610 against +0.569 ns), where 0.5 ns is to spare, and the
+# top built on the new views missed setup by 0.112 ns at one register port
+# input, against +0.076 ns before.
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS = clk 0 4

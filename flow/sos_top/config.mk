@@ -54,6 +54,8 @@ export PLACE_DENSITY = 0.55
 # buffers join them; the flow's own port buffers would come after the bands
 # and be left stranded
 export DONT_BUFFER_PORTS = 1
+# Timing-driven placement stays off: its resizing leaves no free rows for
+# the cells outside the bands' and the channel's regions (GPL-0303).
 export GPL_TIMING_DRIVEN = 0
 # Repairs keep a fifth of the load and slew limits in hand, since the routed
 # wires of the long band and channel nets come out that much over the
