@@ -227,7 +227,7 @@ top-check: top-place
 
 TOP_LOGS := $(abspath $(BUILD))/sos_top/logs/$(FLOW_PLATFORM)/sos_top/base
 
-.PHONY: top-cts top-route top-final top-routed-picture
+.PHONY: top-cts top-route top-final top-routed-picture top-congestion-picture
 
 top-cts: top-place
 	$(TOP_FLOW) cts
@@ -273,6 +273,13 @@ top-routed-picture: top-final
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_WIRES=1 \
 	    PICTURE_WIDTH=900 PICTURE_PNG=runs/sos_top_routed.png QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE_EXE) -exit -no_init flow/scripts/picture.tcl
+
+# the global router's overflow over the top's floorplan
+top-congestion-picture: top-final
+	$(PYTHON_EXE) scripts/congestion_map.py --def $(TOP_RESULTS)/6_final.def \
+	    --report $(abspath $(BUILD))/sos_top/reports/$(FLOW_PLATFORM)/sos_top/base/congestion.rpt \
+	    --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef --lef $(PART_VIEWS_DIR)/sos_part.lef \
+	    --png $(BUILD)/sos_top_congestion.png
 
 FLOW_TARGETS += part-place top-place
 CI_FLOW_TARGETS += part-check part-check-planted part-check-antennas-planted

@@ -45,3 +45,49 @@ this run: the top's estimate overflows over the numerator map, and a trial
 stock clock tree on the top gave 3.64 ns mean insertion (3.88 ns maximum),
 which with the partition's 1.6 ns exceeds the 5.1 ns limit. The top needs its
 own trunk up the central channel.
+
+Timing-driven global placement
+------------------------------
+
+Both levels place without the placer's timing-driven mode
+(``GPL_TIMING_DRIVEN = 0``). It was tried once at each level from commit
+d23c58b, whose layouts equal those of 2c14e4a, in a clone of its own (run
+tdp-1), and both levels were then routed and reported by the flow.
+
+At the top the mode stops global placement: its resizing leaves the cells
+that belong outside the bands' and the channel's regions without rows::
+
+    [ERROR GPL-0303] Region top-level has no free row area for its instances.
+
+At the partition it removed the port buffers of the four ``scan_out`` pins,
+whose inputs the chain stitching after global placement takes over
+(``FLW-0044 scan_out[0] is driven by no buffer``). With a buffer added in their
+place the partition routed and closed, and the top was then built on its new
+views with the mode off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's final report)
+     - mode off (d23c58b)
+     - mode on in the partition
+   * - partition setup, slow corner
+     - +0.569 ns
+     - +0.610 ns
+   * - partition hold, fast corner
+     - +0.097 ns
+     - +0.100 ns
+   * - partition placed cells, cell area
+     - 23,266, 382,053 um2
+     - 23,154, 379,495 um2
+   * - top setup, slow corner
+     - +0.076 ns
+     - -0.112 ns (register port input ``cfg_req``)
+   * - top hold, fast corner
+     - +0.108 ns
+     - +0.106 ns
+
+The partition gained 41 ps where it has half a nanosecond to spare, and the
+top, whose placement follows from the partition's views, lost its margin on a
+path that does not enter a partition. The mode therefore stays off at both
+levels, and each configuration gives its reason beside the setting.
