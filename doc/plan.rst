@@ -376,6 +376,42 @@ to a register in its port band, or a register and its output buffer, about
 pins, so in shift they carry the block's 16 ns and 2 ns for the top's wire of
 up to 2,500 um to the upper partitions.
 
+Size
+----
+
+The block was planned at about 84,000 placed cells: 18,000 in each partition
+and 12,000 in the top. It places 116,051: 23,266 in each partition and
+22,987 in the top (commit 49c4c95). Synthesis already gives 18,516 and
+14,965, with every flop a scan flop with a reset pin and the top's score-map
+arithmetic at 52 bits. Layout then adds about 5,400 cells a partition and
+8,500 in the top, none of them function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - added in layout
+     - ``sos_part``
+     - ``sos_top``
+   * - tie cells (reset pins of flops without reset, SRAM BIST and mask pins)
+     - 1,260
+     - 924
+   * - repair buffers (fanout 8, 0.3 pF, the central channel's repeaters)
+     - 2,212
+     - 4,437
+   * - clock tree
+     - 646
+     - 1,124
+   * - hold cells (SRAM inputs, the row ports' registers)
+     - 611
+     - 1,371
+   * - port buffers, antenna diodes, remapped gates
+     - 677
+     - 668
+
+The figures and their causes are in ``runs/cell_account.rst``. ``LANES``
+stays at 2, the count for which the estimate was made. One lane would halve
+the throughput and miss the region rate of 68,000 cycles.
+
 Floorplan
 ---------
 
