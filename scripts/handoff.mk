@@ -14,15 +14,12 @@ HANDOFF_LIBS_typ = $(HANDOFF_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
 HANDOFF_LIBS_fast = $(HANDOFF_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                     $(HANDOFF_LIB_DIR)/$(HANDOFF_SRAM)_fast_1p32V_m55C.lib
 
-# capacitance of each corner against the rules' nominal, as the flow extracts
-HANDOFF_SCALES := slow 1.12 typ 1.0 fast 0.88
-
 HANDOFF_FILES := $(addprefix $(HANDOFF)/, \
     sos_top.gds sos_top.lef $(foreach corner,$(HANDOFF_CORNERS),sos_top_$(corner).lib) \
     sos_top.v sos_part.v \
     $(foreach level,sos_top sos_part,$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef)) \
     sos_top_func.sdc sos_top_shift.sdc sos_top_func.resolved.sdc sos_top_shift.resolved.sdc \
-    sos_part.lef $(foreach corner,$(HANDOFF_CORNERS),sos_part_$(corner).lib) plan.rst)
+    sos_part.lef $(foreach corner,$(HANDOFF_CORNERS),sos_part_$(corner).lib) memory_map.rst)
 
 handoff_session = HANDOFF_STEP=$(1) HANDOFF_NAME=$(2) HANDOFF_DB=$(3) HANDOFF_OUT=$(abspath $(HANDOFF)) \
     $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff.tcl
@@ -60,52 +57,84 @@ $(HANDOFF)/sos_part.lef: $(PART_VIEWS_DIR)/sos_part.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sos_part_$(corner).lib): $(HANDOFF)/%: $(PART_VIEWS_DIR)/%
+# the banked memory map, from its section title in the plan to the next title
+# A title is a line underlined by punctuation at least as long as itself.
+HANDOFF_PLAN ?= doc/plan.rst
+HANDOFF_MAP_TITLE := Memories and the banked memory map
+
+$(HANDOFF)/memory_map.rst: $(HANDOFF_PLAN)
 	@mkdir -p $(@D)
-	cp $< $@
+	@awk -v title="$(HANDOFF_MAP_TITLE)" ' \
+	    /^[-=~^"*+#]+$$/ && last != "" && length($$0) >= length(last) { \
+	        if (found) { done = 1; exit } \
+	        found = last == title \
+	    } \
+	    found { print last } \
+	    { last = $$0 } \
+	    END { if (!found) exit 1; if (!done) print last }' $< > $@.new || \
+	    { rm -f $@.new; echo "handoff: $< has no section \"$(HANDOFF_MAP_TITLE)\""; exit 1; }
+	mv $@.new $@
 
-$(HANDOFF)/plan.rst: doc/plan.rst
+# parasitics as sign-off extracts them, one extraction a level, which the
+# model check shares
+MODEL_CHECK = $(BUILD)/model_timing
+MODEL_SIGNOFF = $(MODEL_CHECK)/signoff
+PARASITICS_typ := typ_1p20V_25C
+
+$(MODEL_SIGNOFF)/sos_part/parasitics/$(PARASITICS_slow).spef: $(PART_RESULTS)/6_final.odb
+$(MODEL_SIGNOFF)/sos_top/parasitics/$(PARASITICS_slow).spef: $(TOP_RESULTS)/6_final.odb
+$(MODEL_SIGNOFF)/%/parasitics/$(PARASITICS_slow).spef:
+	@mkdir -p $(MODEL_CHECK)
+	$(SIGNOFF) run signoff/$*.toml --only parasitics --out $(MODEL_SIGNOFF)/$* -j $(SIGNOFF_THREADS) \
+	    > $(MODEL_CHECK)/$*_parasitics.log 2>&1 || { tail -5 $(MODEL_CHECK)/$*_parasitics.log; exit 1; }
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sos_top_$(corner).spef): $(HANDOFF)/sos_top_%.spef: \
+        $(MODEL_SIGNOFF)/sos_top/parasitics/$(PARASITICS_slow).spef
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(MODEL_SIGNOFF)/sos_top/parasitics/$(PARASITICS_$*).spef $@
 
-# parasitics, one extraction a level
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sos_top_$(corner).spef) &: $(TOP_RESULTS)/6_final.odb scripts/handoff.tcl
-	@mkdir -p $(HANDOFF)
-	HANDOFF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_SCALES="$(HANDOFF_SCALES)" \
-	    $(call handoff_session,parasitics,sos_top,$<) > $(HANDOFF)/sos_top_parasitics.log 2>&1 || \
-	    { tail -20 $(HANDOFF)/sos_top_parasitics.log; exit 1; }
-
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sos_part_$(corner).spef) &: $(PART_RESULTS)/6_final.odb scripts/handoff.tcl
-	@mkdir -p $(HANDOFF)
-	HANDOFF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_SCALES="$(HANDOFF_SCALES)" \
-	    $(call handoff_session,parasitics,sos_part,$<) > $(HANDOFF)/sos_part_parasitics.log 2>&1 || \
-	    { tail -20 $(HANDOFF)/sos_part_parasitics.log; exit 1; }
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sos_part_$(corner).spef): $(HANDOFF)/sos_part_%.spef: \
+        $(MODEL_SIGNOFF)/sos_part/parasitics/$(PARASITICS_slow).spef
+	@mkdir -p $(@D)
+	cp $(MODEL_SIGNOFF)/sos_part/parasitics/$(PARASITICS_$*).spef $@
 
 # timing models, one corner a session, since with several loaded the fast
 # model would take the slow corner's clock-to-output
+# The partition's model is written from its routed database like its views,
+# but on its sign-off parasitics, and the block's on those of the top with the
+# partition's hand-off model.
+handoff_model = HANDOFF_CORNER=$(2) HANDOFF_LIBS="$(HANDOFF_LIBS_$(2)) $(4)" \
+    HANDOFF_SPEF=$(abspath $(HANDOFF))/$(1)_$(2).spef HANDOFF_SDC=$(3) \
+    $(call handoff_session,timing,$(1),$(5)) > $(HANDOFF)/$(1)_$(2)_timing.log 2>&1 || \
+    { tail -20 $(HANDOFF)/$(1)_$(2)_timing.log; exit 1; }
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sos_part_$(corner).lib): $(HANDOFF)/sos_part_%.lib: \
+        $(PART_RESULTS)/6_final.odb $(HANDOFF)/sos_part_%.spef $(PART_SDC) scripts/handoff.tcl
+	$(call handoff_model,sos_part,$*,$(PART_SDC),,$<)
+	@grep -h "^handoff:" $(HANDOFF)/sos_part_$*_timing.log
+
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sos_top_$(corner).lib): $(HANDOFF)/sos_top_%.lib: \
-        $(TOP_RESULTS)/6_final.odb $(HANDOFF)/sos_top_%.spef $(PART_VIEWS_DIR)/sos_part_%.lib $(TOP_SDC) scripts/handoff.tcl
-	HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*) $(PART_VIEWS_DIR)/sos_part_$*.lib" \
-	    HANDOFF_SPEF=$(abspath $(HANDOFF))/sos_top_$*.spef HANDOFF_SDC=$(TOP_SDC) \
-	    $(call handoff_session,timing,sos_top,$<) > $(HANDOFF)/sos_top_$*_timing.log 2>&1 || \
-	    { tail -20 $(HANDOFF)/sos_top_$*_timing.log; exit 1; }
+        $(TOP_RESULTS)/6_final.odb $(HANDOFF)/sos_top_%.spef $(HANDOFF)/sos_part_%.lib $(TOP_SDC) scripts/handoff.tcl
+	$(call handoff_model,sos_top,$*,$(TOP_SDC),$(HANDOFF)/sos_part_$*.lib,$<)
 	@grep -h "^handoff:" $(HANDOFF)/sos_top_$*_timing.log
 
 # constraints whose port budgets name the reference pins that the sign-off
 # helper chose on the layout, for tools that lack the helper
 $(foreach mode,func shift,$(HANDOFF)/sos_top_$(mode).resolved.sdc): $(HANDOFF)/sos_top_%.resolved.sdc: \
-        $(TOP_RESULTS)/6_final.odb $(HANDOFF)/sos_top_slow.spef $(PART_VIEWS_DIR)/sos_part_slow.lib \
+        $(TOP_RESULTS)/6_final.odb $(HANDOFF)/sos_top_slow.spef $(HANDOFF)/sos_part_slow.lib \
         constraints/sos_top_%.sdc scripts/handoff.tcl
-	HANDOFF_MODE=$* HANDOFF_LIBS="$(HANDOFF_LIBS_slow) $(PART_VIEWS_DIR)/sos_part_slow.lib" \
+	HANDOFF_MODE=$* HANDOFF_LIBS="$(HANDOFF_LIBS_slow) $(HANDOFF)/sos_part_slow.lib" \
 	    HANDOFF_SPEF=$(abspath $(HANDOFF))/sos_top_slow.spef HANDOFF_SDC=constraints/sos_top_$*.sdc \
 	    $(call handoff_session,constraints,sos_top,$<) > $(HANDOFF)/sos_top_$*_constraints.log 2>&1 || \
 	    { tail -20 $(HANDOFF)/sos_top_$*_constraints.log; exit 1; }
 
-$(HANDOFF)/sos_top.lef: $(TOP_RESULTS)/6_final.odb scripts/handoff.tcl
+$(HANDOFF)/sos_top.lef: $(TOP_RESULTS)/6_final.odb scripts/handoff.tcl flow/scripts/pin_antennas.tcl signoff/sos_top.toml
 	@mkdir -p $(@D)
 	$(call handoff_session,abstract,sos_top,$<) > $(HANDOFF)/sos_top_abstract.log 2>&1 || \
 	    { tail -20 $(HANDOFF)/sos_top_abstract.log; exit 1; }
-	@grep -h "^handoff:" $(HANDOFF)/sos_top_abstract.log
+	@grep -h "^handoff:\|FLW-0150" $(HANDOFF)/sos_top_abstract.log
+	CHECK_LEF=$@ CHECK_LEFS=$(PLATFORM_DIR)/lef/sg13g2_tech.lef CHECK_CONFIG=signoff/sos_top.toml \
+	    $(OPENROAD_EXE) -exit -no_init -threads 1 scripts/check_pin_antennas.tcl
 
 # the merged layout is checked against the partition's own, and the whole
 # folder for withdrawn memories, before the manifest is written
@@ -117,17 +146,18 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(PART_VIEWS_DIR)/sos_part.gds scripts
 
 # timing models against the layout
 # Each port group's worst setup and hold slack through a level's model is
-# compared with the same group's in timing of its layout, on parasitics that
-# the sign-off command extracts afresh from the layout handed off. With
-# MODEL_PARASITICS=handoff the layout is timed on the hand-off's own netlists
-# and parasitics, from which the models were written.
-MODEL_CHECK = $(BUILD)/model_timing
-MODEL_SIGNOFF = $(MODEL_CHECK)/signoff
+# compared with the same group's in timing of its layout, on the sign-off
+# parasitics from which the models were written. With MODEL_PARASITICS=handoff
+# the layout is timed on the hand-off's own netlists and parasitics.
 MODEL_LIBRARY_DIR = $(HANDOFF)
 MODEL_PARASITICS ?= signoff
 MODEL_CORNERS := slow fast
-MODEL_TOLERANCE_PS := 20
-MODEL_TOLERANCE_REASON := under half the 50 ps hold uncertainty, the smallest margin that the constraints keep
+
+# tolerance of a pair, model less layout
+MODEL_OPTIMISTIC_PS := 20
+MODEL_PESSIMISTIC_PS := 50
+MODEL_TOLERANCE_REASON := optimistic by at most 20 ps, under half the 50 ps hold uncertainty, and \
+    pessimistic by at most 50 ps, the whole hold uncertainty, which costs margin but hides no violation
 MODEL_GROUPS_sos_top_func := load load_* desc desc_* res res_* cfg cfg_*
 MODEL_GROUPS_sos_top_shift := scan scan_*
 MODEL_GROUPS_sos_part_func := part_id part_id* ld ld_* cmd cmd_* psum psum_*
@@ -164,7 +194,8 @@ model_session = MODEL_STEP=$(1) MODEL_NAME=$(2) MODEL_MODE=$(3) MODEL_CORNER=$(4
 # corners, and levels with their modes
 space := $(subst ,, )
 comma := ,
-model_compare = $(PYTHON_EXE) scripts/model_compare.py --tolerance-ps $(MODEL_TOLERANCE_PS) \
+model_compare = $(PYTHON_EXE) scripts/model_compare.py \
+    --optimistic-ps $(MODEL_OPTIMISTIC_PS) --pessimistic-ps $(MODEL_PESSIMISTIC_PS) \
     --reason "$(MODEL_TOLERANCE_REASON)" --corners $(subst $(space),$(comma),$(1)) \
     $(foreach level,$(2),--expect '$(level)=$(MODEL_GROUPS_$(subst /,_,$(level)))')
 model_logs = $(1)/*_budgets.log $(1)/*_layout.log $(1)/*_model.log
@@ -172,13 +203,6 @@ model_logs = $(1)/*_budgets.log $(1)/*_layout.log $(1)/*_model.log
 model_field = $(word $(1),$(subst ., ,$*))
 
 .PHONY: handoff-models handoff-models-planted model-parasitics $(addprefix model-run-,$(MODEL_RUNS))
-
-$(MODEL_SIGNOFF)/sos_part/parasitics/$(PARASITICS_slow).spef: $(PART_RESULTS)/6_final.odb
-$(MODEL_SIGNOFF)/sos_top/parasitics/$(PARASITICS_slow).spef: $(TOP_RESULTS)/6_final.odb
-$(MODEL_SIGNOFF)/%/parasitics/$(PARASITICS_slow).spef:
-	@mkdir -p $(MODEL_CHECK)
-	$(SIGNOFF) run signoff/$*.toml --only parasitics --out $(MODEL_SIGNOFF)/$* -j $(SIGNOFF_THREADS) \
-	    > $(MODEL_CHECK)/$*_parasitics.log 2>&1 || { tail -5 $(MODEL_CHECK)/$*_parasitics.log; exit 1; }
 
 model-parasitics: $(if $(filter signoff,$(MODEL_PARASITICS)), \
     $(foreach level,sos_part sos_top,$(MODEL_SIGNOFF)/$(level)/parasitics/$(PARASITICS_slow).spef))

@@ -17,12 +17,12 @@ CONTENTS = [
     ("sos_top_fast.lib", "timing model of the block, fast corner (1.32 V, -40 C)"),
     ("sos_top.v", "final netlist of the block, with sos_part as a module of its own"),
     ("sos_part.v", "final netlist of the partition, used four times"),
-    ("sos_top_slow.spef", "parasitics of the block's own nets, slow corner"),
-    ("sos_top_typ.spef", "parasitics of the block's own nets, typical corner"),
-    ("sos_top_fast.spef", "parasitics of the block's own nets, fast corner"),
-    ("sos_part_slow.spef", "parasitics of the partition, slow corner"),
-    ("sos_part_typ.spef", "parasitics of the partition, typical corner"),
-    ("sos_part_fast.spef", "parasitics of the partition, fast corner"),
+    ("sos_top_slow.spef", "sign-off parasitics of the block's own nets, slow corner"),
+    ("sos_top_typ.spef", "sign-off parasitics of the block's own nets, typical corner"),
+    ("sos_top_fast.spef", "sign-off parasitics of the block's own nets, fast corner"),
+    ("sos_part_slow.spef", "sign-off parasitics of the partition, slow corner"),
+    ("sos_part_typ.spef", "sign-off parasitics of the partition, typical corner"),
+    ("sos_part_fast.spef", "sign-off parasitics of the partition, fast corner"),
     ("sos_top_func.sdc", "constraints of the functional mode"),
     ("sos_top_shift.sdc", "constraints of the scan shift mode"),
     ("sos_top_func.resolved.sdc", "constraints of the functional mode, port budgets on the layout's reference pins"),
@@ -31,7 +31,7 @@ CONTENTS = [
     ("sos_part_slow.lib", "timing model of the partition, slow corner"),
     ("sos_part_typ.lib", "timing model of the partition, typical corner"),
     ("sos_part_fast.lib", "timing model of the partition, fast corner"),
-    ("plan.rst", "specification, whose section on memories holds the banked memory map"),
+    ("memory_map.rst", "banked memory map, the section on memories of the design plan"),
 ]
 
 # GDS layer numbers of the kit
@@ -155,7 +155,8 @@ def main():
         print("handoff: FAIL")
         return 1
 
-    lines = [f"Hand-off views of sos_top, built from revision {revision()}.", ""]
+    lines = [f"Hand-off views of sos_top, built from revision {revision()}. The parasitics are the",
+             "sign-off extraction of the final layouts, and the timing models are written on them.", ""]
     width = max(len(name) for name, _ in CONTENTS)
     for name, text in CONTENTS:
         path = os.path.join(options.folder, name)

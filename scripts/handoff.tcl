@@ -5,27 +5,6 @@ file mkdir $out
 read_db $::env(HANDOFF_DB)
 
 switch $step {
-  parasitics {
-    # The rules give nominal capacitance, and each corner scales it by the
-    # same factor as the flow's own extraction (slow 12% up, fast 12% down).
-    extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
-    set nominal [file join $out $name.nominal.spef]
-    write_spef $nominal
-    set source [open $nominal]
-    set text [read $source]
-    close $source
-    file delete $nominal
-    foreach {corner scale} $::env(HANDOFF_SCALES) {
-      if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled] != 1} {
-        puts "handoff: $nominal does not state its capacitance in 1 PF"
-        exit 1
-      }
-      set target [open [file join $out ${name}_$corner.spef] w]
-      puts -nonewline $target $scaled
-      close $target
-    }
-  }
-
   timing {
     set corner $::env(HANDOFF_CORNER)
     define_corners $corner
@@ -33,6 +12,33 @@ switch $step {
       read_liberty -corner $corner $library
     }
     read_spef -corner $corner $::env(HANDOFF_SPEF)
+
+    # A net that the parasitics miss would enter the model as an ideal wire.
+    # Tie cells drive constants, and an input port that nothing reads drives no
+    # wire, so their nets may go without.
+    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers\.(.*?)Found} $text -> count listed]} {
+      puts "handoff: the parasitics' annotation of $name was not reported"
+      exit 1
+    }
+    set unannotated {}
+    foreach driver [split [string trim $listed] "\n"] {
+      set driver [string trim $driver]
+      set port [get_ports -quiet $driver]
+      if {$port ne "" && [get_property $port direction] eq "input" &&
+          [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]] == 0} {
+        continue
+      }
+      set pin [get_pins -quiet $driver]
+      if {$pin eq "" || ![string match *_tie* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend unannotated $driver
+      }
+    }
+    if {[llength $unannotated] > 0} {
+      puts "handoff: $name $corner: [llength $unannotated] drivers have no parasitics in\
+        [file tail $::env(HANDOFF_SPEF)], such as [lindex $unannotated 0]"
+      exit 1
+    }
 
     # The model would count the clock port's driving cell into every arc, so
     # the layout's constraints are read without their driving cells.

@@ -35,7 +35,10 @@ def slack(value):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--tolerance-ps", type=float, required=True)
+    parser.add_argument("--optimistic-ps", type=float, required=True,
+                        help="how much more slack the model may show than the layout")
+    parser.add_argument("--pessimistic-ps", type=float, required=True,
+                        help="how much less slack the model may show than the layout")
     parser.add_argument("--reason", required=True, help="why the tolerance is what it is")
     parser.add_argument("--corners", required=True, help="comma-separated corners")
     parser.add_argument("--expect", action="append", required=True,
@@ -45,9 +48,11 @@ def main():
     arguments = parser.parse_args()
 
     figures, problems = read_logs(arguments.logs)
-    tolerance = arguments.tolerance_ps / 1000.0
-    print(f"model_timing: the model's worst slack of each port group must lie within "
-          f"{arguments.tolerance_ps:g} ps of the layout's, {arguments.reason}")
+    optimistic = arguments.optimistic_ps / 1000.0
+    pessimistic = arguments.pessimistic_ps / 1000.0
+    limits = f"+{arguments.optimistic_ps:g} and -{arguments.pessimistic_ps:g} ps"
+    print(f"model_timing: the model's worst slack of each port group less the layout's must lie between "
+          f"{limits}: {arguments.reason}")
 
     rows = []
     failures = []
@@ -71,7 +76,7 @@ def main():
                         failures.append(f"{label}: no path (layout {layout}, model {model})")
                         continue
                     difference = slack(model) - slack(layout)
-                    verdict = "ok" if abs(difference) <= tolerance else "OUTSIDE"
+                    verdict = "ok" if -pessimistic <= difference <= optimistic else "OUTSIDE"
                     if verdict != "ok":
                         failures.append(f"{label}: model {slack(model):.3f} ns, layout {slack(layout):.3f} ns, "
                                         f"difference {difference * 1000:+.1f} ps")
@@ -97,10 +102,10 @@ def main():
     for failure in failures:
         print(f"model_timing: {failure}")
     if problems or failures:
-        print(f"model_timing: FAIL ({len(failures)} of {pairs} pairs outside {arguments.tolerance_ps:g} ps "
+        print(f"model_timing: FAIL ({len(failures)} of {pairs} pairs outside {limits} "
               f"or missing, {len(problems)} problems in the sessions)")
         return 1
-    print(f"model_timing: PASS ({pairs} pairs within {arguments.tolerance_ps:g} ps)")
+    print(f"model_timing: PASS ({pairs} pairs within {limits})")
     return 0
 
 
