@@ -169,3 +169,4 @@ include scripts/checks.mk
 include scripts/handoff.mk
 
 FORCE:
+include scripts/formal.mk

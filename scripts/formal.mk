@@ -1,0 +1,58 @@
+# equivalence proofs of the mutants that no bench run can catch
+# Each proof builds its mutant from formal/NAME.mutant in the build folder
+# and runs the tasks listed here, and every task must end PASS. The planted
+# mutant of the quotient is not redundant, so its proof must fail.
+
+FORMAL := $(BUILD)/mutants/formal
+# sby reads its file list relative to the folder it runs in
+FORMAL_WORK := $(abspath $(FORMAL))
+FORMAL_TIMEOUT ?= 1200
+SBY ?= sby
+
+FORMAL_TASKS := cf_step:survivor \
+                combine_part_valid:survivor \
+                txgeo_ready:survivor \
+                combine_write_last:invariants combine_write_last:combine combine_write_last:survivor \
+                lane_depth_take:survivor \
+                lane_transmit_take:survivor \
+                lane_issue_reset:survivor
+
+define formal_run
+	@mkdir -p $(FORMAL)/sources; failed=0; \
+	for item in $(1); do \
+	    proof=$${item%%:*}; task=$${item#*:}; \
+	    $(PYTHON_EXE) formal/mutate.py formal/$$proof.mutant $(FORMAL)/sources/$$proof.sv > /dev/null || exit 1; \
+	    rm -rf $(FORMAL)/$$proof.$$task; \
+	    (cd formal && timeout $(FORMAL_TIMEOUT) $(SBY) -d $(FORMAL_WORK)/$$proof.$$task -f $$proof.sby $$task) \
+	        > $(FORMAL)/$$proof.$$task.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q "DONE (PASS, rc=0)" $(FORMAL)/$$proof.$$task.log; then \
+	        echo "$(2): $$proof $$task PASS"; \
+	    else \
+	        grep -E "summary|DONE" $(FORMAL)/$$proof.$$task.log | tail -3; \
+	        echo "$(2): $$proof $$task FAIL (exit $$status)"; failed=1; \
+	    fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "$(2): PASS ($(words $(1)) tasks)"; \
+	else echo "$(2): FAIL"; exit 1; fi
+endef
+
+.PHONY: formal formal-planted
+
+formal: formal-planted
+	$(call formal_run,$(FORMAL_TASKS),formal)
+
+formal-planted:
+	@mkdir -p $(FORMAL)/sources
+	$(PYTHON_EXE) formal/mutate.py tests/cases/formal_cf_quotient.mutant $(FORMAL)/sources/formal_cf_quotient.sv
+	@rm -rf $(FORMAL)/planted; \
+	(cd formal && timeout $(FORMAL_TIMEOUT) $(SBY) -d $(FORMAL_WORK)/planted -f cf_step.sby planted) \
+	    > $(FORMAL)/planted.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 2 ] && grep -q "DONE (FAIL, rc=2)" $(FORMAL)/planted.log; then \
+	    grep "failed assertion" $(FORMAL)/planted.log | head -1; \
+	    echo "formal-planted: PASS (the proof of the planted mutant fails)"; \
+	else \
+	    grep -E "summary|DONE" $(FORMAL)/planted.log | tail -4; \
+	    echo "formal-planted: FAIL (exit $$status, the planted mutant was not refuted)"; exit 1; \
+	fi
