@@ -301,3 +301,54 @@ is in the file named in the last column.
      - 0
      - 499,590
      - ``make_signoff.rst``
+   * - tdp-1
+     - 2026-12-20
+     - d23c58b, timing-driven placement on
+     - both
+     - routed; the top's placement stops (GPL-0303) with the mode on, so the
+       top was built with it off on the new partition
+     - +0.610 (part), -0.112 (top, flow report)
+     - -0.112
+     - +0.100 (part), +0.106 (top)
+     - 1,636 tracks over the adjusted capacity
+     - 0
+     - 379,495 (part)
+     - ``placement.rst``
+   * - route-1
+     - 2026-12-20
+     - 49c4c95 (the channel's Metal2 reserve, no partition diodes)
+     - sos_top
+     - routed, flow reports
+     - +0.167
+     - 0
+     - +0.105
+     - 150 tracks over the adjusted capacity
+     - 0
+     - 496,786
+     - ``congestion.rst``
+   * - cut-1
+     - 2026-12-20
+     - 49c4c95 with the LEF's cut resistance in every extraction
+     - both
+     - routed, flow reports; not adopted
+     - +0.569 (part), +0.095 (top)
+     - 0
+     - +0.088 (part), +0.112 (top)
+     - 80 tracks over the adjusted capacity
+     - 0
+     -
+     - ``extraction.rst``
+   * - clean-3
+     - 2026-12-20
+     - 49c4c95
+     - both
+     - ``make signoff`` from a clean checkout, stopped after the top's
+       electrical check failed: ``sos_part`` PASS, ``sos_top`` capacitance
+       347 fF on one clock net against 300
+     - +0.569 (part, flow)
+     - 0
+     - +0.097 (part, flow)
+     - 150 tracks over the adjusted capacity
+     - 0
+     - 496,786
+     - ``make_signoff.rst``
