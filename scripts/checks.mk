@@ -199,6 +199,35 @@ cell-account:
 	if [ $$failed -eq 0 ]; then echo "cell_account: PASS (every placed cell of both levels has a kind)"; \
 	else echo "cell_account: FAIL"; exit 1; fi
 
+# total power at the slow, typical and fast corners, on the activity of the
+# sign-off power runs
+# Those runs must also keep the parasitics of every corner, as a run of the
+# parasitics and power checks together does. The partition goes first, since
+# the block's figure counts each copy at the partition's own power.
+.PHONY: power-corners
+POWER_CORNERS := slow typ fast
+PARASITICS_typ := typ_1p20V_25C
+LIBS_typ = $(LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(LIB_DIR)/$(SRAM)_typ_1p20V_25C.lib
+POWER_ACTIVITY_sos_part ?= $(SIGNOFF_OUT)/sos_part/activity/activity.tcl
+POWER_ACTIVITY_sos_top ?= $(SIGNOFF_OUT)/sos_top/activity/activity.tcl
+POWER_LIBS_sos_top = $(PART_VIEWS_DIR)/sos_part_CORNER.lib
+power_corners = POWER_LEVEL=$(1) POWER_CORNERS="$(POWER_CORNERS)" POWER_ACTIVITY=$(POWER_ACTIVITY_$(1)) \
+    POWER_NETLIST=$(SIGNOFF_OUT)/$(1)/layout/final.v POWER_SDC=constraints/$(1)_func.sdc \
+    $(foreach corner,$(POWER_CORNERS),POWER_LIBS_$(corner)="$(LIBS_$(corner)) $(subst CORNER,$(corner),$(POWER_LIBS_$(1)))" \
+        POWER_SPEF_$(corner)=$(SIGNOFF_OUT)/$(1)/parasitics/$(PARASITICS_$(corner)).spef) \
+    POWER_RESULT=$(CHECKS)/power/$(1).txt $(2) \
+    timeout $(CHECK_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads 1 scripts/power_corners.tcl > $(CHECKS)/power/$(1).log 2>&1
+
+power-corners:
+	@mkdir -p $(CHECKS)/power
+	@rm -f $(CHECKS)/power/sos_part.txt $(CHECKS)/power/sos_top.txt
+	@failed=0; \
+	$(call power_corners,sos_part,) || failed=1; \
+	$(call power_corners,sos_top,POWER_BLOCK=sos_part POWER_BLOCK_RESULT=$(CHECKS)/power/sos_part.txt) || failed=1; \
+	grep -h "^power_corners" $(CHECKS)/power/sos_part.log $(CHECKS)/power/sos_top.log; \
+	if [ $$failed -eq 0 ]; then echo "power_corners: PASS (both levels and the block at $(POWER_CORNERS))"; \
+	else echo "power_corners: FAIL"; exit 1; fi
+
 # sign-off
 # Every level is built to GDS, the sign-off command runs whole on the
 # partition and then on the top, and the own checks follow. A build that fails
