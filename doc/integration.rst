@@ -2,8 +2,10 @@ Integration notes
 =================
 
 ``sos_top`` is delivered as a hard block for the beamformer ASIC on IHP
-SG13G2. Its ports, registers and transfer rules are in ``interface.rst``; this
-page covers what the chip needs beyond them.
+SG13G2. Its ports, registers and transfer rules are given in the Dibrugarh-SOS
+interface specification, and this page covers what the chip needs beyond
+them. Figures named "the layout of 2c14e4a" were measured on the routed
+database of that commit and are measured again on the release layout.
 
 Hand-off views
 --------------
@@ -19,7 +21,8 @@ Hand-off views
    * - layout
      - ``sos_top.gds``, with the four partitions merged in
    * - abstract
-     - ``sos_top.lef``, TopMetal1 supply straps as pins, TopMetal2 free
+     - ``sos_top.lef``, TopMetal1 supply straps as pins, TopMetal2 free,
+       antenna areas on the signal pins
    * - timing
      - ``sos_top_slow.lib``, ``sos_top_typ.lib``, ``sos_top_fast.lib``
    * - netlist
@@ -34,10 +37,11 @@ Hand-off views
        layout with the reference pin that the helper chose at the slow
        corner, for tools without the helper
    * - partition abstracts
-     - ``sos_part.lef`` (TopMetal1 open apart from its supply pins),
-       ``sos_part_{slow,typ,fast}.lib``
+     - ``sos_part.lef`` (TopMetal1 open apart from its supply pins, antenna
+       areas on the signal pins), ``sos_part_{slow,typ,fast}.lib``
    * - memory map
-     - ``plan.rst``, "Memories and the banked memory map"
+     - ``memory_map.rst``, the section "Memories and the banked memory map"
+       of the design plan
    * - list of files
      - ``manifest.txt``, with the size and SHA-256 of each file
 
@@ -49,8 +53,8 @@ edge, with ``load_data[127:0]`` beside the south band and
 ``load_data[255:128]`` beside the north band. The result (``res_*``) and the
 register port (``reg_clk``, ``reg_rst_n``, ``cfg_*``) are on the east edge.
 ``clk``, ``rst_n`` and the test pins are on the south edge, ``clk`` at its
-middle. The block routes signals up to TopMetal1; TopMetal2 belongs to the
-chip and is free over the whole block. The supply pins are the block's
+middle. The block routes signals up to TopMetal1, and TopMetal2 belongs to
+the chip and is free over the whole block. The supply pins are the block's
 TopMetal1 straps, 3.0 um wide on a 38.88 um pitch, which the chip joins from
 TopMetal2.
 
@@ -60,9 +64,74 @@ Clocks
 ``clk`` runs at 117.6 MHz (8.5 ns) and shares its tree with the channel
 memory and the beamformer. The block's insertion delay from its ``clk`` pin to
 every flop and SRAM is at most 5.1 ns at the slow corner, with a skew of at
-most 0.7 ns, so the chip balances its other sinks against that figure.
-``reg_clk`` runs at 50 MHz and is asynchronous to ``clk``. In scan shift both
-clocks run at 25 MHz.
+most 0.7 ns, and the chip balances its other sinks against the measured
+insertion below. ``reg_clk`` runs at 50 MHz and is asynchronous to ``clk``.
+
+Clock insertion
+---------------
+
+The insertion below runs from the block's clock pins to every flop and SRAM
+clock pin, flat through the four partitions, on the sign-off parasitics of
+both levels of the layout of 2c14e4a. A sink's arrival is the mean of its
+early and late arrival under the 5% derate, with the pin driven by
+``sg13g2_buf_4``. Clock gates are not counted as sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - sinks
+     - least (ns)
+     - most (ns)
+     - skew (ns)
+   * - ``clk``
+     - slow
+     - 16,998
+     - 2.421
+     - 2.967
+     - 0.546
+   * - ``clk``
+     - fast
+     - 16,998
+     - 1.046
+     - 1.314
+     - 0.268
+   * - ``reg_clk``
+     - slow
+     - 75
+     - 0.705
+     - 0.722
+     - 0.018
+   * - ``reg_clk``
+     - fast
+     - 75
+     - 0.293
+     - 0.317
+     - 0.023
+
+The least ``clk`` insertion is at the score map ``u_num_map`` and the most at
+a flop of ``u_part0``. The SRAMs are clocked ahead of the flops around them
+on purpose (design plan, section "Clock tree"), and the flops alone spread
+from 2.605 to 2.967 ns at the slow corner.
+
+The block's Liberty is written from the routed layout in one session per
+corner, from the layout's constraints without their driving cells, with the
+clocks propagated through the block's tree and the source latency of every
+clock set to zero. Each setup, hold and clock-to-output arc of a port is
+therefore measured from the ``clk`` or ``reg_clk`` pin and already holds the
+insertion to the register behind that port. The chip times the block from
+the clock as it arrives at these pins and must add no further latency for
+the block.
+
+The clock pins also carry ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs. On ``clk`` they count the top's registers and score maps alone, not the
+flops inside the partitions, whose insertion only the partition model's arcs
+hold. At the slow corner they give 2.33 to 2.84 ns at a sharp edge and 2.42 to
+2.93 ns at a 0.17 ns edge, against 2.967 ns flat. The chip therefore balances
+against the flat figures in the table above, since a tree balanced against
+these arcs would clock the partitions' flops up to 0.13 ns late against its
+other sinks.
 
 Port timing
 -----------
@@ -117,27 +186,64 @@ from its least delay at the fastest speed to its largest delay at the slowest
 speed, span more than 381 samples, and with the bases above such a region
 clamps no delay. A larger region is still processed, but its delays outside
 the window are clamped to the window's edge and counted in ``CLAMP_COUNT``,
-and its result carries the out-of-window flag. Both rules are derived in
-``plan.rst``, "Admissible geometry".
+and its result carries the out-of-window flag. Both rules are derived in the
+design plan, section "Admissible geometry".
 
-Resets and start-up
--------------------
+Reset sequence
+--------------
 
-``rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and
-released through the block's own synchronizers. After a core reset the block
-takes nothing until a descriptor arrives, so the channel memory and the
-descriptor source must restart at a region boundary. The register port may be
-used as soon as both resets are released. ``test_mode`` and ``scan_en`` must
-be held low in functional use.
+``rst_n`` and ``reg_rst_n`` are active low. Each is asserted asynchronously,
+so the flops behind it are reset as soon as the pin falls, with no clock, and
+released through two-flop synchronizers on its clock.
 
-Test
-----
+.. list-table::
+   :header-rows: 1
 
-The block has 24 scan chains: 16 in the partitions (four each), seven in the
-top's core domain and one in its ``reg_clk`` domain, each at most about 1,000
-flops. Shift holds ``scan_en`` and ``test_mode`` high. Every SRAM access is
-disabled while ``scan_en`` is high, and the SRAMs' BIST ports are tied
-inactive, so memory test is not offered through this block.
+   * - synchronizer
+     - input
+     - clock
+     - releases
+   * - ``u_reset_sync``
+     - ``rst_n``
+     - ``clk``
+     - the top's core domain, with the configuration registers
+   * - ``u_partP/u_reset_sync``
+     - the top's synchronized core reset
+     - ``clk``
+     - partition ``P``, two cycles after the top
+   * - ``u_regs/u_port_reset``
+     - ``reg_rst_n``
+     - ``reg_clk``
+     - the register port's handshake
+   * - ``u_regs/u_request_reset``
+     - ``rst_n`` and ``reg_rst_n``, either low
+     - ``reg_clk``
+     - the request that the port passes to the core
+
+From power-up both resets are held low, with ``test_mode`` and ``scan_en`` low
+as in all functional use, until ``clk`` and ``reg_clk`` run at their
+frequencies, and may then be released in either order. What each reset does
+alone, and when the logic behind it leaves reset, is given in the interface
+specification, section "Resets". The testbench applies each reset for two
+cycles of its clock or more, in mid-traffic. Shorter pulses were not
+simulated.
+
+After ``rst_n`` rises, ``desc_ready`` rises with the seventh or eighth rising
+edge of ``clk``, because the sequencer waits for the partitions to leave their
+reset. A descriptor offered then transfers on the next edge, and load beats
+are taken only after it. A register request may be raised at any time while
+``reg_rst_n`` is high. During a core reset it is held and performed once the
+reset has ended, and the first access after a core reset needs no wait. After
+``reg_rst_n`` rises, a request may be raised in the first ``reg_clk`` cycle,
+and it is acknowledged once the port's synchronizer has released. The
+testbench reads ``ID`` and writes ``LINE_STEP`` in that cycle.
+
+The configuration registers (``PITCH``, ``LINE_STEP``, ``ROW_STEP``,
+``SCALE`` and ``APOD``) belong to the core domain. A core reset returns them
+to their reset values, after which the chip writes its values again before
+the next descriptor. A register port reset leaves them as they are. Neither
+reset clears the score maps, and after power-up an entry holds no defined
+value until a region of its slot has been computed.
 
 Power
 -----
@@ -145,3 +251,171 @@ Power
 The static IR drop is budgeted at 1.5% per rail inside a partition and 1.5% in
 the top, 3% for the block from its TopMetal1 pins. The chip's grid above the
 block's pins is not part of that budget.
+
+The power below is that of the final netlists on their extracted parasitics
+of the layout of 2c14e4a, with the activity that the sign-off power check
+records on the final netlist in the testbench's sustained workload run
+(``+test=workload``, two regions back to back at 8.5 ns). The activity covers
+every pin of both levels, and glitches are not counted. Each level is
+computed separately, the partition with the activity of ``u_part0``, and the
+block is the top's own logic with four copies of the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``sos_part``, one copy (mW)
+     - ``sos_top``, own logic (mW)
+     - block (mW)
+   * - slow, 1.08 V, 125 C
+     - 23.26
+     - 14.29
+     - 107.33
+   * - typical, 1.20 V, 25 C
+     - 28.26
+     - 17.59
+     - 130.63
+   * - fast, 1.32 V, -40 C (SRAMs at -55 C)
+     - 34.90
+     - 21.51
+     - 161.12
+
+The sign-off power check reads the same activity at the typical corner and
+gives more: 32.79 mW for the partition and 23.00 mW for the top's own logic,
+154.2 mW for the block. The difference lies in the clock pin internal power of
+the scan flops, while combinational cells, clock buffers and SRAMs agree
+within about 1%. The scan flop's Liberty gives that power in tables for the
+states in which a clock edge leaves the flop as it is, and in one more table
+without a condition, of the same values, for the states left over. The
+sign-off check adds that table to the others and so counts the clock pin's
+energy twice. For ``cmd_data_q[0]`` of the partition it gives 4.92 uW, where
+the power report behind the table gives 2.52 uW, and about 0.0105 pJ per clock
+edge at 2.35e8 edges a second makes 2.47 uW. The figures in the table are
+therefore the estimate to use, and the sign-off figure is an upper bound.
+
+Decoupling
+----------
+
+The block holds no decoupling capacitor cells. Its rows are filled with the
+kit's filler cells alone (``sg13g2_fill_1`` to ``sg13g2_fill_8``), because
+the kit's decap cells break the Metal1 spacing rule M1.b against the routed
+wires where they are placed after routing. The block's rails are decoupled
+only by its cells, SRAMs and grid. Supply noise from switching was not
+analysed, and any decoupling that the block needs is placed by the chip
+around it.
+
+Metal fill
+----------
+
+The block carries no fill on any layer and draws no fill keep-out, and the
+SRAM layouts draw none either. The chip's fill therefore covers the block's
+area as well, and the whole chip is held to the kit's density rules: the
+global and windowed rules on Activ and GatPoly (AFil, GFil), Metal1 to
+Metal5 (Mn.j, Mn.k, MFil.h, MFil.k) and TopMetal1 and TopMetal2 (TM1.c,
+TM1.d, TM2.c, TM2.d). The block's DRC runs left the density rules out.
+Fill keeps the kit's spacing to the block's shapes. TopMetal1 over the block
+holds its supply straps and some of the top's signal wires, and TopMetal2 is
+the chip's and free over the whole block.
+
+All of the block's parasitics, those handed off and those of sign-off, are
+extracted without fill. Fill adds coupling capacitance to the block's nets,
+which the chip's timing must allow for, either by extracting the filled
+layout or by a margin. The layout of 2c14e4a leaves +0.071 ns of setup at the
+slow corner and +0.086 ns of hold at the fast corner, flat through the
+partitions (sign-off run clean-2), for fill and anything else the chip adds.
+
+Antenna data
+------------
+
+Both abstracts carry the antenna areas that the layout tool's abstract
+writer gives each signal pin: gate and diffusion area, partial metal, side
+and cut area per layer, and the ratios that the pin's net inside the
+block already reaches. The chip's router and antenna check add the chip's
+wires to them. When a view is written, each pin's areas are held to the
+routed database (gate and diffusion area equal to the sums over the cells on
+the pin's net, metal and cut area no larger than the net's shapes), and a
+view with a pin that lacks them or disagrees is not written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - abstract
+     - signal pins
+     - pins with antenna areas
+     - pins without
+   * - ``sos_top.lef``
+     - 495
+     - 468
+     - 27 inputs that the interface leaves unread: ``cfg_addr[1:0]``,
+       ``cfg_wdata[31:18]`` and ``desc_data[15:5]``
+   * - ``sos_part.lef``
+     - 291
+     - 291
+     - none
+
+The unread inputs reach no gate and no diffusion inside the block, so they
+carry no areas.
+
+Scan
+----
+
+Every flop is a scan flop, on 24 chains. The lengths are those found by the
+scan shift simulation of the final netlists of the layout of 2c14e4a, in the
+order that the layout stitched, 17,055 flops in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ``scan_in``, ``scan_out`` bits
+     - clock
+     - flops a chain
+   * - four in each partition
+     - 15:0, chain ``i`` of ``u_partj`` at bit ``4j+i``
+     - ``clk``
+     - 761, 761, 761 and 762 (3,045 a partition)
+   * - seven in the top's core domain
+     - 22:16
+     - ``clk``
+     - 685 or 686 (4,800 in all)
+   * - one in the top's register port domain
+     - 23
+     - ``reg_clk``
+     - 75
+
+A test holds ``test_mode`` at 1 throughout and runs ``clk`` and ``reg_clk``
+at 25 MHz. The two clocks need no phase relation, since no chain crosses
+between them. With ``test_mode`` at 1 the reset pins reach the flops past the
+synchronizers, and ``rst_n`` and ``reg_rst_n`` must be held high unless a
+pattern means to reset.
+
+Shift holds ``scan_en`` at 1. Every clock gate then passes the clock and
+every SRAM access is disabled, so shifting leaves the memories as they are.
+One bit enters each chain at ``scan_in`` on each rising edge of its clock,
+and 762 edges load the longest chain. For capture, ``scan_en`` falls and one
+or more clock pulses capture the functional logic, and the next shift
+unloads the result at ``scan_out`` while it loads the next pattern.
+
+While ``scan_en`` is low, the clock gates follow their functional enables and
+the SRAMs are accessed as the loaded state asks. A capture pulse can read or
+write the word at the address held in the chain, which destroys the memory
+contents. The capture registers at the SRAM outputs take the data of the last
+read, which a single capture pulse cannot set. Pattern generation must
+therefore treat the SRAM outputs as unknown. Capture is not a separate timing
+mode. Its paths are the functional ones, which ``func`` times at 8.5 ns, and
+the reset pins' direct paths are timed in ``shift``. Only the shift simulation
+was run, with no pattern generation and no capture simulation.
+
+Memory test
+-----------
+
+The block offers no memory test, and the chip cannot test the 18 SRAMs through
+it. Their BIST ports are tied inactive and no SRAM pin is reachable from the
+block's pins. The lane banks are written only by the channel-data load and
+read only by the lanes' interpolation, and no word of them can be read back,
+because their samples reach the pins only through the delay law, the sums and
+the divide. The score maps can be read through the register port (``NUM_MAP``,
+``DEN_MAP``) but are written only by the region computation, so no test
+pattern can be written to them. A functional test that runs known regions and
+compares the results with the reference model exercises the memories, but its
+coverage of faults in the arrays is not known.

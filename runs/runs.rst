@@ -301,3 +301,16 @@ is in the file named in the last column.
      - 0
      - 499,590
      - ``make_signoff.rst``
+   * - integration-1
+     - 2026-12-20
+     - ecc80dd, layout of 2c14e4a
+     - both, flat
+     - sign-off parasitics and power, clock insertion at slow and fast, power
+       at three corners
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``integration_figures.rst``
