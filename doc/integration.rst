@@ -317,12 +317,59 @@ Fill keeps the kit's spacing to the block's shapes. TopMetal1 over the block
 holds its supply straps and some of the top's signal wires, and TopMetal2 is
 the chip's and free over the whole block.
 
+The block alone is below the kit's minimum density on Activ, on every metal
+and on TopMetal1, so the chip's fill over it has to add most of the density
+those rules ask for. The figures are those of the merged layout of 2c14e4a,
+over the whole die and over 800 um windows at a 400 um step inside it. The
+kit's maximum densities are far above every figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - block, whole die
+     - block, 800 um windows
+     - kit's minimum, global and window
+   * - Activ
+     - 28.2%
+     - 25.3% to 30.7%
+     - 35% (AFil.g), 25% (AFil.g2)
+   * - GatPoly
+     - 20.8%
+     - 17.9% to 23.7%
+     - 15% (GFil.g)
+   * - Metal1
+     - 23.7%
+     - 19.9% to 28.9%
+     - 35% (M1.j), 25% (MFil.h)
+   * - Metal2
+     - 14.5%
+     - 10.7% to 20.2%
+     - 35% (M2.j), 25% (MFil.h)
+   * - Metal3
+     - 16.7%
+     - 11.2% to 26.2%
+     - 35% (M3.j), 25% (MFil.h)
+   * - Metal4
+     - 20.8%
+     - 16.3% to 26.5%
+     - 35% (M4.j), 25% (MFil.h)
+   * - Metal5
+     - 15.1%
+     - 10.7% to 21.0%
+     - 35% (M5.j), 25% (MFil.h)
+   * - TopMetal1
+     - 16.2%
+     - 15.4% to 18.9%
+     - 25% (TM1.c)
+
 All of the block's parasitics, those handed off and those of sign-off, are
 extracted without fill. Fill adds coupling capacitance to the block's nets,
-which the chip's timing must allow for, either by extracting the filled
-layout or by a margin. The layout of 2c14e4a leaves +0.071 ns of setup at the
-slow corner and +0.086 ns of hold at the fast corner, flat through the
-partitions (sign-off run clean-2), for fill and anything else the chip adds.
+which the chip's timing must allow for, either by extracting the filled layout
+or by a margin. Over the block, fill has to add 11 to 21 points of density on
+Metal1 to Metal5. The layout of 2c14e4a leaves +0.071 ns of setup at the slow
+corner and +0.086 ns of hold at the fast corner, flat through the partitions
+(sign-off run clean-2), for fill and anything else the chip adds.
 
 Antenna data
 ------------

@@ -98,6 +98,26 @@ port activities of the partition. With it the check fails, as it must::
 Run after the partition's power check alone, before the combined runs, the
 check stopped on the missing slow and fast parasitics of the partition.
 
+Metal density
+-------------
+
+The kit's density deck ran on the top's merged GDS with four threads::
+
+    run_drc.py --path=6_final.gds --topcell=sos_top --density_only --density_thr=4
+
+It reported the global rules AFil.g and M1.j to M5.j below their 35%
+minimum, with Activ at 28.212%, Metal1 at 23.692%, Metal2 at 14.541%,
+Metal3 at 16.743%, Metal4 at 20.782% and Metal5 at 15.104%, and GatPoly
+above its minimum. It then spent 28 minutes on the windowed Metal1 rule
+(M1Fil.h), had reported 26 windows between 19.9% and 24.9% by then, and was
+stopped by its 30-minute time-out before the other windowed rules and the
+TopMetal1 rules. A short KLayout script, not kept, summed each layer's
+merged area in 400 um tiles and formed the 800 um windows from them (40
+windows inside the die, the strips along the north and east edges left
+out). Its global figures equal the deck's to the first decimal, its lowest
+Metal1 window is the deck's 19.9%, and it gives the window ranges and the
+TopMetal1 figure (16.2%) in the integration notes.
+
 Other figures
 -------------
 
@@ -119,6 +139,6 @@ after the seventh rising edge.
 Not checked
 -----------
 
-The metal density of the block was not measured, and no chip fill was tried
-on it. Dynamic supply noise was not analysed. No scan pattern was generated
-and no capture cycle was simulated.
+No chip fill was tried on the block, and the kit's windowed density rules did
+not finish. Dynamic supply noise was not analysed. No scan pattern was
+generated and no capture cycle was simulated.

@@ -306,7 +306,7 @@ is in the file named in the last column.
      - ecc80dd, layout of 2c14e4a
      - both, flat
      - sign-off parasitics and power, clock insertion at slow and fast, power
-       at three corners
+       at three corners, metal density
      -
      -
      -
