@@ -5,7 +5,7 @@ Integration notes
 SG13G2. Its ports, registers and transfer rules are given in the Dibrugarh-SOS
 interface specification, and this page covers what the chip needs beyond
 them. Figures named "the layout of 2c14e4a" were measured on the routed
-database of that commit and are measured again on the release layout.
+database of that commit and will be measured again on the release layout.
 
 Hand-off views
 --------------
