@@ -1,0 +1,158 @@
+Surviving mutants
+=================
+
+The sign-off command's mutants check left nine survivors within its bars,
+seven at the top and two in the partition. Each was traced in the RTL, and
+none can be caught by a better test: every one changes only state that is
+reloaded before it is read, read only where the change cannot show, or seen
+only inside the partitions, which the top's bench cannot reach. Seven are
+proved redundant at their level's ports with sby (``make formal``), and two
+at the top are left open.
+
+Runs
+----
+
+Both levels were run at d23c58b, whose RTL and benches are those of 2c14e4a,
+one level at a time with four threads::
+
+    signoff run signoff/sos_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mutants/top
+    signoff run signoff/sos_part.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mutants/part
+
+No bench or RTL file changed afterwards, and the same commands run again
+once the proofs were written (``--out build/mutants/top2`` and
+``build/mutants/part2``) gave the same verdicts. The command does not read
+the proofs, so it still lists the nine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+     - survivors
+     - mutants step
+   * - ``sos_top``
+     - 27 of 30 caught, 2 more proved equivalent by the command
+     - 16 of 20 caught, 2 more proved equivalent
+     - 10, 17, 19, 94, 95, 97, 107
+     - 800 s, 874 s
+   * - ``sos_part``
+     - 29 of 30 caught, 1 equivalent, 1 set aside
+     - 19 of 20 caught, 1 equivalent, 2 set aside
+     - 8, 93
+     - 556 s, 516 s
+
+The top's survivor 107 is the one numbered 106 at 2c14e4a.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - survivor
+     - change
+     - answer
+   * - top 10
+     - ``u_txgeo.ready`` set on every root step but the last, 16 cycles early
+     - Proved by ``txgeo_ready`` (sequencer and transmit geometry). The
+       sequencer reads ``geo_ready`` only at the end of a load, and a start
+       comes only right after a descriptor or at the start of a pixel, so
+       the root state ends long before 2,052 beats or a pixel's 128 cycles.
+   * - top 17
+     - ``u_part0.u_lane0.last_channel`` stuck at 1, so partition 0 gives
+       eight ``psum_valid`` cycles a pixel command
+     - Open. Caught at the partition level, where the partition bench sees
+       the extra cycles. At the top, ``u_row_lo`` joins the valid bits of
+       partitions 0 and 1, which take the same commands, so only the true
+       cycle passes and its sums are complete. An assertion in
+       ``sos_row_port.sv`` cannot catch it in the command's mutant runs,
+       which simulate a flat netlist that Yosys writes after reading the RTL
+       with ``--ignore-assertions`` and ``chformal -remove``
+       (``mutants/read_slang.ys``, ``mutants/runs/17.log.cmd``), so none was
+       added. A proof would need two partitions, their eight SRAMs and the
+       score maps.
+   * - top 19
+     - the step count of ``u_cf`` not cleared in ``CHECK``
+     - Proved by ``cf_step``. The count wraps to 0 after the sixteenth divide
+       step, so it is 0 whenever ``CHECK`` is entered.
+   * - top 94
+     - ``write_last`` left out of the combine's ``busy``
+     - Proved by ``combine_write_last`` in three tasks. The task
+       ``invariants`` shows on the sequencer and combine that
+       ``write_last`` comes while the sequencer is idle or in the first two
+       beats of a load. The task ``combine`` shows that the mutant's ports
+       differ only in ``busy`` and only while ``write_last`` is high. The
+       task ``survivor`` shows that two sequencers whose ``busy`` inputs
+       differ only while idle or before the end of a load keep equal ports.
+   * - top 95
+     - ``u_part2.u_lane1.depth_take`` stuck at 1, so ``depth_square_field``
+       follows ``depth_square_q`` every cycle
+     - Proved by ``lane_depth_take``. The field differs from the original's
+       only after a core reset that cuts a take short, and then only until
+       the next pixel command, in slots that hold no channel.
+   * - top 97
+     - ``u_combine.part_valid`` loses its reset
+     - Proved by ``combine_part_valid``, with the core reset coming through
+       ``sos_reset_sync``. The register is cleared by the first clock edge
+       of the reset, which the synchronizer always gives, so the ports agree
+       outside the reset. Inside it ``busy`` differs, whose only reader, the
+       sequencer, is held in the same reset.
+   * - top 107
+     - ``~config_first`` stuck at 1 in ``u_seq.channel_send``
+     - Open. The sequencer sends one extra channel command for channel 0,
+       with the last region's position, in the cycle before the true
+       channel-0 command, which overwrites it. No pixel is in flight then,
+       since a descriptor is taken only after the last sums have returned.
+       A proof would need the lanes' channel registers and a bound on the
+       partitions' latency, and was not written.
+   * - part 8
+     - ``u_lane0.issue_channel`` loses its reset
+     - Proved by ``lane_issue_reset``. The count is read only while
+       ``issue_active`` is high, and a pixel command sets it to 0.
+   * - part 93
+     - ``u_lane0.stage_valid[7]`` stuck at 1 in ``transmit_take``
+     - Proved by ``lane_transmit_take``. Idle slots also take the middle copy
+       of the transmit distance, but every slot that reads the field has its
+       channel 0 take it first.
+
+Proofs
+------
+
+Each proof reads the module as written and a copy that ``formal/mutate.py``
+edits as the command's change describes, under ``build/mutants/formal``. A
+miter drives both copies from the same inputs and asserts equal ports in every
+cycle, from a start of zeros in registers and arrays as the command's own
+proofs use, with every input and the reset free. Both copies are held in
+functional mode (``scan_en`` and ``test_mode`` at 0). Helper assertions that
+compare the copies' registers, and a few invariants of the original, are
+proved with the ports and make the proofs inductive. ``make formal`` ran the
+nine tasks in 84 s (k-induction with yices, or ABC's ``scorr`` and ``pdr``),
+and every task ended PASS.
+
+Three abstractions are used, each allowing more behaviour than the design:
+
+* The SRAM macros of both lane copies give the same read data, while the
+  proof asserts that their enabled accesses are equal.
+* The multiplying and root stages of the mutant lane are cut free and tied to
+  the original's only where their inputs were equal at the loading edge.
+* In ``combine_write_last``, the partitions and row ports are replaced by an
+  answer that may come any time after a pixel command, at most once per
+  command, and that a core reset drops.
+
+``tests/cases/formal_cf_quotient.mutant`` changes the quotient of a
+full-scale ratio, which is not redundant. ``make formal`` first runs it
+through the ``cf_step`` miter and requires the proof to fail, which it does
+at step 7. For 8, 10, 94, 95 and 97, a stricter miter that also requires
+the mutated register (or ``busy``) to agree in every cycle fails with a
+counterexample, and for 93 its induction does not close, so these mutants do
+change their module's state and the proofs rest on the ports. Survivor 19
+changes no register in any reachable state.
+
+Not done
+--------
+
+Survivors 17 and 107 are neither caught nor proved. The proofs start from
+zeros, not from any state, and cover module clusters, not the whole top.
+``make formal`` is not a step of ``make ci``.
