@@ -129,7 +129,7 @@ signoff-early: signoff-early-part signoff-early-top
 # The mutants take most of the run, so they go on beside the other steps and
 # their log is shown at the end.
 CI_BACKGROUND_STEPS = signoff-mutants-top signoff-mutants-part
-CI_STEPS = check-model synth check-withdrawn $(CI_FLOW_TARGETS) \
+CI_STEPS = check-model formal synth check-withdrawn $(CI_FLOW_TARGETS) \
            check-global-place check-global-place-planted equiv-part equiv-part-planted \
            checks-planted signoff-early-part signoff-early-top
 CI_LOGS := $(BUILD)/ci
