@@ -84,3 +84,7 @@ reason = "scan flops are swapped in after the floorplan and the four chains are 
 top = "sos_part_tb"
 files = ["tb/sos_part_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +test_mode=1"]
+
+# DRC runs the kit's main and extra rules in every whole run of this level,
+# as make signoff starts it; the density rules are left out, since the block
+# carries no metal fill

@@ -113,8 +113,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
 
-# The main rules run in full. The extra rules are left out, as at a release
-# of a design of over 10,000 cells, since on this die they alone take over an
-# hour.
+# The main rules run in full, in the release run too. The extra rules are
+# left out, as at a release of a design of over 10,000 cells, since on this die
+# they alone take most of an hour. The whole deck with the extra rules ran once
+# (make drc-full-top) on the top of commit 49c4c95 and found no marker.
 [decks]
 extra_rules = false

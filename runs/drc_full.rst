@@ -1,0 +1,63 @@
+DRC with the kit's extra rules
+==============================
+
+The sign-off command runs the kit's KLayout deck, main and extra rules, on
+the partition in every whole run. On the top it leaves the extra rules out
+(``[decks] extra_rules = false`` in ``signoff/sos_top.toml``), as the command
+allows above 10,000 cells, since on this die they alone take most of an hour.
+``make drc-full-top`` runs the top's DRC once with them: it writes a copy of
+the top's configuration with ``extra_rules = true`` into the build folder and
+runs ``signoff run COPY --only drc`` into a folder of its own. It reads the
+partition's sign-off report of the same build for the partition's own DRC and
+LVS, so it runs after a whole sign-off run of the partition.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - commit, run
+     - rules
+     - time
+     - markers
+   * - ``sos_part``
+     - 49c4c95, whole sign-off run clean-3 (the partition of 2c14e4a)
+     - 862 (main and extra)
+     - 1,394 s
+     - 0
+   * - ``sos_part``
+     - 13a123a, whole sign-off run clean-4
+     - 862 (main and extra)
+     - 1,462 s
+     - 0
+   * - ``sos_top``
+     - 49c4c95, ``make drc-full-top`` in the clone of clean-3
+     - 862 (main and extra)
+     - 2,555 s, beside another sign-off run
+     - 0
+
+The top's run::
+
+    PASS  drc          3 of 3 items passed, 2555 s
+            note: black boxes, not checked inside: sos_part (passed in build/signoff/sos_part/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    drc-full-top: PARTIAL
+
+``PARTIAL`` is the command's verdict for a run limited by ``--only``; the DRC
+check itself passed, with the GDS held to the database (no missing shape, no
+differing cell). No marker had to be fixed, so no second run was needed.
+
+The top of 49c4c95 differs from the released top only by the ECO of
+13a123a, which gives one wide clock net of the south band a second driver and
+reroutes the nets that the ECO touches. The extra rules were not run again on
+that layout; the release run checks it with the main rules.
+
+Not checked
+-----------
+
+The density rules ran in neither deck, since the block carries no metal fill
+(``doc/integration.rst``, "Metal fill"). The SRAMs are the kit's black boxes
+to both decks.
