@@ -11,7 +11,9 @@ if {$level eq "sos_top"} {
   foreach path $::env(FLAT_LIBS) {
     read_liberty $path
   }
-  read_verilog $::env(FLAT_NETLISTS)
+  foreach path $::env(FLAT_NETLISTS) {
+    read_verilog $path
+  }
   link_design $level
   read_spef $::env(FLAT_BLOCK_SPEF)
 }
