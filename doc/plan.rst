@@ -380,11 +380,11 @@ Size
 ----
 
 The block was planned at about 84,000 placed cells: 18,000 in each partition
-and 12,000 in the top. It places 116,051: 23,266 in each partition and
-22,987 in the top (commit 49c4c95). Synthesis already gives 18,516 and
+and 12,000 in the top. It places 116,124: 23,266 in each partition and
+23,060 in the top (commit 13a123a). Synthesis already gives 18,516 and
 14,965, with every flop a scan flop with a reset pin and the top's score-map
 arithmetic at 52 bits. Layout then adds about 5,400 cells a partition and
-8,500 in the top, none of them function:
+8,600 in the top, none of them function:
 
 .. list-table::
    :header-rows: 1
@@ -397,16 +397,16 @@ arithmetic at 52 bits. Layout then adds about 5,400 cells a partition and
      - 924
    * - repair buffers (fanout 8, 0.3 pF, the central channel's repeaters)
      - 2,212
-     - 4,437
+     - 4,442
    * - clock tree
      - 646
      - 1,124
    * - hold cells (SRAM inputs, the row ports' registers)
      - 611
-     - 1,371
+     - 1,437
    * - port buffers, antenna diodes, remapped gates
      - 677
-     - 668
+     - 670
 
 The figures and their causes are in ``runs/cell_account.rst``. ``LANES``
 stays at 2, the count for which the estimate was made. One lane would halve

@@ -65,3 +65,9 @@ Commit 49c4c95 therefore routes the top without those diodes and lets the
 router repair what the abstract's data shows. The router's repair placed 173
 diodes where the rule needed them (48 before), and the flow's check after detailed routing reports no
 violation (``Found 0 net violations``, ``Found 0 pin violations``).
+
+The whole sign-off run clean-4 (commit 13a123a) then read the partition's
+abstract with its pins' antenna data at the top and found no net over the
+rule (``PASS antenna 1 of 1 items passed``, ``0 nets break an antenna
+rule``). The stricter copy of the kit's antenna deck was not run again on
+this layout.

@@ -14,7 +14,7 @@ on). A cell of no known kind fails the count, as four SRAM clock cells and 30
 trunk buffers did on its first run, before their names were added. Fillers
 are left out.
 
-The table is of commit 49c4c95, whose layouts the whole sign-off run clean-3
+The table is of commit 13a123a, whose layouts the whole sign-off run clean-4
 rebuilt (the partition equals that of 2c14e4a).
 
 .. list-table::
@@ -38,33 +38,33 @@ rebuilt (the partition equals that of 2c14e4a).
    * - repair buffers: slew, capacitance, fanout, wire length
      - 1,208
      - 10,262
-     - 2,360
-     - 18,438
+     - 2,365
+     - 18,494
    * - repair buffers: timing
      - 1,004
      - 6,800
      - 2,077
-     - 13,410
+     - 13,399
    * - port buffers
      - 253
      - 1,858
      - 386
-     - 3,393
+     - 3,384
    * - clock tree
      - 646
      - 8,974
      - 1,124
-     - 34,109
+     - 34,120
    * - hold cells
      - 611
      - 7,136
-     - 1,371
-     - 16,480
+     - 1,437
+     - 16,941
    * - antenna diodes
      - 174
      - 947
-     - 173
-     - 942
+     - 175
+     - 953
    * - tie cells
      - 1,260
      - 9,145
@@ -73,10 +73,10 @@ rebuilt (the partition equals that of 2c14e4a).
    * - placed cells
      - 23,266
      - 382,053
-     - 22,987
-     - 496,786
+     - 23,060
+     - 497,305
 
-The block places 4 x 23,266 + 22,987 = 116,051 cells.
+The block places 4 x 23,266 + 23,060 = 116,124 cells.
 
 The large groups
 ----------------
@@ -101,9 +101,9 @@ top the 256-bit load bus runs from the west edge to four partitions, and the
 
 Hold cells: in the partition 169 stand at SRAM data inputs, 146 at flops and
 234 in chains behind them, since an SRAM input needs up to 0.41 ns of hold at
-the fast corner. In the top, 128 stand at the score maps' data inputs, 393
-in chains, and 818 at flops: 492 in the row ports, which take the
-partitions' sums and send the load slices, 273 in the sequencer and 65 in the
+the fast corner. In the top, 128 stand at the score maps' data inputs, 415
+in chains, and 879 at flops: 493 in the row ports, which take the
+partitions' sums and send the load slices, 313 in the sequencer and 65 in the
 register file, whose scan inputs and register copies come from other parts
 of the band.
 
@@ -116,7 +116,7 @@ Antenna diodes: in the partition one stands beside each of its 172 input pins
 on any input without a diode of its own. The top's 476 diodes beside every
 gate that a partition drives no longer served once the partition's abstract
 was seen to carry its pins' antenna data, and commit 49c4c95 removed them
-(``runs/antenna.rst``). The router's own repair placed 173.
+(``runs/antenna.rst``). The router's own repair placed 175.
 
 Nothing else was found without a purpose. The planned size in
 ``doc/plan.rst`` ("Size") is corrected to these figures. ``LANES`` stays at 2,

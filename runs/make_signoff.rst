@@ -117,6 +117,86 @@ among them the constraints with resolved reference pins, and ended
 ``handoff: PASS (22 files)``. The layout picture ``sos_top_routed.png`` is of
 this run's top.
 
+Third run, commit 49c4c95
+-------------------------
+
+The third run took the changes of the closure work: the central channel's
+Metal2 reserve and the top routed without the partition diodes
+(``congestion.rst``, ``antenna.rst``). The partition passed as before, and
+the top's electrical check failed on one clock net::
+
+    SIGNOFF PASS sos_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    FAIL  electrical   15 of 19 items passed, 347 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst clkbuf_leaf_0_clk_south/Y 347 fF (at most 300)
+            fail capacitance/func/typ_1p20V_25C: 1 pins over; worst clkbuf_leaf_0_clk_south/Y 319.2 fF (at most 300)
+
+The net is the first net of the south band's tree below its tap. Its five
+loads, the roots of the gated trees and a clock gate, lie from x = 1,268 to
+2,991 um, so its wire alone passes the limit, and the flow had reported it
+at 0.32 pF. Repair leaves clock nets as they are. The run was stopped there.
+Commit 13a123a gives such a net's driver a twin beside it on the same input
+in the top's ECO, which takes the loads west of the driver. Splitting the
+loads at their middle with the twin at their centroid had been tried first on
+six nets and raised the flat skew to 0.789 ns, so the twin stands beside its
+driver and only nets over 0.27 pF in the flow's extraction are split; here
+that is the one net.
+
+Fourth run, commit 13a123a
+--------------------------
+
+The run took 75 minutes beside a DRC run of the top. Both levels passed, and
+every own check passed but the new list of worst paths, whose partition
+sessions read a netlist list with a trailing space. Commit 3d63b8e fixed it, and
+and the step passed when run again on the same build (``worst_paths.rst``)::
+
+    SIGNOFF PASS sos_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sos_top: 31 passed; not applicable: frozen, rebuilt, faults
+    flat_timing func slow: setup 0.096 ns (total 0.000), hold 0.303 ns (total 0.000)
+    flat_timing func fast: setup 2.621 ns (total 0.000), hold 0.085 ns (total 0.000)
+    flat_timing shift slow: setup 0.140 ns (total 0.000), hold 0.310 ns (total 0.000)
+    flat_timing shift fast: setup 5.129 ns (total 0.000), hold 0.085 ns (total 0.000)
+    clock_tree clk: 16998 sinks, insertion 2.966 ns, skew 0.523 ns        (slow)
+    clock_tree clk: 16998 sinks, insertion 1.341 ns, skew 0.266 ns        (fast)
+    scan_shift: PASS (24 chains, 17055 flops, each shifted its own pattern through)
+    reset_x: PASS (desc_ready, load_ready, res_valid, cfg_ack known from the fourth cycle of reset on)
+    read_latency: PASS (5 register stages from the bank address to the interpolated sample in 2 lanes)
+    cell_account: PASS (every placed cell of both levels has a kind)
+    worst-paths            FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean-2 (2c14e4a)
+     - clean-4 (13a123a)
+   * - top setup, slow corner
+     - +0.071 ns
+     - +0.096 ns
+   * - top hold, fast corner
+     - +0.089 ns
+     - +0.085 ns
+   * - flat setup, func slow; hold, func fast
+     - +0.071 ns, +0.086 ns
+     - +0.096 ns, +0.085 ns
+   * - flat clock insertion, skew (slow)
+     - 2.967 ns, 0.546 ns
+     - 2.966 ns, 0.523 ns
+   * - top placed cells, cell area
+     - 23,271, 499,590 um2
+     - 23,060, 497,305 um2
+   * - top global route overflow (adjusted capacity)
+     - 1,617 tracks
+     - 150 tracks
+   * - top antenna check
+     - passes, partition pins without data
+     - passes, partition pins with their antenna data
+   * - top IR drop
+     - 0.090%
+     - 0.091%
+
+The top's mutants left the same seven survivors (``mutants.rst``), and the
+partition's the same two. The partition is unchanged.
+
 Not checked
 -----------
 

@@ -365,3 +365,28 @@ is in the file named in the last column.
      - 0
      - 496,786
      - ``make_signoff.rst``
+   * - clean-4
+     - 2026-12-20
+     - 13a123a
+     - both
+     - ``make signoff`` from a clean checkout: ``sos_part`` PASS, ``sos_top``
+       PASS, own checks PASS but the worst-path list (fixed in 3d63b8e)
+     - +0.096 (top), +0.096 (flat)
+     - 0
+     - +0.085 (top), +0.085 (flat)
+     - 150 tracks over the adjusted capacity, none over the raw tracks
+     - 0
+     - 497,305
+     - ``make_signoff.rst``
+   * - drc-full-1
+     - 2026-12-20
+     - 49c4c95
+     - sos_top
+     - DRC with the kit's extra rules (862 rules), 2,555 s
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``drc_full.rst``
