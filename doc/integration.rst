@@ -4,8 +4,9 @@ Integration notes
 ``sos_top`` is delivered as a hard block for the beamformer ASIC on IHP
 SG13G2. Its ports, registers and transfer rules are given in the Dibrugarh-SOS
 interface specification, and this page covers what the chip needs beyond
-them. Figures named "the layout of 2c14e4a" were measured on the routed
-database of that commit and will be measured again on the release layout.
+them. Figures are of the released layout of commit 13a123a (sign-off run
+clean-4) unless they name the layout of 2c14e4a, whose partitions equal the
+released ones and whose top differs in its routing.
 
 Hand-off views
 --------------
@@ -28,7 +29,8 @@ Hand-off views
    * - netlist
      - ``sos_top.v``, ``sos_part.v`` (the partition, used four times)
    * - parasitics
-     - ``sos_top_{slow,typ,fast}.spef`` and ``sos_part_{slow,typ,fast}.spef``
+     - ``sos_top_{slow,typ,fast}.spef`` and ``sos_part_{slow,typ,fast}.spef``,
+       the sign-off command's extraction of the final layouts
    * - constraints
      - ``sos_top_func.sdc``, ``sos_top_shift.sdc``, which take the port
        budgets from the mean clock arrival through the sign-off command's
@@ -72,7 +74,7 @@ Clock insertion
 
 The insertion below runs from the block's clock pins to every flop and SRAM
 clock pin, flat through the four partitions, on the sign-off parasitics of
-both levels of the layout of 2c14e4a. A sink's arrival is the mean of its
+both levels of the released layout. A sink's arrival is the mean of its
 early and late arrival under the 5% derate, with the pin driven by
 ``sg13g2_buf_4``. Clock gates are not counted as sinks.
 
@@ -88,47 +90,52 @@ early and late arrival under the 5% derate, with the pin driven by
    * - ``clk``
      - slow
      - 16,998
-     - 2.421
-     - 2.967
-     - 0.546
+     - 2.443
+     - 2.966
+     - 0.523
    * - ``clk``
      - fast
      - 16,998
-     - 1.046
-     - 1.314
-     - 0.268
+     - 1.076
+     - 1.341
+     - 0.266
    * - ``reg_clk``
      - slow
      - 75
      - 0.705
-     - 0.722
-     - 0.018
+     - 0.719
+     - 0.013
    * - ``reg_clk``
      - fast
      - 75
-     - 0.293
-     - 0.317
-     - 0.023
+     - 0.287
+     - 0.315
+     - 0.028
 
-The least ``clk`` insertion is at the score map ``u_num_map`` and the most at
-a flop of ``u_part0``. The SRAMs are clocked ahead of the flops around them
-on purpose (design plan, section "Clock tree"), and the flops alone spread
-from 2.605 to 2.967 ns at the slow corner.
+At the slow corner the least ``clk`` insertion is at an SRAM of ``u_part2``
+and the most at a flop of the top's divider, at the fast corner the least is
+at the score map ``u_num_map``. The SRAMs are clocked ahead of the flops
+around them on purpose (design plan, section "Clock tree"), and the flops
+alone spread from 2.690 to 2.966 ns at the slow corner.
 
-The block's Liberty is written from the routed layout in one session per
-corner, from the layout's constraints without their driving cells, with the
+The block's Liberty is written from the routed layout on the handed-off
+parasitics in one session per corner, from the layout's constraints without
+their driving cells, with the
 clocks propagated through the block's tree and the source latency of every
 clock set to zero. Each setup, hold and clock-to-output arc of a port is
 therefore measured from the ``clk`` or ``reg_clk`` pin and already holds the
 insertion to the register behind that port. The chip times the block from
 the clock as it arrives at these pins and must add no further latency for
-the block.
+the block. ``make handoff`` holds each port group's worst setup and hold slack
+through the models (load, descriptor, result, register port, scan, and the
+partition's groups) to the layout's on the same parasitics, at the slow and
+fast corners: a model may be at most 20 ps optimistic and 50 ps pessimistic.
 
 The clock pins also carry ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs. On ``clk`` they count the top's registers and score maps alone, not the
 flops inside the partitions, whose insertion only the partition model's arcs
-hold. At the slow corner they give 2.33 to 2.84 ns at a sharp edge and 2.42 to
-2.93 ns at a 0.17 ns edge, against 2.967 ns flat. The chip therefore balances
+hold. On the layout of 2c14e4a, at the slow corner, they gave 2.33 to 2.84 ns
+at a sharp edge and 2.42 to 2.93 ns at a 0.17 ns edge, against 2.967 ns flat. The chip therefore balances
 against the flat figures in the table above, since a tree balanced against
 these arcs would clock the partitions' flops up to 0.13 ns late against its
 other sinks.
@@ -253,7 +260,7 @@ the top, 3% for the block from its TopMetal1 pins. The chip's grid above the
 block's pins is not part of that budget.
 
 The power below is that of the final netlists on their extracted parasitics
-of the layout of 2c14e4a, with the activity that the sign-off power check
+of the released layout, with the activity that the sign-off power check
 records on the final netlist in the testbench's sustained workload run
 (``+test=workload``, two regions back to back at 8.5 ns). The activity covers
 every pin of both levels, and glitches are not counted. Each level is
@@ -269,16 +276,16 @@ block is the top's own logic with four copies of the partition.
      - block (mW)
    * - slow, 1.08 V, 125 C
      - 23.26
-     - 14.29
-     - 107.33
+     - 14.31
+     - 107.35
    * - typical, 1.20 V, 25 C
      - 28.26
-     - 17.59
-     - 130.63
+     - 17.62
+     - 130.65
    * - fast, 1.32 V, -40 C (SRAMs at -55 C)
      - 34.90
-     - 21.51
-     - 161.12
+     - 21.54
+     - 161.14
 
 The sign-off power check reads the same activity at the typical corner and
 gives more: 32.79 mW for the partition and 23.00 mW for the top's own logic,
@@ -367,9 +374,9 @@ All of the block's parasitics, those handed off and those of sign-off, are
 extracted without fill. Fill adds coupling capacitance to the block's nets,
 which the chip's timing must allow for, either by extracting the filled layout
 or by a margin. Over the block, fill has to add 11 to 21 points of density on
-Metal1 to Metal5. The layout of 2c14e4a leaves +0.071 ns of setup at the slow
-corner and +0.086 ns of hold at the fast corner, flat through the partitions
-(sign-off run clean-2), for fill and anything else the chip adds.
+Metal1 to Metal5. The released layout leaves +0.096 ns of setup at the slow
+corner and +0.085 ns of hold at the fast corner, flat through the partitions
+(sign-off run clean-4), for fill and anything else the chip adds.
 
 Antenna data
 ------------
@@ -407,7 +414,7 @@ Scan
 ----
 
 Every flop is a scan flop, on 24 chains. The lengths are those found by the
-scan shift simulation of the final netlists of the layout of 2c14e4a, in the
+scan shift simulation of the final netlists of the released layout, in the
 order that the layout stitched, 17,055 flops in all.
 
 .. list-table::
