@@ -146,7 +146,7 @@ Fourth run, commit 13a123a
 
 The run took 75 minutes beside a DRC run of the top. Both levels passed, and
 every own check passed but the new list of worst paths, whose partition
-sessions read a netlist list with a trailing space. Commit 3d63b8e fixed it, and
+sessions read a netlist list with a trailing space. Commit 3d63b8e fixed it,
 and the step passed when run again on the same build (``worst_paths.rst``)::
 
     SIGNOFF PASS sos_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
