@@ -131,6 +131,25 @@ and the top's seven, the same places as in the whole sign-off build of
             note: survivor 8 (all): rtl/sos_lane.sv:78: u_lane0.issue_channel is never reset
             note: survivor 93 (control): rtl/sos_lane.sv:110: u_lane0.stage_valid[7] stuck at 1 in ...
 
+Run at the release commit
+-------------------------
+
+CI was run once more at the release commit 2b00f58, in a fresh clone with an
+empty ``HOME`` (``env -i`` with the path and the kit's variables, then
+``.ci/run``), beside the release run's ``make signoff``. It now holds 16
+steps: the mutants' redundancy proofs (``formal``) and the planted abstract
+of the antenna check (``part-check-antennas-planted``) joined. All passed::
+
+    ci: signoff-mutants-part, from the background
+            note: survivor 8 (all): rtl/sos_lane.sv:78: u_lane0.issue_channel is never reset
+            note: survivor 93 (control): rtl/sos_lane.sv:110: u_lane0.stage_valid[7] stuck at 1 ...
+    ci: 16 passed, 0 failed
+    real    11m36.707s
+
+The run took 11.6 minutes, within the aim of 20. The mutants left the nine
+survivors of the whole sign-off runs; seven of them are proved redundant by
+the ``formal`` step and two are open (``mutants.rst``).
+
 What was not checked
 --------------------
 
