@@ -390,3 +390,17 @@ is in the file named in the last column.
      - 0
      -
      - ``drc_full.rst``
+   * - release-1
+     - 2026-12-20
+     - 2b00f58 (``v1.0``)
+     - both
+     - ``make signoff`` and ``make handoff`` from a clean checkout:
+       ``sos_part`` PASS, ``sos_top`` PASS, own checks PASS, hand-off PASS
+       (22 files, models within +20 and -50 ps)
+     - +0.096 (top), +0.096 (flat)
+     - 0
+     - +0.085 (top), +0.085 (flat)
+     - 150 tracks over the adjusted capacity, none over the raw tracks
+     - 0
+     - 497,305
+     - ``release.rst``
