@@ -170,3 +170,4 @@ include scripts/handoff.mk
 
 FORCE:
 include scripts/formal.mk
+include scripts/eco.mk
