@@ -8,7 +8,10 @@ pins, timing, clock and power. Each finding below has a failing case, a fix
 and the test or run that covers it. Findings R16 and R17 come from the same
 kind of review of the specification's own changes (the configuration commands
 and the descriptor rule), and R18 and R19 from a second reading of the plan
-against the requirements after the RTL freeze.
+against the requirements after the RTL freeze. Findings E1 to E4 come from the
+review of release 1.1 (the speed mask), whose change plan was read against the
+requirements, the plan and the released RTL. They are covered by runs of the
+release 1.1 testbench and by the sign-off of the 1.1 top.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +176,53 @@ against the requirements after the RTL freeze.
        sample below the floor of the least delay and the span 381 samples.
      - model check with bases from floating point over random regions, the
        old rule seen to clamp; bench cases with such bases
+   * - E1
+     - Region N runs with mask 0xFFFF and its best speed is 7, and the mask
+       is written to 0x0001 while N+1 waits. N+1 is accepted about 3 cycles
+       after N's last partial sums and reloads the working copy some 330
+       cycles before N's choice runs, so N reports speed 0. A single working
+       copy cannot hold the masks of two regions.
+     - serious
+     - A second copy of the mask for the choice, loaded when the region
+       enters compute, which waits until the previous result has been taken.
+       The choice reads only that copy. The change adds 48 flops, and the
+       cell target is counted again from the patched netlist.
+     - 1.1 bench run ``mask_load`` (back-to-back regions, the mask changed to
+       0x00F0 and 0x0F00 in turn during every load, each result checked
+       against its own region's mask)
+   * - E2
+     - With mask 0x0002 and a zero numerator at every speed, a choice that
+       starts at speed 0 and gates only its update with the mask reports the
+       disabled speed 0. A zero mask with signal leaves the no-signal bit
+       clear. For mask 0x0002 on an all-zero region the rules of the lowest
+       enabled speed and of no signal disagree.
+     - serious
+     - No-signal is decided first. It is set when every enabled speed has a
+       zero denominator or the mask is zero, and the speed and ``CF`` fields
+       are then 0. Otherwise a found flag takes the first enabled speed, and
+       a later enabled speed replaces it only with a higher ``CF``.
+     - 1.1 bench run ``mask_cases`` (all three cases)
+   * - E3
+     - The change plan left the mask alone at a core reset, while ``PITCH``,
+       ``SCALE`` and ``APOD`` return to their reset values. Resetting the mask
+       from ``reg_rst_n`` instead would add a reset crossing into ``clk``
+       that could change the mask inside the copy's setup window.
+     - serious
+     - The mask is a register of the core domain. The core reset returns it
+       to 0xFFFF, and the register-port reset leaves it, so no crossing is
+       added.
+     - 1.1 bench runs ``core_reset`` and ``reg_reset`` (``PITCH`` and
+       ``SPEED_MASK`` programmed and read back, the next region checked and
+       ``SPEED_MASK`` accessed in the first cycle after each reset ends);
+       the crossing check of sign-off on the 1.1 top
+   * - E4
+     - A write that meets a descriptor acceptance was said to take effect
+       from the next descriptor, which is ambiguous against a copy taken one
+       cycle after the transfer, and the requester cannot place the cycle in
+       which the core performs the write.
+     - minor
+     - The rule of ``SCALE`` applies exactly. A write in flight at an
+       acceptance applies to that region or to the next, never in part.
+     - 1.1 bench run ``mask_cases`` (a ``SPEED_MASK`` write stepped across a
+       descriptor acceptance, every region with the whole old or the whole
+       new mask)
