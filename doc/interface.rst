@@ -7,6 +7,11 @@ its own clock ``reg_clk``. A transfer takes place on a rising edge of its
 clock at which both valid and ready are high. A sender keeps valid and data
 unchanged until the transfer. The number formats are those of ``plan.rst``.
 
+This page describes release 1.1, which adds the ``SPEED_MASK`` register to
+release 1.0 (commit 2b00f58). The change is made as a functional ECO on the
+routed top of release 1.0, and the ports of both levels and the partitions are
+unchanged.
+
 Ports of sos_top
 ----------------
 
@@ -132,11 +137,12 @@ Region descriptor
      - unsigned, 1/256 mm
 
 ``desc_ready`` is high when no region is being loaded or computed and the
-last partial sums of the previous region have left the partitions. At the
-transfer the block copies ``SCALE``, ``LINE_STEP`` and ``ROW_STEP`` into its
-working registers and sends the channel positions and apodization weights
-from ``PITCH`` and ``APOD`` to the lanes. The region is computed with these
-values whatever is written afterwards.
+last partial sums of the previous region have left the partitions. After the
+transfer the block copies ``SCALE``, ``LINE_STEP``, ``ROW_STEP`` and
+``SPEED_MASK`` into its working registers and sends the channel positions and
+apodization weights from ``PITCH`` and ``APOD`` to the lanes. The region is
+computed, and its best speed chosen, with these values whatever is written
+afterwards, even when the next region is accepted before its result.
 
 Channel-data load
 -----------------
@@ -157,17 +163,29 @@ Result
    * - bits
      - field
    * - 3:0
-     - best speed index ``s`` (speed ``1450 + 10s`` m/s with the reset table)
+     - best speed index ``s`` (speed ``1450 + 10s`` m/s with the reset
+       table), 0 with no signal
    * - 19:4
-     - ``CF`` of the best speed
+     - ``CF`` of the best speed, 0 with no signal
    * - 24:20
      - region slot from the descriptor
    * - 25
-     - out-of-window: a delay of the region was clamped
+     - out-of-window, set when a delay of the region was clamped at any
+       speed
    * - 26
-     - no signal: all 16 denominators of the region are zero
+     - no signal (below)
    * - 31:27
      - zero
+
+Only the speeds enabled in the region's copy of ``SPEED_MASK`` can be chosen.
+If every enabled speed has a zero denominator, or the mask is zero, the result
+has the no-signal bit set and its speed and ``CF`` fields are 0. Otherwise the
+lowest enabled speed is taken first, and a later enabled speed replaces it only
+with a higher ``CF``. Ties therefore go to the lowest enabled index, and a
+disabled speed is never reported, even when every enabled ``CF`` is 0. Every
+speed is still beamformed and scored, so the score maps hold all 16 entries of
+a region, and the out-of-window bit and ``CLAMP_COUNT`` count the clamped
+delays of every speed, enabled or not.
 
 A result is offered once the last pixel of its region has been added to the
 score maps and its 16 coherence factors have been divided. ``res_valid`` and
@@ -198,8 +216,8 @@ is high. The requester then drops ``cfg_req``, and the block drops
    * - 0x0000
      - ``ID``
      - RO
-     - 0x534F5301
-     - block identity and version
+     - 0x534F5302
+     - block identity and version (version 2)
    * - 0x0004
      - ``STATUS``
      - RO
@@ -231,6 +249,12 @@ is high. The requester then drops ``cfg_req``, and the block drops
      - RO
      - 0
      - the last result word that was transferred
+   * - 0x001C
+     - ``SPEED_MASK``
+     - RW, 16 bits
+     - 0xFFFF
+     - speeds that may be chosen as the region's best speed, bit ``s`` set
+       for speed ``s``
    * - 0x0100 + 4s
      - ``SCALE[s]``, s = 0 to 15
      - RW, 18 bits
@@ -254,16 +278,29 @@ is high. The requester then drops ``cfg_req``, and the block drops
 
 Unused bits of a register read as 0. Other addresses read as 0 and ignore
 writes, and writes to read-only registers other than ``CLAMP_COUNT`` are
-ignored.
+ignored. A read of ``SPEED_MASK`` returns the programmed mask in bits 15:0 and
+0 in bits 31:16, not the copies that regions in progress use.
+
+Release 1.0 reads 0x534F5301 from ``ID`` and has no ``SPEED_MASK``, so a read
+of 0x001C returns 0 and a write there is ignored. Every speed can be chosen in
+release 1.0, and release 1.1 with ``SPEED_MASK`` at 0xFFFF gives the same
+results.
 
 Where requests meet
 -------------------
 
-* A write to ``SCALE``, ``LINE_STEP`` or ``ROW_STEP`` takes effect from the
-  next accepted descriptor. A write to ``PITCH`` or ``APOD`` that arrives while
-  the block sends the configuration of a newly accepted region is held, and
-  its ``cfg_ack`` delayed, until that configuration has been sent, so it also
-  takes effect from the next region.
+* The working copies of ``SCALE``, ``LINE_STEP``, ``ROW_STEP`` and
+  ``SPEED_MASK`` are taken one ``clk`` cycle after a descriptor transfer. A
+  write to one of them that the core performs at the edge of the transfer or
+  earlier therefore applies to the accepted region, and a later one applies
+  from the next region. A requester cannot place the cycle in which the core
+  performs its write, so a write in flight at an acceptance applies to that
+  region or to the next, and never in part. A region uses either the whole old
+  or the whole new value of each register.
+* A write to ``PITCH`` or ``APOD`` that arrives while the block sends the
+  configuration of a newly accepted region is held, and its ``cfg_ack``
+  delayed, until that configuration has been sent, so it takes effect from
+  the next region.
 * A score-map read is served in a cycle in which the region's updates leave
   the memory free. During a region it returns the entry either before or after
   an update that is in flight, and the order is free. The two words of one
@@ -282,7 +319,8 @@ running.
 
 Core reset (``rst_n``)
    The sequencer, lanes, combine, result stage and all registers of the core
-   domain return to their reset values. ``desc_ready``, ``load_ready`` and
+   domain return to their reset values (``SPEED_MASK`` to 0xFFFF, like
+   ``PITCH``, ``SCALE`` and ``APOD``). ``desc_ready``, ``load_ready`` and
    ``res_valid`` are low during the reset, and a region in progress is
    dropped. After the reset the block waits for a descriptor: the channel
    memory and the descriptor source must restart at a region boundary, and a
@@ -301,13 +339,14 @@ Core reset (``rst_n``)
    acknowledge.
 
 Register port reset (``reg_rst_n``)
-   The request state and ``cfg_ack`` are cleared at once, whatever
-   ``cfg_req`` does, because this is the reset of the requester's own domain
-   and the requester is expected to restart with it. The core domain keeps
-   running. The address, write data and read data held across the crossing
-   have no reset, so an access that the core had already taken completes
-   with its own data, and an access whose request is still high after the
-   reset is performed again.
+   The request state and ``cfg_ack`` are cleared at once, whatever ``cfg_req``
+   does, because this is the reset of the requester's own domain and the
+   requester is expected to restart with it. The core domain keeps running,
+   and its registers, ``SPEED_MASK`` among them, keep their values. The
+   address, write data and read data held across the crossing have no reset,
+   so an access that the core had already taken completes with its own data,
+   and an access whose request is still high after the reset is performed
+   again.
 
 Ports of sos_part
 -----------------
