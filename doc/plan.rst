@@ -9,7 +9,8 @@ beamformer's delay generator. It is built for IHP SG13G2 with the 512x64
 single-port SRAM (``RM_IHPSG13_1P_512x64_c2_bm_bist``) at 117.6 MHz (8.5 ns),
 as one top level (``sos_top``) holding four identical hardened partitions
 (``sos_part``) of two lanes each. The ports and registers are specified in
-``interface.rst``.
+``interface.rst``. Release 1.1 adds a speed mask, which removes trial speeds
+from the best-speed choice.
 
 Processing
 ----------
@@ -178,11 +179,24 @@ later pixel adds to them. Over a region
 ``CF(s) = 0`` if ``den(s) = 0``, else ``min(65535, (num(s) * 65536) div den(s))``.
 
 Because ``S^2 <= 64 Q`` for 64 integer samples, ``CF`` never exceeds 65,536,
-so the clip at 65,535 changes only a perfectly coherent score. The best speed
-is the index of the largest ``CF``, the lowest index on a tie. A region whose
-16 denominators are all zero sets the no-signal flag (its best speed is then
-0 with ``CF`` 0). A region in which any delay was clamped sets the
-out-of-window flag, and ``CLAMP_COUNT`` adds its clamped delays.
+so the clip at 65,535 changes only a perfectly coherent score.
+
+The best speed is chosen among the speeds that the region's ``SPEED_MASK``
+enables (bit ``s`` for speed ``s``, all 16 after reset). ``u_cf`` divides the
+16 entries in speed order, and no-signal takes precedence over the choice. If
+every enabled speed has a zero denominator, or the mask is zero, the no-signal
+flag is set, the speed and ``CF`` fields of the result are 0 and no choice is
+made. Otherwise a found flag takes the first enabled speed, whatever its
+``CF``, and a later enabled speed replaces it only with a higher ``CF``. Ties
+therefore go to the lowest enabled index, and a disabled speed is never
+reported, even when every enabled ``CF`` is 0. With the mask at 0xFFFF this is
+the choice of release 1.0 (the largest ``CF``, the lowest index on a tie).
+
+The mask acts on the choice alone. Every speed is still beamformed and
+scored, so the score maps keep all 16 entries of a region and the region rate
+is unchanged. A region in which any delay was clamped, at any speed enabled
+or not, sets the out-of-window flag, and ``CLAMP_COUNT`` adds its clamped
+delays.
 
 Pipeline
 --------
@@ -237,6 +251,17 @@ command to the last map write about 45, so the testbench's workload measures
 67,622 cycles from one descriptor to the next. ``u_cf`` starts after the last
 map write and offers the result about 350 cycles later, during the next
 region's load.
+
+The programmed registers reach a region through copies in ``u_seq``.
+``SCALE``, ``LINE_STEP``, ``ROW_STEP`` and ``SPEED_MASK`` are copied into the
+working registers one cycle after the descriptor transfer, so a write that
+``u_regs`` performs at the transfer edge belongs to the new region. The mask
+is copied a second time, into the choice copy (``choice_mask``) that ``u_cf``
+reads, when the region enters compute. One copy cannot serve both, because
+the next descriptor is accepted about 3 cycles after the region's last
+partial sums and reloads the working copy some 330 cycles before the region's
+choice runs. The choice copy is free when it is loaded, since compute starts
+only after the previous result has been taken.
 
 Memories and the banked memory map
 ----------------------------------
@@ -509,3 +534,44 @@ TopMetal1 straps across the whole die with the partitions' width, pitch and
 offset, which lie on the partitions' pins. TopMetal2 is left free for the
 chip. The static drop budget is 1.5% per rail in ``sos_part`` and 1.5% in
 ``sos_top``, 3% in total, since the two levels' drops add.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``SPEED_MASK`` (0x001C), so that an imaging preset can limit
+the best-speed choice to part of the range, for example to the speeds of fat
+in breast imaging. ``ID`` reads 0x534F5302 (version 2). Release 1.0 (commit
+2b00f58) reads 0x534F5301 and has no ``SPEED_MASK``, so a read of 0x001C
+returns 0 there. The mask is a register of the ``clk`` domain like ``PITCH``,
+``SCALE`` and ``APOD``. The core reset returns it to 0xFFFF and the register
+port reset leaves it, so the release adds no clock-domain or reset crossing.
+
+The change is made as a functional ECO on the routed top of release 1.0, and
+the partitions, their views and their GDS are unchanged. Release 1.0 stays
+frozen, so that make rebuilds its databases exactly. ``rtl/`` keeps its RTL,
+and its flow scripts and constraints stay as they are. The RTL change is a
+patch in ``eco/`` that make applies to a copy in the build folder, and the
+patched copy is synthesized and is the reference for equivalence. The top
+gains the following logic:
+
+* 16 flops of the programmed mask in ``u_regs``, behind a clock gate of their
+  own, and the read multiplexer entry
+* 16 flops of the working copy in ``u_seq``, on the existing copy gate
+* 16 flops of the choice copy in ``u_seq``, behind a clock gate that opens as
+  the region enters compute
+* the found flag and the no-signal and select qualification in ``u_cf``,
+  and the zeroed speed and ``CF`` fields of a no-signal result
+* the changed ``ID`` constant
+
+The ECO script places the new cells in free sites and moves no placed cell.
+Every new flop becomes a scan flop in one of the top's existing core chains,
+so the chain count is unchanged, and the new flops and clock gates are joined
+to existing leaves of the clock tree. Routing is incremental, and timing
+repair may resize or buffer but not move a cell. The ECO's own targets are at
+most 300 added cells, counted again from the patched netlist before the layout
+run, no moved cell, removed cells only where a gate is replaced, and a bound
+on rerouted nets derived from the new nets before the run. Every target of
+release 1.0 still holds, including the clock, hold at the fast corner,
+insertion and skew, IR drop, the read latency of 5 cycles, the region rate,
+the die area, no withdrawn shape and full scan. The 1.1 top has its own
+sign-off configuration, with the same locked limits as the top.
