@@ -21,8 +21,10 @@ UNIT_MM = 1 / 256
 # acquisition
 
 class Acquisition:
-    def __init__(self, placements, sample_rate=40e6, frequency=10e6, cycles=1.0, peak=21000, noise=120, seed=1):
+    def __init__(self, placements, sample_rate=40e6, frequency=10e6, cycles=1.0, peak=21000, noise=120, seed=1,
+                 speed=TRUE_SPEED):
         self.placements = placements
+        self.speed = speed
         self.sample_rate = sample_rate
         self.frequency = frequency
         self.cycles = cycles
@@ -39,7 +41,7 @@ class Acquisition:
     def samples(self, registers, descriptor, bases):
         pitch_mm = registers.pitch / 4096
         x_tx = descriptor.x_tx * UNIT_MM
-        samples_per_mm = self.sample_rate / (TRUE_SPEED * 1e3)
+        samples_per_mm = self.sample_rate / (self.speed * 1e3)
         sigma = self.cycles * self.sample_rate / self.frequency
         omega = 2 * math.pi * self.frequency / self.sample_rate
 
@@ -76,24 +78,40 @@ def constant_samples(value):
     return [[value] * model.WINDOW_SAMPLES for _ in range(model.CHANNELS)]
 
 
+# constant windows whose apodized samples are +level on even channels and
+# -level on odd ones, so that S is 0 at every pixel and speed while Q is not
+def balanced_samples(apod, level):
+    samples = []
+    for g, weight in enumerate(apod):
+        target = level if g % 2 == 0 else -level
+        value = -((-target << 16) // weight)
+        if model.apodize(value, weight) != target:
+            raise ValueError(f"channel {g}: no sample gives {target} under weight {weight}")
+        samples.append([value] * model.WINDOW_SAMPLES)
+    return samples
+
+
 # cases
 
 class Region:
-    def __init__(self, slot, x_tx, x0, z0, acquisition=None, constant=None, base_offsets=None, floor_rule=False):
+    def __init__(self, slot, x_tx, x0, z0, acquisition=None, constant=None, base_offsets=None, floor_rule=False,
+                 balanced=None):
         self.descriptor = model.Descriptor(slot, x_tx, x0, z0)
         self.acquisition = acquisition
         self.constant = constant
+        self.balanced = balanced
         self.base_offsets = base_offsets or {}
         self.floor_rule = floor_rule
 
 
 class Case:
-    def __init__(self, name, purpose, regions, writes=(), middle=()):
+    def __init__(self, name, purpose, regions, writes=(), middle=(), masks=None):
         self.name = name
         self.purpose = purpose
         self.regions = regions
         self.writes = list(writes)
         self.middle = list(middle)
+        self.masks = masks
 
 
 def mm(value):
@@ -210,6 +228,56 @@ def extreme():
                 "is 65535. Region 1 holds only samples of -32768, so every lane's Q is 2^33 and every CF clips "
                 "at 65535, and its lines and rows wrap past the 16-bit limits under the reset geometry that "
                 "regs_mid.hex restores.", [far, full], writes, middle)
+
+
+# speed mask cases
+
+def mask_load():
+    first = Region(9, x_tx=-39, x0=mm(-2.0), z0=mm(14.0),
+                   acquisition=Acquisition([(4, 8, 1.0), (11, 20, 0.9), (7, 27, 0.8)], seed=901, speed=1500.0))
+    second = Region(10, x_tx=mm(2.5), x0=mm(-1.5), z0=mm(18.0),
+                    acquisition=Acquisition([(6, 10, 1.0), (12, 24, 0.8)], seed=902, speed=1560.0))
+    third = Region(11, x_tx=mm(-3.0), x0=mm(-3.0), z0=mm(21.0),
+                   acquisition=Acquisition([(3, 14, 0.9), (10, 5, 1.0), (8, 28, 0.7)], seed=903, speed=1470.0))
+    masks = [(0x00F0, 0x00F0), (0x0F00, 0x0F00), (0x00F0, 0x00F0)]
+    return Case("mask_load", "Back-to-back regions whose SPEED_MASK alternates between 0x00F0 and 0x0F00: each "
+                "region's mask is written during the previous region's load, and the other value during its own. "
+                "The scatterers lie at 1,500, 1,560 and 1,470 m/s, so the third region's true speed is masked "
+                "off and its best speed is the nearest enabled one.", [first, second, third], masks=masks)
+
+
+def mask_cases():
+    stepped = [Region(20 + index, x_tx=mm(x_tx), x0=mm(-2.25), z0=mm(z0),
+                      acquisition=Acquisition(points, seed=911 + index, speed=speed))
+               for index, (x_tx, z0, points, speed) in enumerate([
+                   (0.0, 13.0, [(5, 9, 1.0), (10, 21, 0.8)], 1520.0),
+                   (1.5, 16.0, [(8, 12, 1.0), (3, 25, 0.9)], 1540.0),
+                   (-1.5, 19.0, [(6, 6, 0.9), (12, 18, 1.0)], 1580.0)])]
+    zero_numerator = Region(23, x_tx=-39, x0=mm(-2.25), z0=mm(20.0), balanced=50)
+    masked_signal = Region(24, x_tx=mm(1.0), x0=mm(-2.0), z0=mm(15.0),
+                           acquisition=Acquisition([(7, 16, 1.0)], seed=914))
+    zero = Region(25, x_tx=-39, x0=mm(-2.25), z0=mm(20.0), constant=0)
+    masks = [(0x00F0, 0x0F00), (0x0F00, 0x00F0), (0x3000, 0x000C), (0x0002, 0x0002), (0x0000, 0x0000),
+             (0x0002, 0x0002)]
+    return Case("mask_cases", "Regions 0 to 2 have a SPEED_MASK write of the mask in bits 31:16 of masks.hex "
+                "stepped across their descriptor's acceptance, so each uses either the whole old or the whole "
+                "new mask. Region 3 has apodized samples of +50 and -50 on alternate channels, so every "
+                "numerator is 0 and every denominator is not, and mask 0x0002 gives speed 1 with CF 0 and no "
+                "no-signal flag. Region 4 has signal and mask 0, so it sets the no-signal flag with speed and CF "
+                "0. Region 5 has only zero samples under mask 0x0002 and sets the no-signal flag with speed 0.",
+                stepped + [zero_numerator, masked_signal, zero], masks=masks)
+
+
+def mask_pitch():
+    first = Region(12, x_tx=mm(-1.0), x0=mm(-2.5), z0=mm(16.0),
+                   acquisition=Acquisition([(5, 11, 1.0), (9, 23, 0.8)], seed=921, speed=1510.0))
+    second = Region(13, x_tx=mm(2.0), x0=mm(-1.0), z0=mm(17.0),
+                    acquisition=Acquisition([(10, 9, 1.0), (4, 20, 0.9)], seed=922, speed=1550.0))
+    writes = [(model.ADDR_SPEED_MASK, 0x0FF0)]
+    middle = table_writes(pitch=1331) + [(model.ADDR_SPEED_MASK, 0x00FC)]
+    return Case("mask_pitch", "Region 0 runs with SPEED_MASK 0x0FF0. The writes in regs_mid.hex (PITCH 1331 and "
+                "SPEED_MASK 0x00FC) arrive during region 0 and apply to region 1 only. A register port reset "
+                "between the two leaves both values.", [first, second], writes, middle)
 
 
 # partition cases, on the ports of one sos_part
@@ -431,7 +499,7 @@ def generate_partition(case, folder):
     return [f"{len(expect)} pixel commands, {clamped} clamped channel delays"], notes
 
 
-CASES = [workload, offcentre, deep, config, zero_tie, reuse, extreme, partition]
+CASES = [workload, offcentre, deep, config, zero_tie, reuse, extreme, partition, mask_load, mask_cases, mask_pitch]
 
 
 # files
@@ -488,6 +556,8 @@ def generate(case, folder):
             bases[g] += offset
         if region.constant is not None:
             samples = constant_samples(region.constant)
+        elif region.balanced is not None:
+            samples = balanced_samples(registers.apod, region.balanced)
         else:
             samples = region.acquisition.samples(registers, descriptor, bases)
         span = model.window_span(registers, descriptor)
@@ -502,17 +572,33 @@ def generate(case, folder):
             points = ", ".join(f"({x:.2f}, {z:.2f})" for x, z, _ in scatterers)
             text += (f", scatterers at {points} mm, {region.acquisition.frequency / 1e6:.0f} MHz pulse, "
                      f"{region.acquisition.sample_rate / 1e6:.0f} MHz sampling, noise seed {region.acquisition.seed}")
+            if region.acquisition.speed != TRUE_SPEED:
+                text += f", {region.acquisition.speed:.0f} m/s"
+        elif region.balanced is not None:
+            text += f", apodized samples of +{region.balanced} and -{region.balanced} on alternate channels"
         else:
             text += f", every sample {region.constant}"
+        if case.masks is not None:
+            mask, alternative = case.masks[index]
+            text += f", SPEED_MASK {mask:04x}"
+            if alternative != mask:
+                text += f" or {alternative:04x}"
         notes.append(text)
 
     write_list(os.path.join(folder, "regs.hex"), case.writes)
     write_list(os.path.join(folder, "regs_mid.hex"), case.middle)
+    if case.masks is not None:
+        write_lines(os.path.join(folder, "masks.hex"),
+                    [f"{(alternative << 16) | mask:08x}" for mask, alternative in case.masks])
     write_lines(os.path.join(folder, "desc.hex"), descriptors)
     write_lines(os.path.join(folder, "load.hex"), beats)
     write_lines(os.path.join(folder, "info.txt"), [str(len(case.regions)), case.purpose] + notes)
-    write_lines(os.path.join(folder, "README.txt"),
-                ["Generated by python3 model/make_cases.py from the reference model in model/sos_model.py."])
+    readme = ["Generated by python3 model/make_cases.py from the reference model in model/sos_model.py."]
+    if case.masks is not None:
+        readme.append("Each line of masks.hex holds the SPEED_MASK of a region in bits 15:0, written before its "
+                      "descriptor, and in bits 31:16 a mask whose write may meet the acceptance. expect_alt.hex "
+                      "gives each region's result word under the mask in bits 31:16.")
+    write_lines(os.path.join(folder, "README.txt"), readme)
 
     # expected values come from the files just written, as the testbench sees them
     results = model.run_case(folder)
@@ -520,7 +606,18 @@ def generate(case, folder):
     for result in results:
         expect.extend(f"{value:016x}" for value in model.expected_lines(result))
     write_lines(os.path.join(folder, "expect.hex"), expect)
+    if case.masks is not None:
+        write_lines(os.path.join(folder, "expect_alt.hex"),
+                    [f"{result.word:016x}" for result in model.alternative_results(folder, results)])
     return results, notes
+
+
+def case_files(case):
+    if isinstance(case, PartitionCase):
+        return PART_FILES
+    if case.masks is not None:
+        return CASE_FILES + ["masks.hex", "expect_alt.hex"]
+    return CASE_FILES
 
 
 def build(case, folder):
@@ -539,7 +636,7 @@ def report(name, results, notes):
             flags.append("no-signal")
         print(f"  {notes[index]}")
         print(f"  region {index}: result {result.word:08x}, best speed {result.best} "
-              f"({model.speed(result.best)} m/s), CF {result.factors[result.best]}, "
+              f"({model.speed(result.best)} m/s), CF {result.factor}, "
               f"clamps {result.clamps} {' '.join(flags)}")
         print("    CF by speed: " + " ".join(str(value) for value in result.factors))
 
@@ -580,7 +677,7 @@ def main():
             for name in names:
                 case = builders[name]()
                 build(case, os.path.join(scratch, name))
-                files[name] = PART_FILES if isinstance(case, PartitionCase) else CASE_FILES
+                files[name] = case_files(case)
             differences = compare(scratch, arguments.out, names, files)
         for line in differences:
             print(f"make_cases: {line}")

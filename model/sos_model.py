@@ -21,12 +21,21 @@ SLOTS = 32
 MASK16 = 0xFFFF
 MASK64 = (1 << 64) - 1
 
+ADDR_ID = 0x0000
+ADDR_STATUS = 0x0004
 ADDR_CLAMP_COUNT = 0x0008
 ADDR_PITCH = 0x000C
 ADDR_LINE_STEP = 0x0010
 ADDR_ROW_STEP = 0x0014
+ADDR_LAST_RESULT = 0x0018
+ADDR_SPEED_MASK = 0x001C
 ADDR_SCALE = 0x0100
 ADDR_APOD = 0x0200
+ADDR_NUM_MAP = 0x1000
+ADDR_DEN_MAP = 0x2000
+
+ID_VALUE = 0x534F5302
+ALL_SPEEDS = 0xFFFF
 
 RESULT_OUT_OF_WINDOW = 1 << 25
 RESULT_NO_SIGNAL = 1 << 26
@@ -79,6 +88,7 @@ class Registers:
         self.row_step = 20
         self.scale = scale_table(40e6)
         self.apod = hanning_table()
+        self.speed_mask = ALL_SPEEDS
 
     def copy(self):
         other = Registers()
@@ -87,7 +97,24 @@ class Registers:
         other.row_step = self.row_step
         other.scale = list(self.scale)
         other.apod = list(self.apod)
+        other.speed_mask = self.speed_mask
         return other
+
+    def read(self, address):
+        address &= 0xFFFC
+        if address == ADDR_PITCH:
+            return self.pitch
+        if address == ADDR_LINE_STEP:
+            return self.line_step
+        if address == ADDR_ROW_STEP:
+            return self.row_step
+        if address == ADDR_SPEED_MASK:
+            return self.speed_mask
+        if ADDR_SCALE <= address < ADDR_SCALE + 4 * SPEEDS:
+            return self.scale[(address - ADDR_SCALE) // 4]
+        if ADDR_APOD <= address < ADDR_APOD + 4 * CHANNELS:
+            return self.apod[(address - ADDR_APOD) // 4]
+        return None
 
     def write(self, address, data):
         address &= 0xFFFC
@@ -97,6 +124,8 @@ class Registers:
             self.line_step = data & MASK16
         elif address == ADDR_ROW_STEP:
             self.row_step = data & MASK16
+        elif address == ADDR_SPEED_MASK:
+            self.speed_mask = data & MASK16
         elif ADDR_SCALE <= address < ADDR_SCALE + 4 * SPEEDS:
             self.scale[(address - ADDR_SCALE) // 4] = data & 0x3FFFF
         elif ADDR_APOD <= address < ADDR_APOD + 4 * CHANNELS:
@@ -129,6 +158,7 @@ class Geometry:
     def __init__(self, registers, descriptor):
         self.scale = list(registers.scale)
         self.apod = list(registers.apod)
+        self.speed_mask = registers.speed_mask
         self.xc = [channel_position(g, registers.pitch) for g in range(CHANNELS)]
         self.x_tx = descriptor.x_tx
         self.lines = [wrap_signed(descriptor.x0 + line * registers.line_step, 16) for line in range(LINES)]
@@ -322,12 +352,29 @@ def coherence_factor(num, den):
     return min(65535, (num * 65536) // den)
 
 
-def best_speed(factors):
-    best = 0
-    for s in range(1, SPEEDS):
-        if factors[s] > factors[best]:
+def enabled_speeds(mask):
+    return [s for s in range(SPEEDS) if (mask >> s) & 1]
+
+
+# the first enabled speed, replaced by a later enabled one only with a higher CF
+def best_speed(factors, mask=ALL_SPEEDS):
+    best = None
+    for s in enabled_speeds(mask):
+        if best is None or factors[s] > factors[best]:
             best = s
     return best
+
+
+def no_signal(den, mask=ALL_SPEEDS):
+    return all(den[s] == 0 for s in enabled_speeds(mask))
+
+
+# no-signal comes first and then reports speed 0 with CF 0
+def choose_speed(factors, den, mask=ALL_SPEEDS):
+    if no_signal(den, mask):
+        return True, 0, 0
+    best = best_speed(factors, mask)
+    return False, best, factors[best]
 
 
 def result_word(slot, best, factor, out_of_window, no_signal):
@@ -339,16 +386,20 @@ def result_word(slot, best, factor, out_of_window, no_signal):
 
 
 class RegionResult:
-    def __init__(self, slot, num, den, clamps):
+    def __init__(self, slot, num, den, clamps, speed_mask=ALL_SPEEDS):
         self.slot = slot
         self.num = num
         self.den = den
         self.clamps = clamps
+        self.speed_mask = speed_mask
         self.factors = [coherence_factor(num[s], den[s]) for s in range(SPEEDS)]
-        self.best = best_speed(self.factors)
-        self.no_signal = all(value == 0 for value in den)
+        self.no_signal, self.best, self.factor = choose_speed(self.factors, den, speed_mask)
         self.out_of_window = clamps > 0
-        self.word = result_word(slot, self.best, self.factors[self.best], self.out_of_window, self.no_signal)
+        self.word = result_word(slot, self.best, self.factor, self.out_of_window, self.no_signal)
+
+    # the same sums chosen under another mask
+    def with_mask(self, speed_mask):
+        return RegionResult(self.slot, self.num, self.den, self.clamps, speed_mask)
 
 
 class Block:
@@ -358,12 +409,33 @@ class Block:
         self.den_map = [None] * (SLOTS * SPEEDS)
         self.clamp_count = 0
         self.last_result = 0
+        self.completed = 0
 
     def write(self, address, data):
         if (address & 0xFFFC) == ADDR_CLAMP_COUNT:
             self.clamp_count = 0
         else:
             self.registers.write(address, data)
+
+    # a read while no region is loaded or computed
+    def read(self, address):
+        address &= 0xFFFC
+        value = self.registers.read(address)
+        if value is not None:
+            return value
+        if address == ADDR_ID:
+            return ID_VALUE
+        if address == ADDR_STATUS:
+            return (self.completed & 0xFF) << 8
+        if address == ADDR_CLAMP_COUNT:
+            return self.clamp_count
+        if address == ADDR_LAST_RESULT:
+            return self.last_result
+        for base, entries in ((ADDR_NUM_MAP, self.num_map), (ADDR_DEN_MAP, self.den_map)):
+            if base <= address < base + 8 * SLOTS * SPEEDS:
+                entry = entries[(address - base) // 8]
+                return None if entry is None else (entry >> (32 * ((address >> 2) & 1))) & 0xFFFFFFFF
+        return 0
 
     def run_region(self, descriptor, beats):
         geometry = Geometry(self.registers, descriptor)
@@ -389,12 +461,16 @@ class Block:
                     self.num_map[entry] = (self.num_map[entry] + num) & MASK64
                     self.den_map[entry] = (self.den_map[entry] + den) & MASK64
 
+        # writes reach the model only between regions, so the choice copy of
+        # the mask equals the working copy taken with SCALE
         self.clamp_count = min(self.clamp_count + clamps, (1 << 32) - 1)
         result = RegionResult(descriptor.slot,
                               [self.num_map[e] for e in entries],
                               [self.den_map[e] for e in entries],
-                              clamps)
+                              clamps,
+                              geometry.speed_mask)
         self.last_result = result.word
+        self.completed += 1
         return result
 
 
@@ -421,6 +497,17 @@ def expected_lines(result):
     return [result.word, result.clamps] + list(result.num) + list(result.den)
 
 
+# Each line of masks.hex holds the region's own mask in bits 15:0, written
+# before its descriptor, and in bits 31:16 a mask whose write may meet the
+# acceptance, so that the region may use either. A case without the file
+# writes no mask of its own.
+def read_masks(folder):
+    path = os.path.join(folder, "masks.hex")
+    if not os.path.isfile(path):
+        return None
+    return [(value & MASK16, (value >> 16) & MASK16) for value in read_hex(path)]
+
+
 # results of a case folder, read back from its own files
 def run_case(folder):
     block = Block()
@@ -429,12 +516,17 @@ def run_case(folder):
     middle = read_writes(os.path.join(folder, "regs_mid.hex"))
     descriptors = read_hex(os.path.join(folder, "desc.hex"))
     beats = read_hex(os.path.join(folder, "load.hex"))
+    masks = read_masks(folder)
     if len(beats) != BEATS * len(descriptors):
         raise ValueError(f"{folder}: {len(beats)} beats for {len(descriptors)} regions")
+    if masks is not None and len(masks) != len(descriptors):
+        raise ValueError(f"{folder}: {len(masks)} masks for {len(descriptors)} regions")
 
     results = []
     for region, word in enumerate(descriptors):
         descriptor = Descriptor.decode(word)
+        if masks is not None:
+            block.write(ADDR_SPEED_MASK, masks[region][0])
         results.append(block.run_region(descriptor, beats[BEATS * region:BEATS * (region + 1)]))
 
         # writes made during region 0 count from region 1 on
@@ -442,6 +534,11 @@ def run_case(folder):
             for address, data in middle:
                 block.write(address, data)
     return results
+
+
+# results under each region's other mask, from the sums of run_case
+def alternative_results(folder, results):
+    return [result.with_mask(alternative) for result, (_, alternative) in zip(results, read_masks(folder))]
 
 
 if __name__ == "__main__":
