@@ -269,6 +269,127 @@ def check_region_tie_and_reuse():
     assert block.num_map[64:80] == [0] * 16
 
 
+def check_speed_mask_register():
+    registers = model.Registers()
+    assert registers.speed_mask == 0xFFFF
+    assert registers.copy().speed_mask == 0xFFFF
+    registers.write(0x001E, 0x12345678)
+    assert registers.speed_mask == 0x5678
+    assert registers.copy().speed_mask == 0x5678
+
+    block = model.Block()
+    assert block.read(model.ADDR_ID) == 0x534F5302
+    assert block.read(model.ADDR_SPEED_MASK) == 0xFFFF
+    block.write(model.ADDR_SPEED_MASK, 0xFFFFFFFF)
+    assert block.read(model.ADDR_SPEED_MASK) == 0xFFFF
+    block.write(model.ADDR_SPEED_MASK, 0x0001_0000)
+    assert block.read(0x001D) == 0
+    assert block.read(0x0020) == 0
+
+    # the working copy is taken with SCALE, and later writes leave it
+    geometry = model.Geometry(registers, model.Descriptor(0, 0, 0, 2560))
+    registers.write(model.ADDR_SPEED_MASK, 0x0F00)
+    assert geometry.speed_mask == 0x5678
+
+
+# the choice as the specification states it, written apart from the model's loop
+def reference_choice(factors, den, mask):
+    enabled = [s for s in range(model.SPEEDS) if mask & (1 << s)]
+    if not enabled or all(den[s] == 0 for s in enabled):
+        return True, 0, 0
+    best = max(enabled, key=lambda s: (factors[s], -s))
+    return False, best, factors[best]
+
+
+def mask_rule_faults(choose):
+    faults = []
+    zero = [0] * model.SPEEDS
+    signal = [4096 * (s + 1) for s in range(model.SPEEDS)]
+    directed = [
+        ("zero numerator at every speed, mask 0x0002", zero, signal, 0x0002, (False, 1, 0)),
+        ("mask 0 with signal", [100 + s for s in range(model.SPEEDS)], signal, 0x0000, (True, 0, 0)),
+        ("mask 0x0002 on an all-zero region", zero, zero, 0x0002, (True, 0, 0)),
+        ("higher CF on a disabled speed", [900] + [10] * 15, signal, 0xFFFE, (False, 1, 10)),
+        ("tie between enabled speeds", [5, 7, 7, 7, 1] + [0] * 11, signal, 0x000C, (False, 2, 7)),
+        ("enabled zero denominator beside an enabled signal", zero[:5] + [300] + zero[6:],
+         [0] * 5 + [64] + [0] * 10, 0x0021, (False, 5, 300)),
+        ("signal only on disabled speeds", [0] * 8 + [50] * 8, [0] * 8 + [64] * 8, 0x00FF, (True, 0, 0)),
+        ("reset mask, all-zero region", zero, zero, 0xFFFF, (True, 0, 0)),
+        ("reset mask, lowest index on a tie", [3, 9, 9] + [0] * 13, signal, 0xFFFF, (False, 1, 9)),
+    ]
+    for name, factors, den, mask, expected in directed:
+        actual = tuple(choose(factors, den, mask))
+        if actual != expected:
+            faults.append(f"{name}: {actual}, expected {expected}")
+
+    # random factors with few distinct values so that ties are common
+    generator = random.Random(1102)
+    for _ in range(3000):
+        factors = [generator.choice([0, 1, 2, 65535]) for _ in range(model.SPEEDS)]
+        den = [generator.choice([0, 0, 64]) for _ in range(model.SPEEDS)]
+        factors = [value if weight else 0 for value, weight in zip(factors, den)]
+        mask = generator.choice([0, 0xFFFF, 1 << generator.randrange(16), generator.randrange(1 << 16)])
+        actual = tuple(choose(factors, den, mask))
+        expected = reference_choice(factors, den, mask)
+        if actual != expected:
+            faults.append(f"factors {factors}, den {den}, mask {mask:04x}: {actual}, expected {expected}")
+            break
+    return faults
+
+
+def check_speed_mask_choice():
+    faults = mask_rule_faults(model.choose_speed)
+    assert not faults, faults[:4]
+
+    # the reset mask gives release 1.0's choice
+    generator = random.Random(1101)
+    for _ in range(2000):
+        factors = [generator.randrange(4) for _ in range(model.SPEEDS)]
+        best = 0
+        for s in range(1, model.SPEEDS):
+            if factors[s] > factors[best]:
+                best = s
+        assert model.best_speed(factors) == best
+
+    # a planted rule with the mask on the update alone must be caught
+    path = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases",
+                        "model_mask_update_only.py")
+    planted = {}
+    with open(path) as handle:
+        exec(compile(handle.read(), path, "exec"), planted)
+    faults = mask_rule_faults(planted["choose_speed"])
+    print(f"  the planted choice fails {len(faults)} mask rules, first: {faults[0] if faults else None}")
+    assert faults, "the planted choice passed, so the mask checks cannot see a fault"
+
+
+def check_speed_mask_result():
+    num = [0] * 16
+    den = [64 * (s + 1) for s in range(16)]
+    zero = model.RegionResult(6, num, den, 0, 0x0002)
+    assert zero.word == (6 << 20) | 1 and not zero.no_signal
+
+    # clamps count every speed, and the no-signal word clears speed and CF
+    num = [4 * (s + 1) for s in range(16)]
+    masked = model.RegionResult(6, num, den, 17, 0x0000)
+    assert masked.no_signal and masked.clamps == 17
+    assert masked.word == (6 << 20) | model.RESULT_OUT_OF_WINDOW | model.RESULT_NO_SIGNAL
+    assert masked.with_mask(0xFFFF).word == (6 << 20) | model.RESULT_OUT_OF_WINDOW | (4096 << 4)
+    assert masked.with_mask(0x0100).word == (6 << 20) | model.RESULT_OUT_OF_WINDOW | (4096 << 4) | 8
+
+
+# each region of a mask case uses its own mask, and the other mask gives another result
+def check_mask_case_regions():
+    folder = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases",
+                          "mask_load")
+    masks = model.read_masks(folder)
+    results = model.run_case(folder)
+    for region, (result, (mask, _)) in enumerate(zip(results, masks)):
+        assert result.speed_mask == mask
+        assert not result.no_signal and mask & (1 << result.best), f"region {region}"
+        other = result.with_mask(mask ^ 0x0FF0)
+        assert other.word != result.word, f"region {region} gives the same result under both masks"
+
+
 def main():
     checks = [value for name, value in globals().items() if name.startswith("check_")]
     failed = 0
