@@ -165,9 +165,9 @@ ci:
 tool-versions:
 	@$(TOOL_VERSION_CMDS)
 
-include scripts/checks.mk
-include scripts/handoff.mk
-
 FORCE:
 include scripts/formal.mk
 include scripts/eco.mk
+include scripts/release.mk
+include scripts/checks.mk
+include scripts/handoff.mk
