@@ -1,6 +1,8 @@
 # hand-off views for chip integration
+# The block's views come from the release's final top, the ECO'd one from
+# release 1.1 on, and the partition's are release 1.0's.
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff$(RELEASE_SUFFIX)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_THREADS ?= 2
 HANDOFF_LIB_DIR = $(PLATFORM_DIR)/lib
@@ -30,18 +32,18 @@ handoff_session = HANDOFF_STEP=$(1) HANDOFF_NAME=$(2) HANDOFF_DB=$(3) HANDOFF_OU
 # reads them. handoff-views alone packs the databases that are there, and the
 # timing models are then held to the layout.
 handoff:
-	$(MAKE) --no-print-directory part-views top-final
+	$(MAKE) --no-print-directory part-views $(TOP_BUILD_TARGETS)
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-models
 
 handoff-views: $(HANDOFF)/manifest.txt
 
 # copies of the final results
-$(HANDOFF)/sos_top.gds: $(TOP_RESULTS)/6_final.gds
+$(HANDOFF)/sos_top.gds: $(TOP_FINAL).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/sos_top.v: $(TOP_RESULTS)/6_final.v
+$(HANDOFF)/sos_top.v: $(TOP_FINAL).v
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -75,23 +77,23 @@ $(HANDOFF)/memory_map.rst: $(HANDOFF_PLAN)
 	    { rm -f $@.new; echo "handoff: $< has no section \"$(HANDOFF_MAP_TITLE)\""; exit 1; }
 	mv $@.new $@
 
-# parasitics as sign-off extracts them, one extraction a level, which the
-# model check shares
-MODEL_CHECK = $(BUILD)/model_timing
+# parasitics as sign-off extracts them, one extraction a level with the
+# level's sign-off configuration, which the model check shares
+MODEL_CHECK = $(BUILD)/model_timing$(RELEASE_SUFFIX)
 MODEL_SIGNOFF = $(MODEL_CHECK)/signoff
 PARASITICS_typ := typ_1p20V_25C
+MODEL_TOP_SPEF = $(MODEL_SIGNOFF)/$(TOP_SIGNOFF)/parasitics/$(PARASITICS_slow).spef
 
 $(MODEL_SIGNOFF)/sos_part/parasitics/$(PARASITICS_slow).spef: $(PART_RESULTS)/6_final.odb
-$(MODEL_SIGNOFF)/sos_top/parasitics/$(PARASITICS_slow).spef: $(TOP_RESULTS)/6_final.odb
+$(MODEL_TOP_SPEF): $(TOP_FINAL).odb
 $(MODEL_SIGNOFF)/%/parasitics/$(PARASITICS_slow).spef:
 	@mkdir -p $(MODEL_CHECK)
 	$(SIGNOFF) run signoff/$*.toml --only parasitics --out $(MODEL_SIGNOFF)/$* -j $(SIGNOFF_THREADS) \
 	    > $(MODEL_CHECK)/$*_parasitics.log 2>&1 || { tail -5 $(MODEL_CHECK)/$*_parasitics.log; exit 1; }
 
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sos_top_$(corner).spef): $(HANDOFF)/sos_top_%.spef: \
-        $(MODEL_SIGNOFF)/sos_top/parasitics/$(PARASITICS_slow).spef
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sos_top_$(corner).spef): $(HANDOFF)/sos_top_%.spef: $(MODEL_TOP_SPEF)
 	@mkdir -p $(@D)
-	cp $(MODEL_SIGNOFF)/sos_top/parasitics/$(PARASITICS_$*).spef $@
+	cp $(MODEL_SIGNOFF)/$(TOP_SIGNOFF)/parasitics/$(PARASITICS_$*).spef $@
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sos_part_$(corner).spef): $(HANDOFF)/sos_part_%.spef: \
         $(MODEL_SIGNOFF)/sos_part/parasitics/$(PARASITICS_slow).spef
@@ -114,26 +116,26 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sos_part_$(corner).lib): $(HANDOF
 	@grep -h "^handoff:" $(HANDOFF)/sos_part_$*_timing.log
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sos_top_$(corner).lib): $(HANDOFF)/sos_top_%.lib: \
-        $(TOP_RESULTS)/6_final.odb $(HANDOFF)/sos_top_%.spef $(HANDOFF)/sos_part_%.lib $(TOP_SDC) scripts/handoff.tcl
+        $(TOP_FINAL).odb $(HANDOFF)/sos_top_%.spef $(HANDOFF)/sos_part_%.lib $(TOP_SDC) scripts/handoff.tcl
 	$(call handoff_model,sos_top,$*,$(TOP_SDC),$(HANDOFF)/sos_part_$*.lib,$<)
 	@grep -h "^handoff:" $(HANDOFF)/sos_top_$*_timing.log
 
 # constraints whose port budgets name the reference pins that the sign-off
 # helper chose on the layout, for tools that lack the helper
 $(foreach mode,func shift,$(HANDOFF)/sos_top_$(mode).resolved.sdc): $(HANDOFF)/sos_top_%.resolved.sdc: \
-        $(TOP_RESULTS)/6_final.odb $(HANDOFF)/sos_top_slow.spef $(HANDOFF)/sos_part_slow.lib \
+        $(TOP_FINAL).odb $(HANDOFF)/sos_top_slow.spef $(HANDOFF)/sos_part_slow.lib \
         constraints/sos_top_%.sdc scripts/handoff.tcl
 	HANDOFF_MODE=$* HANDOFF_LIBS="$(HANDOFF_LIBS_slow) $(HANDOFF)/sos_part_slow.lib" \
 	    HANDOFF_SPEF=$(abspath $(HANDOFF))/sos_top_slow.spef HANDOFF_SDC=constraints/sos_top_$*.sdc \
 	    $(call handoff_session,constraints,sos_top,$<) > $(HANDOFF)/sos_top_$*_constraints.log 2>&1 || \
 	    { tail -20 $(HANDOFF)/sos_top_$*_constraints.log; exit 1; }
 
-$(HANDOFF)/sos_top.lef: $(TOP_RESULTS)/6_final.odb scripts/handoff.tcl flow/scripts/pin_antennas.tcl signoff/sos_top.toml
+$(HANDOFF)/sos_top.lef: $(TOP_FINAL).odb scripts/handoff.tcl flow/scripts/pin_antennas.tcl signoff/$(TOP_SIGNOFF).toml
 	@mkdir -p $(@D)
 	$(call handoff_session,abstract,sos_top,$<) > $(HANDOFF)/sos_top_abstract.log 2>&1 || \
 	    { tail -20 $(HANDOFF)/sos_top_abstract.log; exit 1; }
 	@grep -h "^handoff:\|FLW-0150" $(HANDOFF)/sos_top_abstract.log
-	CHECK_LEF=$@ CHECK_LEFS=$(PLATFORM_DIR)/lef/sg13g2_tech.lef CHECK_CONFIG=signoff/sos_top.toml \
+	CHECK_LEF=$@ CHECK_LEFS=$(PLATFORM_DIR)/lef/sg13g2_tech.lef CHECK_CONFIG=signoff/$(TOP_SIGNOFF).toml \
 	    $(OPENROAD_EXE) -exit -no_init -threads 1 scripts/check_pin_antennas.tcl
 
 # the merged layout is checked against the partition's own, and the whole
@@ -164,9 +166,9 @@ MODEL_GROUPS_sos_part_func := part_id part_id* ld ld_* cmd cmd_* psum psum_*
 MODEL_GROUPS_sos_part_shift := scan scan_*
 MODEL_RUNS := $(foreach level,sos_part sos_top,$(foreach mode,func shift,$(foreach corner,$(MODEL_CORNERS),$(level).$(mode).$(corner))))
 
-model_spef_signoff = $(MODEL_SIGNOFF)/$(1)/parasitics/$(PARASITICS_$(2)).spef
+model_spef_signoff = $(MODEL_SIGNOFF)/$(call level_signoff,$(1))/parasitics/$(PARASITICS_$(2)).spef
 model_spef_handoff = $(HANDOFF)/$(1)_$(2).spef
-model_netlist_signoff = $(MODEL_SIGNOFF)/$(1)/layout/final.v
+model_netlist_signoff = $(MODEL_SIGNOFF)/$(call level_signoff,$(1))/layout/final.v
 model_netlist_handoff = $(HANDOFF)/$(1).v
 model_spef = $(call model_spef_$(MODEL_PARASITICS),$(1),$(2))
 model_netlist = $(call model_netlist_$(MODEL_PARASITICS),$(1))
@@ -205,7 +207,7 @@ model_field = $(word $(1),$(subst ., ,$*))
 .PHONY: handoff-models handoff-models-planted model-parasitics $(addprefix model-run-,$(MODEL_RUNS))
 
 model-parasitics: $(if $(filter signoff,$(MODEL_PARASITICS)), \
-    $(foreach level,sos_part sos_top,$(MODEL_SIGNOFF)/$(level)/parasitics/$(PARASITICS_slow).spef))
+    $(MODEL_SIGNOFF)/sos_part/parasitics/$(PARASITICS_slow).spef $(MODEL_TOP_SPEF))
 
 # A session that fails leaves its groups without figures, which the
 # comparison reports.
