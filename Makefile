@@ -126,16 +126,34 @@ signoff-early-top: $(TOP_EARLY_INPUT)
 signoff-early: signoff-early-part signoff-early-top
 
 # continuous integration: every step runs, and the last line counts them
+# CI checks release 1.1, the patched top from its sources to its netlist patch
+# and the partition, and keeps release 1.0's top at its bench and early check.
+# Layouts past the partition's global placement, the ECO itself, the whole
+# sign-off runs and the own checks on the routed block are left to make
+# signoff.
 # The mutants take most of the run, so they go on beside the other steps and
-# their log is shown at the end.
-CI_BACKGROUND_STEPS = signoff-mutants-top signoff-mutants-part
-CI_STEPS = check-model formal synth check-withdrawn $(CI_FLOW_TARGETS) \
-           check-global-place check-global-place-planted equiv-part equiv-part-planted \
-           checks-planted signoff-early-part signoff-early-top
+# their log is shown at the end. Release 1.0's top runs no mutants here, since
+# a third run of four threads beside these two is expected to take CI past 20
+# minutes, and the patched top's mutants cover the same RTL. The patched RTL
+# and its synthesis are made before the mutants start, so that no step makes
+# them again while that run reads them.
+CI_FIRST_STEPS = eco-rtl synth-eco
+CI_BACKGROUND_STEPS = signoff-mutants-eco signoff-mutants-part
+CI_STEPS = check-model formal synth $(ECO_PATCH)/patch.tcl check-withdrawn check-withdrawn-eco \
+           $(CI_FLOW_TARGETS) check-global-place check-global-place-planted equiv-part equiv-part-planted \
+           checks-planted signoff-design-top signoff-early-part signoff-early-top signoff-early-eco
 CI_LOGS := $(BUILD)/ci
 
 ci:
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; background=""; \
+	for step in $(CI_FIRST_STEPS); do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	    fi; \
+	done; \
 	for step in $(CI_BACKGROUND_STEPS); do \
 	    echo "ci: $$step, in the background"; \
 	    $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1 & \
