@@ -51,7 +51,7 @@ check-withdrawn-eco:
 # floorplan check of the final top
 # The routed layout also has fill and decap cells in the channels, which the
 # check would take for logic there, so it reads a copy of the DEF without
-# them. The copy's component count is corrected, since the reader checks it.
+# them and with its component count corrected.
 FINAL_FLOORPLAN = $(CHECKS)/floorplan
 final_floorplan_def = count=$$({ grep -c '^ *- [^ ]* sg13g2_\(fill\|decap\)' $(TOP_FINAL).def || true; }) && \
     awk -v dropped=$$count ' \
