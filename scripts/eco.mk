@@ -19,6 +19,20 @@ $(ECO_DIR)/rtl/applied: $(STAMPS)/eco-rtl
 
 eco-rtl: $(ECO_DIR)/rtl/applied
 
+# the patched top synthesized as release 1.0's was, for the equivalence of the
+# ECO and as the reference of its netlist patch
+$(STAMPS)/synth-eco: $(ECO_DIR)/rtl/applied FORCE | tech
+	@$(STAMP) $@ $(ECO_RTL) constraints/sos_top_func.sdc $(SYNTH_INPUTS)
+
+$(ECO_SYNTH)/synth.v: $(STAMPS)/synth-eco
+	@mkdir -p $(ECO_SYNTH)
+	$(SYNTH_CMD) top sos_top out $(ECO_SYNTH) tech $(TECH_DIR) \
+	    sdc constraints/sos_top_func.sdc threads $(SYNTH_THREADS) files "$(ECO_RTL)" blackbox sos_part \
+	    > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+	@cat $(ECO_SYNTH)/cell_counts.txt
+
+synth-eco: $(ECO_SYNTH)/synth.v
+
 # the logic that the ECO adds, synthesized alone
 ECO_PATCH := $(BUILD)/sos_top_eco/patch
 
