@@ -57,3 +57,48 @@ $(ECO_SYNTH)/synth.v: $(STAMPS)/synth-eco
 	@cat $(ECO_SYNTH)/cell_counts.txt
 
 synth-eco: $(ECO_SYNTH)/synth.v
+
+# the logic that the ECO adds, synthesized alone
+ECO_PATCH := $(BUILD)/sos_top_eco/patch
+
+$(STAMPS)/synth-eco-patch: FORCE | tech
+	@$(STAMP) $@ eco/netlist_patch.sv eco/netlist_patch.sdc $(SYNTH_INPUTS)
+
+$(ECO_PATCH)/synth.v: $(STAMPS)/synth-eco-patch
+	@mkdir -p $(ECO_PATCH)
+	$(SYNTH_CMD) top sos_mask_patch out $(ECO_PATCH) tech $(TECH_DIR) \
+	    sdc eco/netlist_patch.sdc threads 1 files eco/netlist_patch.sv \
+	    > $(ECO_PATCH)/synth.log 2>&1 || { tail -20 $(ECO_PATCH)/synth.log; exit 1; }
+	@cat $(ECO_PATCH)/cell_counts.txt
+
+# the patch as lists for the layout session
+$(ECO_PATCH)/patch.tcl: $(ECO_PATCH)/synth.v $(ECO_SYNTH)/synth.v eco/netlist_taps.txt scripts/eco_patch.py scripts/netlist.py
+	$(PYTHON_EXE) scripts/eco_patch.py --patch $(ECO_PATCH)/synth.v --reference $(ECO_SYNTH)/synth.v \
+	    --taps eco/netlist_taps.txt --out $@
+
+# the ECO on release 1.0's routed top
+# It runs inside the final report of its own flow variant, whose start is a
+# copy of the routed top, and which then writes the layout and its GDS.
+TOP_ECO_RESULTS := $(abspath $(BUILD))/sos_top/results/$(FLOW_PLATFORM)/sos_top/eco
+TOP_ECO_LOGS := $(abspath $(BUILD))/sos_top/logs/$(FLOW_PLATFORM)/sos_top/eco
+TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/eco_mask.tcl ECO_MASK_SETUP_MARGIN=0.07 \
+    ECO_PATCH_TCL=$(abspath $(ECO_PATCH))/patch.tcl
+ECO_SCRIPTS := $(addprefix flow/scripts/,eco_mask.tcl eco_common.tcl top_parasitics.tcl top_channel.tcl \
+    top_clock_groups.tcl top_clock_views.tcl)
+
+.PHONY: top-eco
+
+$(STAMPS)/sos_top-eco-mask: $(ECO_PATCH)/patch.tcl FORCE
+	@$(STAMP) $@ $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.sdc $(ECO_PATCH)/patch.tcl $(ECO_SCRIPTS) flow/sos_top/config.mk
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(STAMPS)/sos_top-eco-mask
+	@mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ECO_FLOW) do-6_report
+	@grep -h "FLW-020[0-2]\|before the patch\|after the" $(TOP_ECO_LOGS)/6_report.log
+	$(TOP_ECO_FLOW) do-gds
+
+top-eco: top-final
+	@$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds
