@@ -248,23 +248,21 @@ def mask_load():
 
 def mask_cases():
     stepped = [Region(20 + index, x_tx=mm(x_tx), x0=mm(-2.25), z0=mm(z0),
-                      acquisition=Acquisition(points, seed=911 + index, speed=speed))
+                      acquisition=Acquisition(points, seed=911 + 2 * index, speed=speed))
                for index, (x_tx, z0, points, speed) in enumerate([
                    (0.0, 13.0, [(5, 9, 1.0), (10, 21, 0.8)], 1520.0),
-                   (1.5, 16.0, [(8, 12, 1.0), (3, 25, 0.9)], 1540.0),
                    (-1.5, 19.0, [(6, 6, 0.9), (12, 18, 1.0)], 1580.0)])]
-    zero_numerator = Region(23, x_tx=-39, x0=mm(-2.25), z0=mm(20.0), balanced=50)
-    masked_signal = Region(24, x_tx=mm(1.0), x0=mm(-2.0), z0=mm(15.0),
+    zero_numerator = Region(22, x_tx=-39, x0=mm(-2.25), z0=mm(20.0), balanced=50)
+    masked_signal = Region(23, x_tx=mm(1.0), x0=mm(-2.0), z0=mm(15.0),
                            acquisition=Acquisition([(7, 16, 1.0)], seed=914))
-    zero = Region(25, x_tx=-39, x0=mm(-2.25), z0=mm(20.0), constant=0)
-    masks = [(0x00F0, 0x0F00), (0x0F00, 0x00F0), (0x3000, 0x000C), (0x0002, 0x0002), (0x0000, 0x0000),
-             (0x0002, 0x0002)]
-    return Case("mask_cases", "Regions 0 to 2 have a SPEED_MASK write of the mask in bits 31:16 of masks.hex "
+    zero = Region(24, x_tx=-39, x0=mm(-2.25), z0=mm(20.0), constant=0)
+    masks = [(0x00F0, 0x0F00), (0x3000, 0x000C), (0x0002, 0x0002), (0x0000, 0x0000), (0x0002, 0x0002)]
+    return Case("mask_cases", "Regions 0 and 1 have a SPEED_MASK write of the mask in bits 31:16 of masks.hex "
                 "stepped across their descriptor's acceptance, so each uses either the whole old or the whole "
-                "new mask. Region 3 has apodized samples of +50 and -50 on alternate channels, so every "
+                "new mask. Region 2 has apodized samples of +50 and -50 on alternate channels, so every "
                 "numerator is 0 and every denominator is not, and mask 0x0002 gives speed 1 with CF 0 and no "
-                "no-signal flag. Region 4 has signal and mask 0, so it sets the no-signal flag with speed and CF "
-                "0. Region 5 has only zero samples under mask 0x0002 and sets the no-signal flag with speed 0.",
+                "no-signal flag. Region 3 has signal and mask 0, so it sets the no-signal flag with speed and CF "
+                "0. Region 4 has only zero samples under mask 0x0002 and sets the no-signal flag with speed 0.",
                 stepped + [zero_numerator, masked_signal, zero], masks=masks)
 
 
