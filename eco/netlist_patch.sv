@@ -29,11 +29,14 @@ module sos_mask_patch (
   input  logic [3:0]  cf_speed,
   input  logic        region_done,
   input  logic        best_load_n,
+  input  logic        quotient_top,
+  input  logic        best_top_d,
   input  logic [15:0] best_cf,
   input  logic [3:0]  best_speed,
   input  logic        no_signal,
   input  logic        no_signal_d,
   output logic        best_load_n_next,
+  output logic        best_top_next,
   output logic        no_signal_next,
   output logic [19:0] res_data_next
 );
@@ -136,13 +139,16 @@ module sos_mask_patch (
 
   // choice
   // Release 1.0 loads the best CF and speed where best_load_n is low, in
-  // SELECT with a higher CF, and holds them otherwise but at the start.
+  // SELECT with a higher CF, and holds them otherwise but at the start. Its
+  // top CF bit takes the comparison's last stage on its own next-state pin.
   logic enabled;
   logic found;
   logic take;
+  logic keep;
 
   assign enabled = choice_mask[cf_speed];
   assign take = (cf_state == CF_SELECT) & enabled & ~found;
+  assign keep = (cf_state == CF_SELECT) & ~enabled;
 
   always_ff @(posedge clk_cf or negedge cf_rst_n) begin
     if (!cf_rst_n) begin
@@ -155,6 +161,7 @@ module sos_mask_patch (
   end
 
   assign best_load_n_next = ~(~best_load_n & enabled | take);
+  assign best_top_next = keep ? best_cf[15] : take ? quotient_top : best_top_d;
   assign no_signal_next = ((cf_state == CF_CHECK) & ~enabled) ? no_signal : no_signal_d;
   assign res_data_next = no_signal ? 20'd0 : {best_cf, best_speed};
 

@@ -118,6 +118,9 @@ best_speed[2] q u_cf.best_speed[2]$_DFFE_PP0P_
 best_speed[3] q u_cf.best_speed[3]$_DFFE_PP0P_
 best_load_n net _01914_
 best_load_n_next loads _01914_
+quotient_top q u_cf.quotient[15]$_DFFE_PP_
+best_top_d d u_cf.best_cf[15]$_DFFE_PP0P_
+best_top_next to u_cf.best_cf[15]$_DFFE_PP0P_ D
 no_signal q u_cf.no_signal$_DFFE_PP0P_
 no_signal_d d u_cf.no_signal$_DFFE_PP0P_
 no_signal_next to u_cf.no_signal$_DFFE_PP0P_ D
