@@ -86,7 +86,7 @@ TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/
 ECO_SCRIPTS := $(addprefix flow/scripts/,eco_mask.tcl eco_common.tcl top_parasitics.tcl top_channel.tcl \
     top_clock_groups.tcl top_clock_views.tcl)
 
-.PHONY: top-eco
+.PHONY: top-eco top-eco-picture
 
 $(STAMPS)/sos_top-eco-mask: $(ECO_PATCH)/patch.tcl FORCE
 	@$(STAMP) $@ $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.sdc $(ECO_PATCH)/patch.tcl $(ECO_SCRIPTS) flow/sos_top/config.mk
@@ -102,3 +102,13 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(STAMPS)/sos_top-eco-mask
 
 top-eco: top-final
 	@$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds
+
+# the south band with the ECO's cells picked out
+ECO_PICTURE_AREA ?= 1750 0 3500 400
+
+top-eco-picture: top-eco
+	@test -n "$(PICTURE_EXE)" || { echo "top-eco-picture: PICTURE_EXE is not set"; exit 1; }
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_ECO_RESULTS)/6_final.def PICTURE_WIRES=0 \
+	    PICTURE_HIGHLIGHT=$(TOP_ECO_RESULTS)/eco_cells.txt PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	    PICTURE_WIDTH=1400 PICTURE_PNG=runs/sos_top_eco_placed.png QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_EXE) -gui -no_init flow/scripts/picture.tcl

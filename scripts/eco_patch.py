@@ -113,9 +113,10 @@ def main():
             stem = re.sub(r"\[\d+\]$", "", base)
             if stem not in registers:
                 raise ValueError(f"{key}: no register line for {stem}")
-            target = reference_name(base, registers[stem], reference)
+            # the database keeps the brackets of synthesized names escaped
+            target = reference_name(base, registers[stem], reference).replace("[", "\\[").replace("]", "\\]")
         else:
-            target = "eco" + (key if key.startswith("_") else "_" + key).rstrip("_")
+            target = "eco_" + re.sub(r"[^A-Za-z0-9]+", "_", key).strip("_")
         connections = []
         for pin, nets in pins.items():
             if len(nets) != 1 or "'" in nets[0]:

@@ -3,6 +3,15 @@ design = "designs/sos_top_eco.json"
 # the die is near 10 mm2, so every tool gets three times its time-out
 patience = 3
 
+# Release 1.1 is an ECO on the routed top of release 1.0: only the cells it
+# adds may be placed, and what it cannot keep is left out of [frozen]. The
+# logic and the netlist change with the function, and the clock tree gains
+# the new registers, their clock gates and leaf buffers.
+[frozen]
+start = "build/sos_top/results/ihp-sg13g2/sos_top/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 adds the speed mask to the routed top of release 1.0 in free sites, and moves, removes and resizes none of its cells"
+
 [files]
 synth = "build/sos_top_eco/synth/synth.v"
 def = "build/sos_top/results/ihp-sg13g2/sos_top/eco/6_final.def"
@@ -60,6 +69,34 @@ output_ns = [0.0, 9.0]
 [[timing.macro_pin]]
 name = ["u_num_map.u_macro/A_DOUT*", "u_den_map.u_macro/A_DOUT*"]
 reason = "The SRAM Liberty states the read data load limit as 6.4e-14 in picofarads, which no wire can meet, where 64 fF is meant."
+
+# the ECO's own targets
+# The patch synthesizes to 163 cells (build/sos_top_eco/patch). Leaf buffers
+# for the new clock gates and ties add at most 12, and repair at most 85 more,
+# on new paths that cross 0.9 mm of the south band from the register port's
+# held address to the read data. The nets routed again are the added cells'
+# own (at most 260), the 1.0 nets that the patch taps or rewires and the
+# clock, scan and reset nets that it joins (at most 240), and the neighbours
+# that the router moves, about half as many again: 750.
+[[goal]]
+figure = "cells_added"
+max = 260
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 750
 
 # inputs that the interface leaves unused
 [[allow]]

@@ -328,7 +328,8 @@ proc attach_sinks {block sinks reference kind} {
       if {$best eq ""} {
         error "the clock tree of [[$reference getInst] getName] has no free load left"
       }
-      add_leaf_buffer $block $master $best $group
+      set buffer [add_leaf_buffer $block $master $best $group]
+      dict set ::clock_references [$buffer getName] [list [$reference getInst] [[$reference getMTerm] getName]]
       dict incr free [$best getName] -1
     }
   }
@@ -562,6 +563,24 @@ for {set round 0} {$round < 40} {incr round} {
     }
   }
 }
+# a new clock gate stands among the registers that it clocks
+foreach inst $added {
+  if {[regexp {^sg13g2_slgcp_} [[$inst getMaster] getName]]} {
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      set sink [$iterm getInst]
+      if {$sink ne $inst && [dict exists $places [$sink getName]]} {
+        lassign [dict get $places [$sink getName]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] > 0} {
+      dict set places [$inst getName] [list [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
+    }
+  }
+}
 foreach inst $added {
   lassign [dict get $places [$inst getName]] x y
   $inst setLocation $x $y
@@ -571,9 +590,18 @@ global_connect
 legalize_new_cells $block
 
 # clocks, scan enable and resets
+set ::clock_references [dict create]
 dict for {net_name sinks} $spread_sinks {
   lassign [dict get $spread_refs $net_name] kind reference
   attach_sinks $block $sinks $reference $kind
+  if {$kind eq "clock"} {
+    foreach sink $sinks {
+      set inst [$sink getInst]
+      if {[regexp {^sg13g2_slgcp_} [[$inst getMaster] getName]]} {
+        dict set ::clock_references [$inst getName] [list [$reference getInst] [[$reference getMTerm] getName]]
+      }
+    }
+  }
 }
 
 # the new clock gates' outputs get leaf buffers of eight registers each
@@ -723,11 +751,73 @@ proc revert_overlaps {before} {
   utl::info FLW 203 "$reverted resized cells of the top took their old size back"
 }
 
+# clock balance on the routed wires
+# A new clock gate or leaf buffer moves to the net of its tree whose arrival
+# puts its registers at the arrival of the reference register that it was
+# attached by, where that is more than 0.06 ns away.
+proc balance_new_clocks {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {300 * $dbu}]
+  set ns_cost [expr {2000.0 * $dbu}]
+  set moved 0
+  dict for {name reference} $::clock_references {
+    set inst [$block findInst $name]
+    lassign $reference reference_inst reference_pin
+    set target [pin_arrival $reference_inst $reference_pin]
+    set input [expr {[regexp {^sg13g2_slgcp_} [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set input_arrival [pin_arrival $inst $input]
+    set arrivals {}
+    foreach sink [net_sinks [[$inst findITerm [output_pin $inst]] getNet]] {
+      if {[[$sink getMTerm] getName] eq "CLK"} {
+        lappend arrivals [pin_arrival [$sink getInst] CLK]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set lead [expr {[mean $arrivals] - $input_arrival}]
+    set wanted [expr {$target - $lead}]
+    if {abs($input_arrival - $wanted) < 0.06} {
+      continue
+    }
+    set here [centre_of $inst]
+    set best ""
+    foreach net [tree_candidates [$reference_inst findITerm $reference_pin]] {
+      if {[input_loads $net] >= 8 || $net eq [[$inst findITerm $input] getNet]} {
+        continue
+      }
+      set span [distance $here [net_centre $net]]
+      if {$span > $reach} {
+        continue
+      }
+      set cost [expr {$span + $ns_cost * abs([net_arrival $net] - $wanted)}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if {$best ne ""} {
+      utl::info FLW 206 [format "%s: registers at %.3f ns for %.3f, input moves from %.3f to %.3f ns" \
+        $name [mean $arrivals] $target $input_arrival [net_arrival $best]]
+      set iterm [$inst findITerm $input]
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  return $moved
+}
+
 proc eco_repair {} {
   set block [ord::get_db_block]
   set fillers [take_out_fillers $block]
   set before [pin_snapshot $block]
   global_route -start_incremental
+  if {$::balance_clocks} {
+    balance_new_clocks
+    set ::balance_clocks 0
+  }
   set held_nets {}
   foreach net [$block getNets] {
     if {[dict exists $::original_nets [$net getName]] && ![dict exists $::rerouted [$net getName]]} {
@@ -787,6 +877,7 @@ proc eco_repair {} {
   read_stage_parasitics routed
 }
 
+set ::balance_clocks 1
 eco_repair
 report_slack "after the repair"
 if {[worst_slack -max] < $::env(ECO_MASK_SETUP_MARGIN) || [worst_slack -min] < 0} {
@@ -815,6 +906,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set listing [open $::env(RESULTS_DIR)/eco_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $::original [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+    puts $listing [$inst getName]
+  }
+}
+close $listing
 set removed 0
 dict for {name status} $::original {
   if {[$block findInst $name] eq "NULL" && ![string match FILLER* $name]} {
