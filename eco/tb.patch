@@ -390,7 +390,7 @@
  
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
-@@ -1,17 +1,18 @@
+@@ -1,17 +1,19 @@
  #!/usr/bin/env bash
 -# usage: tb/run_bench.sh [TEST ...]
 +# usage: build/eco/tb/run_bench.sh [TEST ...]
@@ -401,6 +401,7 @@
 +# release 1.1: this copy stands in build/eco/tb and runs the patched RTL
 +root=$(cd "$(dirname "$0")/../../.." && pwd)
 +eco=$root/build/eco
++rtl=${BENCH_RTL:-$eco/rtl}
 +build=${BENCH_BUILD:-$eco/bench}
  sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
  period_ns=8.5
@@ -415,7 +416,7 @@
    "sos_tb +test=config"
    "sos_tb +test=zero_tie"
    "sos_tb +test=reuse"
-@@ -20,20 +21,20 @@
+@@ -20,20 +22,20 @@
    "sos_tb +test=core_reset_ack"
    "sos_tb +test=reg_reset"
    "sos_tb +test=regs"
@@ -436,17 +437,17 @@
      "$root/tb/models/sg13g2_slgcp_1.v" \
 -    "$root"/rtl/*.sv \
 -    "$root/tb/$bench.sv" > "$build/$bench.build.log" 2>&1
-+    "$eco"/rtl/*.sv \
++    "$rtl"/*.sv \
 +    "$eco/tb/$bench.sv" > "$build/$bench.build.log" 2>&1
    if [ ! -x "$build/$bench/$bench" ]; then
      tail -20 "$build/$bench.build.log"
      echo "bench build failed, see $build/$bench.build.log"
-@@ -69,7 +70,7 @@
+@@ -69,7 +71,7 @@
        # shellcheck disable=SC2086
        $FOUR_STATE_SIM --top "$bench" --out "$build/four_state" -DFUNCTIONAL \
          "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
 -        "$root/tb/models/sg13g2_slgcp_1.v" "$root"/rtl/*.sv "$root/tb/$bench.sv" \
-+        "$root/tb/models/sg13g2_slgcp_1.v" "$eco"/rtl/*.sv "$eco/tb/$bench.sv" \
++        "$root/tb/models/sg13g2_slgcp_1.v" "$rtl"/*.sv "$eco/tb/$bench.sv" \
          $run +period_ns=$period_ns > "$log" 2>&1
      fi
      seconds=$(echo "$(date +%s.%N) - $start" | bc)

@@ -44,6 +44,33 @@ signoff-mutants-eco: eco-rtl eco-tb
 	$(SIGNOFF) run signoff/sos_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
 	    --out $(SIGNOFF_OUT)/sos_top_eco_function
 
+# Each planted fault of the 1.1 RTL must fail its run of the 1.1 bench with the
+# message given (dots stand for spaces).
+ECO_PLANTED := eco_choice_from_working_copy:mask_load:result.of.region.0: \
+               eco_mask_on_update_only:mask_cases:result.of.region.2: \
+               eco_mask_port_reset:reg_reset:SPEED_MASK.read.in.the.first.cycle.after.a.register.reset
+
+.PHONY: sim-eco-planted
+
+sim-eco-planted: eco-rtl eco-tb
+	@failed=0; \
+	for fault in $(ECO_PLANTED); do \
+	    IFS=: read -r name test text <<< "$$fault"; \
+	    folder=$(ECO_DIR)/planted/$$name; \
+	    rm -rf $$folder && mkdir -p $$folder && cp -r $(ECO_DIR)/rtl $$folder/; \
+	    patch -p1 --no-backup-if-mismatch --quiet -d $$folder < tests/cases/$$name.patch || exit 1; \
+	    log=$$folder/bench/sos_tb.test=$$test.two.log; \
+	    if BENCH_RTL=$$folder/rtl BENCH_BUILD=$$folder/bench bash $(ECO_DIR)/tb/run_bench.sh $$test > $$folder/bench.log 2>&1; then \
+	        echo "sim-eco-planted: $$name passed $$test"; failed=1; \
+	    elif ! grep -q "BENCH FAIL $$test .*$$text" $$log; then \
+	        tail -5 $$folder/bench.log; echo "sim-eco-planted: $$name failed $$test for another reason"; failed=1; \
+	    else \
+	        grep -m 1 "BENCH FAIL $$test .*$$text" $$log | cut -c1-200; \
+	    fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "sim-eco-planted: PASS (every planted fault fails its run)"; \
+	else echo "sim-eco-planted: FAIL"; exit 1; fi
+
 # the patched top synthesized as release 1.0's was, for the equivalence of the
 # ECO and as the reference of its netlist patch
 $(STAMPS)/synth-eco: $(ECO_DIR)/rtl/applied FORCE | tech
