@@ -101,27 +101,31 @@ check-model:
 	$(PYTHON_EXE) model/make_cases.py --check
 
 # sign-off of sources and constraints
+# Each run has a folder of its own, since CI runs some side by side and a run
+# refuses a folder that another wrote.
 signoff-design-top:
-	$(SIGNOFF) run signoff/sos_top.toml --only lock,design,bench -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run signoff/sos_top.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/sos_top_design
 
 signoff-design-part:
-	$(SIGNOFF) run signoff/sos_part.toml --only lock,design,bench -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run signoff/sos_part.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/sos_part_design
 
 # coverage joins from the RTL freeze on
 signoff-mutants-part:
-	$(SIGNOFF) run signoff/sos_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run signoff/sos_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
+	    --out $(SIGNOFF_OUT)/sos_part_function
 
 signoff-design: signoff-design-top signoff-design-part
 
 # the partition's RTL is mutated where the top's testbench runs it
 signoff-mutants-top:
-	$(SIGNOFF) run signoff/sos_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run signoff/sos_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
+	    --out $(SIGNOFF_OUT)/sos_top_function
 
 signoff-early-part: $(PART_EARLY_INPUT)
-	$(SIGNOFF) run signoff/sos_part.toml --early $(PART_EARLY_INPUT)
+	$(SIGNOFF) run signoff/sos_part.toml --early $(PART_EARLY_INPUT) --out $(SIGNOFF_OUT)/sos_part_early
 
 signoff-early-top: $(TOP_EARLY_INPUT)
-	$(SIGNOFF) run signoff/sos_top.toml --early $(TOP_EARLY_INPUT)
+	$(SIGNOFF) run signoff/sos_top.toml --early $(TOP_EARLY_INPUT) --out $(SIGNOFF_OUT)/sos_top_early
 
 signoff-early: signoff-early-part signoff-early-top
 

@@ -42,7 +42,7 @@ signoff-top-eco:
 	@$(call signoff_verdict,sos_top_eco)
 
 signoff-early-eco: $(ECO_SYNTH)/synth.v
-	$(SIGNOFF) run signoff/sos_top_eco.toml --early $(ECO_SYNTH)/synth.v
+	$(SIGNOFF) run signoff/sos_top_eco.toml --early $(ECO_SYNTH)/synth.v --out $(SIGNOFF_OUT)/sos_top_eco_early
 
 # the patched RTL, its netlists and the patch's own sources
 check-withdrawn-eco:
