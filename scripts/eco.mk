@@ -137,5 +137,5 @@ top-eco-picture: top-eco
 	@test -n "$(PICTURE_EXE)" || { echo "top-eco-picture: PICTURE_EXE is not set"; exit 1; }
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_ECO_RESULTS)/6_final.def PICTURE_WIRES=0 \
 	    PICTURE_HIGHLIGHT=$(TOP_ECO_RESULTS)/eco_cells.txt PICTURE_AREA="$(ECO_PICTURE_AREA)" \
-	    PICTURE_WIDTH=1400 PICTURE_PNG=runs/sos_top_eco_placed.png QT_QPA_PLATFORM=offscreen \
+	    PICTURE_WIDTH=1000 PICTURE_PNG=runs/sos_top_eco_placed.png QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE_EXE) -gui -no_init flow/scripts/picture.tcl
