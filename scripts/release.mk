@@ -7,7 +7,7 @@ RELEASE ?= 1.1
 ifeq ($(RELEASE),1.1)
 TOP_SIGNOFF := sos_top_eco
 TOP_FINAL = $(TOP_ECO_RESULTS)/6_final
-TOP_BUILD_TARGETS := synth-eco top-eco
+TOP_BUILD_TARGETS := synth-eco eco-tb top-eco
 TOP_SIGNOFF_STEP := signoff-top-eco
 TOP_CHECK_STEPS := check-withdrawn-eco top-final-check top-final-check-planted
 SIGNOFF_BARS := --release
