@@ -70,6 +70,13 @@ endef
 $(eval $(call restart_points,sos_part,$(PART_SYNTH),$(PART_SDC),$(PART_RESULTS),,))
 $(eval $(call restart_points,sos_top,$(TOP_SYNTH),$(TOP_SDC),$(TOP_RESULTS),part-views,$(PART_VIEWS)))
 
+# The flow's finish stage merges the GDS again on every call, and the new file
+# differs from the old in its dates alone. A later call, such as the
+# hand-off's, would then give a GDS that no sign-off run has judged, so the
+# merge runs only where the GDS is missing or older than the DEF.
+finish_level = $(1) $(2)/6_report.log $(3)/6_final.v $(3)/6_final.sdc && \
+    { [ -f $(3)/6_final.gds ] && [ $(3)/6_final.gds -nt $(3)/6_final.def ] || $(1) do-gds; }
+
 # partition
 PART_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
             $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
@@ -104,7 +111,7 @@ $(STAMPS)/sos_part-eco: FORCE
 
 part-final: part-route $(STAMPS)/sos_part-eco
 	@if [ $(STAMPS)/sos_part-eco -nt $(PART_LOGS)/6_report.log ]; then rm -fv $(PART_LOGS)/6_report.log; fi
-	$(PART_FLOW) finish
+	$(call finish_level,$(PART_FLOW),$(PART_LOGS),$(PART_RESULTS))
 	@$(MAKE) --no-print-directory $(PART_LOGS)/6_final_report.log
 
 # stage reports, one corner a session
@@ -243,7 +250,7 @@ $(STAMPS)/sos_top-eco: FORCE
 
 top-final: top-route $(STAMPS)/sos_top-eco
 	@if [ $(STAMPS)/sos_top-eco -nt $(TOP_LOGS)/6_report.log ]; then rm -fv $(TOP_LOGS)/6_report.log; fi
-	$(TOP_FLOW) finish
+	$(call finish_level,$(TOP_FLOW),$(TOP_LOGS),$(TOP_RESULTS))
 	@$(MAKE) --no-print-directory $(TOP_LOGS)/6_final_report.log $(TOP_LOGS)/6_final_clock.log
 
 # stage reports, one corner a session

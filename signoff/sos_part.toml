@@ -85,6 +85,7 @@ top = "sos_part_tb"
 files = ["tb/sos_part_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +test_mode=1"]
 
-# DRC runs the kit's main and extra rules in every whole run of this level,
-# as make signoff starts it; the density rules are left out, since the block
-# carries no metal fill
+# DRC runs the kit's main and extra rules in every plain whole run of this
+# level; a release run leaves the extra rules out, as the sign-off command
+# does at a release of over 10,000 cells. The density rules are left out,
+# since the block carries no metal fill
