@@ -143,7 +143,7 @@ signoff-early: signoff-early-part signoff-early-top
 # them again while that run reads them.
 CI_FIRST_STEPS = eco-rtl synth-eco
 CI_BACKGROUND_STEPS = signoff-mutants-eco signoff-mutants-part
-CI_STEPS = check-model formal synth $(ECO_PATCH)/patch.tcl check-withdrawn check-withdrawn-eco \
+CI_STEPS = check-model formal formal-eco synth $(ECO_PATCH)/patch.tcl check-withdrawn check-withdrawn-eco \
            $(CI_FLOW_TARGETS) check-global-place check-global-place-planted equiv-part equiv-part-planted \
            checks-planted signoff-design-top signoff-early-part signoff-early-top signoff-early-eco
 CI_LOGS := $(BUILD)/ci
