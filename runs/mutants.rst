@@ -150,9 +150,124 @@ counterexample, and for 93 its induction does not close, so these mutants do
 change their module's state and the proofs rest on the ports. Survivor 19
 changes no register in any reachable state.
 
+Release 1.1
+-----------
+
+The sign-off command's mutant draw on the top of release 1.1 (the RTL that
+``make eco-rtl`` patches) fell on no line of the speed mask. Its survivors
+are those of release 1.0, with 1.0's 19 now numbered 6, and the same proofs
+cover them, run on the patched RTL by ``make formal-eco``. The partition
+does not change in 1.1, so its survivors 8 and 93 keep their 1.0 proofs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 1.1 survivor
+     - 1.0 survivor
+     - reported at, in ``build/eco/rtl``
+     - proof
+   * - 6
+     - 19
+     - ``sos_cf.sv:91``
+     - ``cf_step``
+   * - 10
+     - 10
+     - ``sos_txgeo.sv:74``
+     - ``txgeo_ready``
+   * - 17
+     - 17
+     - ``sos_lane.sv:409``
+     - open
+   * - 94
+     - 94
+     - ``sos_combine.sv:256``
+     - ``combine_write_last``, three tasks
+   * - 95
+     - 95
+     - ``sos_lane.sv:121``
+     - ``lane_depth_take``
+   * - 97
+     - 97
+     - ``sos_combine.sv:90``
+     - ``combine_part_valid``
+   * - 107
+     - 107
+     - ``sos_seq.sv:203``
+     - open
+
+The proofs of 1.1 are ``eco/formal.patch`` on ``formal/``, which
+``make formal-eco`` applies to a copy in ``build/eco/formal``. The copy
+stands beside the patched RTL in ``build/eco/rtl``, and its mutant files
+name that RTL with the lines of 1.1, which ``formal/mutate.py`` checks
+before it edits. The miters connect the new ports (``start_mask`` of
+``u_cf``, ``speed_mask`` and ``choice_mask`` of ``u_seq``) and assert that
+both copies give the same ``choice_mask``. Helper assertions compare
+``mask_work`` and the enable of the choice gate in ``u_seq``, without which
+the k-induction of ``combine_write_last`` ends UNKNOWN at the
+``choice_mask`` assertion, and ``found`` in ``u_cf``, which ``cf_step``
+proves with or without it. The proofs of
+95 and 97 need no change beyond their file names, because the lane and the
+combine are the same in both releases.
+
+Two planted mutants of the 1.1 ``sos_cf`` in ``tests/cases`` must make the
+``cf_step`` proof fail, and ``make formal-eco`` runs them first: the
+quotient mutant of 1.0 at its 1.1 line, and a choice that takes every speed
+as enabled. ``make formal-eco`` is a step of ``make ci``.
+
+A fresh clone of fe9f346 ran ``make formal-eco`` in 43 s. Every task ended
+PASS, and both planted mutants were refuted. The times are the solver's own
+wall time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - engine
+     - result
+     - seconds
+   * - ``cf_step`` survivor
+     - ABC ``scorr``, ``pdr``
+     - PASS
+     - 1
+   * - ``txgeo_ready`` survivor
+     - ABC ``scorr``, ``pdr``
+     - PASS
+     - 9
+   * - ``combine_write_last`` invariants
+     - k-induction, yices
+     - PASS
+     - 0
+   * - ``combine_write_last`` combine
+     - ABC ``scorr``, ``pdr``
+     - PASS
+     - 3
+   * - ``combine_write_last`` survivor
+     - k-induction, yices
+     - PASS
+     - 11
+   * - ``lane_depth_take`` survivor
+     - k-induction, yices
+     - PASS
+     - 10
+   * - ``combine_part_valid`` survivor
+     - ABC ``scorr``, ``pdr``
+     - PASS
+     - 0
+   * - planted quotient
+     - ABC ``scorr``, ``pdr``
+     - fails at step 7
+     - 2
+   * - planted mask
+     - ABC ``scorr``, ``pdr``
+     - fails at step 9
+     - 2
+
 Not done
 --------
 
-Survivors 17 and 107 are neither caught nor proved. The proofs start from
-zeros, not from any state, and cover module clusters, not the whole top.
-``make formal`` is not a step of ``make ci``.
+Survivors 17 and 107 (the same numbers in both releases) are neither caught
+nor proved. The proofs start from zeros, not from any state, and cover module
+clusters, not the whole top. The planted mutants of 1.1 are refuted by helper
+assertions on the copies' registers (``quotient``, and ``best_cf`` with
+``found``), which fail before any port differs. They show that the 1.1 proofs
+can fail, but not which port would differ first.
