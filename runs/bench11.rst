@@ -13,7 +13,8 @@ Runs
 Release 1.0's eleven runs are kept, with ``offcentre`` and ``deep`` joined in
 the run ``windows`` so that the two new runs fit in twelve. The seconds are
 the simulator's own wall time in the sign-off command's bench check of run
-fn (below), at a load average near 7.
+fn (below), with other layout and sign-off runs on the machine at a load
+average near 7.
 
 .. list-table::
    :header-rows: 1
@@ -22,18 +23,14 @@ fn (below), at a load average near 7.
      - case
      - what is new in 1.1
      - seconds
-   * - ``workload``
-     - ``workload``
-     - ID and ``SPEED_MASK`` in the register read-back
-     - 2.7
+   * - ``workload``, ``config``, ``zero_tie``, ``reuse``, ``backpressure``
+     - as in 1.0
+     - ``SPEED_MASK`` in every read-back of the registers
+     - 2.7, 2.6, 2.3, 2.4, 2.3
    * - ``windows``
      - ``offcentre+deep``
      - the two 1.0 runs in one
      - 2.3
-   * - ``config``, ``zero_tie``, ``reuse``, ``backpressure``
-     - as in 1.0
-     -
-     - 2.6, 2.3, 2.4, 2.3
    * - ``core_reset``
      - ``deep+workload``
      - ``PITCH`` and ``SPEED_MASK`` written before each of the four resets in
@@ -116,6 +113,30 @@ Run fn was made at commit af39104 (bench of 2a3f145, cases of af39104) with
        all pass 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
        control pass 80 % (at least 70), 16 of 20 caught (2 others proved equivalent)
 
+The command does not take ``--release`` with ``--only``, so the release bars
+were read from a whole run at commit 3be4ef4, whose bench, cases and RTL patch
+are those of ee5fed3::
+
+    signoff run signoff/sos_top_eco.toml --release --out build/bench11/release -j 4
+
+The release bars leave out extra benches, and the 1.1 top has none, so its
+function figures are those of run fn. Gate-level simulation passed all
+twelve runs on the synthesized and the final netlist, each from three random
+starts and from all ones.
+
+.. code-block:: text
+
+    PASS  bench        16 of 16 items passed, 810 s
+    PASS  coverage     3 of 3 items passed, 941 s
+    PASS  gatesim      24 of 24 items passed, 1353 s
+    PASS  mutants      2 of 2 items passed, 1910 s
+    SIGNOFF FAIL sos_top_eco (not signed off): 26 passed; failed: power, ir, drc, lvs, levels, record; not applicable: rebuilt, faults
+
+Of the failed checks, power, ir, drc, lvs and levels could not run, since the
+partition's sign-off report (``build/signoff/sos_part/report.json``) was not
+in the build folder at the time, and record has no row for ``sos_top_eco``
+in ``runs/signoff.csv``. None of them is a function check.
+
 .. list-table::
    :header-rows: 1
 
@@ -123,11 +144,14 @@ Run fn was made at commit af39104 (bench of 2a3f145, cases of af39104) with
      - figure
      - bar
    * - bench, Verilator
-     - 12 of 12 runs, 35.0 s together (31.1 s in an earlier run at a lower
-       load)
+     - 12 of 12 runs, 35.0 s together in run fn, 31.7 s in the release run
+       and 31.1 s in a bench-only run
      - 12 runs, 40 s
-   * - bench, four states (``make sim-eco`` style)
+   * - bench, four states (``make sim-eco`` at 2c277d8)
      - 12 of 12 runs
+     -
+   * - gate-level simulation (release run)
+     - 24 of 24 (12 runs on two netlists)
      -
    * - coverage, lines
      - 99.7% (789 of 791)
@@ -157,14 +181,10 @@ branches of the lane and partition, and the test-mode arm of
 Survivors
 ---------
 
-The draw fell on no line of the mask logic, and the survivors are those of
-release 1.0 (``runs/mutants.rst``) under the 1.1 numbering. The proofs named
-there were run again on the 1.1 RTL in a scratch copy of ``formal/`` under
-``build/bench11/formal_eco``, with the miters given the new ports
-(``start_mask`` of ``u_cf``, ``speed_mask`` and ``choice_mask`` of
-``u_seq``), an assertion that both copies' ``choice_mask`` agree, and helper
-assertions on ``found``, ``mask_work`` and the choice gate. All five tasks
-passed.
+The draw fell on no line of the mask logic, and both runs drew the same
+mutants with the same survivors, those of release 1.0 (``runs/mutants.rst``)
+under the 1.1 numbering. ``make formal-eco`` proves the five redundant ones
+on the 1.1 RTL.
 
 .. list-table::
    :header-rows: 1
@@ -176,25 +196,24 @@ passed.
    * - 6
      - the case match for ``CHECK`` stuck at 0 in the logic of ``u_cf.step``
      - Redundant (1.0's 19). The step count wraps to 0 after the sixteenth
-       divide step. ``cf_step`` passes on the 1.1 ``sos_cf``.
+       divide step (``cf_step``).
    * - 10
      - ``step == '0`` inverted in the logic of ``u_txgeo.ready``
-     - Redundant. ``txgeo_ready`` passes with the 1.1 sequencer.
+     - Redundant (``txgeo_ready``, with the 1.1 sequencer).
    * - 17
      - ``u_part0.u_lane0.last_channel`` stuck at 1
      - Open, as in 1.0. The row port passes only the true cycle, and the
        partition's own bench catches it.
    * - 94
      - ``write_last`` left out of ``u_combine.busy``
-     - Redundant. The three ``combine_write_last`` tasks pass with the 1.1
-       sequencer.
+     - Redundant (``combine_write_last``, three tasks, with the 1.1
+       sequencer).
    * - 95
      - ``u_part2.u_lane1.depth_take`` stuck at 1
-     - Redundant. The lane is unchanged, and ``lane_depth_take`` stands.
+     - Redundant (``lane_depth_take``). The lane is unchanged.
    * - 97
      - ``u_combine.part_valid`` never reset
-     - Redundant. The combine is unchanged, and ``combine_part_valid``
-       stands.
+     - Redundant (``combine_part_valid``). The combine is unchanged.
    * - 107
      - ``~config_first`` stuck at 1 in ``u_seq.channel_send``
      - Open, as in 1.0. The extra channel-0 command is overwritten by the
@@ -219,9 +238,9 @@ Not checked
 
 * No fault makes a region take part of a mask, so "never in part" rests on
   the mask being copied as one register in one cycle.
-* The twelve runs took 31 to 35 s together beside other layout and sign-off
-  runs, near the 40 s bar. Without other load they take about 25 s.
-* ``make formal`` still proves the survivors on the 1.0 RTL. The 1.1 proofs
-  were run from a scratch copy and are not part of the project.
-* Gate-level simulation of the 1.1 netlists and the layout checks belong to
-  the ECO's own runs and are not recorded here.
+* The twelve runs took 31 to 35 s together, always beside other layout and
+  sign-off runs, which leaves 5 to 9 s below the 40 s bar. No run was timed
+  on an idle machine.
+* The stepped regions show only that each region took a whole mask. Which
+  cycle decides is seen in the scratch copy alone, since the bench may not
+  look inside the block.
