@@ -27,3 +27,17 @@ sos_top,setup_slack_ns,0.071488
 sos_top,synth_cells,14965
 sos_top,timed_endpoints,24518
 sos_top,wire_length_um,3.33963e+06
+sos_top_eco,bench_region_cycles,67622
+sos_top_eco,cell_area_um2,502407
+sos_top_eco,core_area_um2,9.71378e+06
+sos_top_eco,die_area_um2,9.76714e+06
+sos_top_eco,excepted_endpoints,9958
+sos_top_eco,exceptions,16
+sos_top_eco,hold_slack_ns,0.078344
+sos_top_eco,max_delays_ns,8.5
+sos_top_eco,period_ns,8.5
+sos_top_eco,power_mw,154.232
+sos_top_eco,setup_slack_ns,0.038987
+sos_top_eco,synth_cells,15114
+sos_top_eco,timed_endpoints,24752
+sos_top_eco,wire_length_um,3.39097e+06
