@@ -150,6 +150,35 @@ The run took 11.6 minutes, within the aim of 20. The mutants left the nine
 survivors of the whole sign-off runs; seven of them are proved redundant by
 the ``formal`` step and two are open (``mutants.rst``).
 
+Release 1.1
+-----------
+
+For release 1.1, CI checks the patched top and leaves the layout to
+``make signoff``. It applies and synthesizes the RTL patch first, runs the
+1.1 top's lock, design, bench, coverage and mutants (``signoff-mutants-eco``)
+and the partition's in the background, proves the 1.1 survivors redundant
+(``formal-eco``, with its planted mutants), writes the ECO's netlist patch and
+checks the patch's sources for withdrawn shapes, and keeps release 1.0's top
+at its bench and early check. Release 1.0's top mutants left CI, since the
+patched top's draw covers the same RTL.
+
+A first run at ee5fed3 failed one step: the partition's mutant run, started
+in the background, refused ``build/signoff/sos_part``, which another run of
+the sign-off command had written. Each run now has a folder of its own
+(2c277d8). The run at the release commit 114e456, in a fresh clone with an
+empty ``HOME`` and beside the release run's top sign-off, passed every
+step::
+
+    ci: signoff-mutants-eco, from the background
+    PASS  mutants      2 of 2 items passed, 1044 s
+    ci: signoff-mutants-part, from the background
+    PASS  mutants      2 of 2 items passed, 385 s
+    ci: 23 passed, 0 failed
+    real    17m27.525s
+
+The 17.5 minutes were taken with the release run's sign-off on the same
+machine; the 1.1 top's mutant run sets the duration.
+
 What was not checked
 --------------------
 

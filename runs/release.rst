@@ -1,7 +1,7 @@
 Release run of 1.0
 ==================
 
-Release 1.0 is commit 2b00f58, tagged ``v1.0``. The release run took a fresh
+Release 1.0 is commit 2b00f58. The release run took a fresh
 clone of it beside the locked limits, with an empty build folder and an empty
 ``HOME`` (``env -i`` with the path and the kit's variables), and ran ``make
 signoff`` and then ``make handoff`` once, on 2026-12-20 from 13:02 to 14:14.

@@ -392,7 +392,7 @@ is in the file named in the last column.
      - ``drc_full.rst``
    * - release-1
      - 2026-12-20
-     - 2b00f58 (``v1.0``)
+     - 2b00f58
      - both
      - ``make signoff`` and ``make handoff`` from a clean checkout:
        ``sos_part`` PASS, ``sos_top`` PASS, own checks PASS, hand-off PASS
@@ -404,3 +404,43 @@ is in the file named in the last column.
      - 0
      - 497,305
      - ``release.rst``
+   * - bars-1
+     - 2026-12-20
+     - 2b00f58
+     - both
+     - the release bars (``--release``) on release 1.0's release build:
+       ``sos_part`` PASS, ``sos_top`` FAIL (drc, lvs, levels, record, since
+       the GDS had been merged again after sign-off), PASS with the
+       partition's release report
+     - +0.096 (top)
+     - 0
+     - +0.085 (top)
+     -
+     - 0 (with the partition's report)
+     - 497,305
+     - ``release_bars.rst``
+   * - eco-1
+     - 2026-12-20
+     - before 56a98ff
+     - sos_top
+     - speed-mask ECO, flow's view: 399 cells added, six of the top moved
+     - -0.271
+     -
+     - +0.105
+     -
+     -
+     -
+     - ``eco_mask.rst``
+   * - eco-14
+     - 2026-12-20
+     - 9e1fef5
+     - sos_top
+     - speed-mask ECO: 236 cells added, none moved; sign-off's logic,
+       timing and layout groups and gate simulation pass
+     - +0.039 (sign-off), +0.039 (flat)
+     - 0
+     - +0.078 (sign-off)
+     -
+     -
+     -
+     - ``eco_mask.rst``
