@@ -568,10 +568,12 @@ Every new flop becomes a scan flop in one of the top's existing core chains,
 so the chain count is unchanged, and the new flops and clock gates are joined
 to existing leaves of the clock tree. Routing is incremental, and timing
 repair may resize or buffer but not move a cell. The ECO's own targets are at
-most 300 added cells, counted again from the patched netlist before the layout
-run, no moved cell, removed cells only where a gate is replaced, and a bound
-on rerouted nets derived from the new nets before the run. Every target of
+most 300 added cells, tightened to 260 from the 163 cells of the synthesized
+patch, no moved cell, removed cells only where a gate is replaced (none is),
+and at most 750 rerouted nets, derived from the new nets and the nets that
+the patch taps before the run. Every target of
 release 1.0 still holds, including the clock, hold at the fast corner,
 insertion and skew, IR drop, the read latency of 5 cycles, the region rate,
 the die area, no withdrawn shape and full scan. The 1.1 top has its own
-sign-off configuration, with the same locked limits as the top.
+sign-off configuration, with the same locked limits as the top and a
+``[frozen]`` table whose start is release 1.0's routed top.
