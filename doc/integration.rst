@@ -4,9 +4,34 @@ Integration notes
 ``sos_top`` is delivered as a hard block for the beamformer ASIC on IHP
 SG13G2. Its ports, registers and transfer rules are given in the Dibrugarh-SOS
 interface specification, and this page covers what the chip needs beyond
-them. Figures are of the released layout of commit 13a123a (sign-off run
-clean-4) unless they name the layout of 2c14e4a, whose partitions equal the
-released ones and whose top differs in its routing.
+them. Release 1.1 is release 1.0 with the ``SPEED_MASK`` register, added as
+an ECO on 1.0's routed top. Figures marked 1.1 are of the release run of
+release 1.1 (``runs/release_1_1.rst``); the others are of release 1.0's
+layout of commit 13a123a (sign-off run clean-4), unless they name the layout
+of 2c14e4a, whose partitions equal the released ones and whose top differs in
+its routing.
+
+Release 1.1
+-----------
+
+The ECO keeps release 1.0's ports, pin shapes, pin order, outline and every
+placed cell, and the partitions, their views and their GDS are those of
+release 1.0. The block's abstract therefore has the same pins and
+obstructions, and a chip floorplan of release 1.0 holds. What changes:
+
+- the GDS, the netlist, the timing models and the SPEF of the top, which
+  ``make handoff`` writes from the ECO'd layout;
+- the register map: ``SPEED_MASK`` at 0x001C (reset 0xFFFF by the core reset
+  only) and ``ID`` 0x534F5302; a release 1.0 block reads 0x534F5301 and 0 at
+  0x001C, so software can tell the two apart;
+- 236 cells in the south band, among them 49 scan registers in the existing
+  chain ``scan_in[17]`` to ``scan_out[17]``, which now holds 735 flops (a
+  tester's pattern set must be regenerated for it);
+- the timing margins: +0.039 ns of setup at the slow corner and +0.078 ns of
+  hold at the fast corner, flat through the partitions (1.1), against
+  +0.096 ns and +0.085 ns in release 1.0;
+- the clock insertion (table below, 1.1) and the sign-off power, 154.23 mW
+  against 154.19 mW (1.1).
 
 Hand-off views
 --------------
@@ -74,7 +99,7 @@ Clock insertion
 
 The insertion below runs from the block's clock pins to every flop and SRAM
 clock pin, flat through the four partitions, on the sign-off parasitics of
-both levels of the released layout. A sink's arrival is the mean of its
+both levels of release 1.1's layout (1.1). A sink's arrival is the mean of its
 early and late arrival under the 5% derate, with the pin driven by
 ``sg13g2_buf_4``. Clock gates are not counted as sinks.
 
@@ -89,34 +114,36 @@ early and late arrival under the 5% derate, with the pin driven by
      - skew (ns)
    * - ``clk``
      - slow
-     - 16,998
+     - 17,047
      - 2.443
-     - 2.966
-     - 0.523
+     - 3.002
+     - 0.558
    * - ``clk``
      - fast
-     - 16,998
+     - 17,047
      - 1.076
-     - 1.341
-     - 0.266
+     - 1.362
+     - 0.286
    * - ``reg_clk``
      - slow
      - 75
      - 0.705
      - 0.719
-     - 0.013
+     - 0.014
    * - ``reg_clk``
      - fast
      - 75
      - 0.287
-     - 0.315
-     - 0.028
+     - 0.314
+     - 0.027
 
 At the slow corner the least ``clk`` insertion is at an SRAM of ``u_part2``
-and the most at a flop of the top's divider, at the fast corner the least is
-at the score map ``u_num_map``. The SRAMs are clocked ahead of the flops
-around them on purpose (design plan, section "Clock tree"), and the flops
-alone spread from 2.690 to 2.966 ns at the slow corner.
+and the most at a register of the mask's working copy, which the ECO hung on
+a new leaf of ``SCALE``'s working-copy clock, and at the fast corner the least
+is at the score map ``u_num_map``. The SRAMs are clocked ahead of the flops
+around them on purpose (design plan, section "Clock tree"). In release 1.0
+the most was 2.966 ns at a flop of the top's divider, with the flops alone
+spreading from 2.690 ns, and 1.341 ns at the fast corner.
 
 The block's Liberty is written from the routed layout on the handed-off
 parasitics in one session per corner, from the layout's constraints without
@@ -374,9 +401,10 @@ All of the block's parasitics, those handed off and those of sign-off, are
 extracted without fill. Fill adds coupling capacitance to the block's nets,
 which the chip's timing must allow for, either by extracting the filled layout
 or by a margin. Over the block, fill has to add 11 to 21 points of density on
-Metal1 to Metal5. The released layout leaves +0.096 ns of setup at the slow
-corner and +0.085 ns of hold at the fast corner, flat through the partitions
-(sign-off run clean-4), for fill and anything else the chip adds.
+Metal1 to Metal5. Release 1.1 leaves +0.039 ns of setup at the slow corner
+and +0.078 ns of hold at the fast corner, flat through the partitions (1.1),
+for fill and anything else the chip adds; release 1.0 left +0.096 ns and
++0.085 ns.
 
 Antenna data
 ------------

@@ -444,3 +444,17 @@ is in the file named in the last column.
      -
      -
      - ``eco_mask.rst``
+   * - release-1.1
+     - 2026-12-20
+     - 114e456
+     - both
+     - ``make signoff`` (release bars) and ``make handoff`` from a clean
+       checkout: ``sos_part`` PASS, ``sos_top_eco`` PASS, own checks PASS,
+       hand-off PASS (22 files, models within +20 and -50 ps)
+     - +0.039 (top), +0.039 (flat)
+     - 0
+     - +0.078 (top), +0.078 (flat)
+     -
+     - 0
+     - 502,407
+     - ``release_1_1.rst``
