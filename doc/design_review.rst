@@ -201,7 +201,9 @@ release 1.1 testbench and by the sign-off of the 1.1 top.
        zero denominator or the mask is zero, and the speed and ``CF`` fields
        are then 0. Otherwise a found flag takes the first enabled speed, and
        a later enabled speed replaces it only with a higher ``CF``.
-     - 1.1 bench run ``mask_cases`` (all three cases)
+     - 1.1 bench run ``mask_cases`` (all three cases), on the RTL and in
+       the sign-off gate simulation of both 1.1 netlists (release run of
+       114e456)
    * - E3
      - The change plan left the mask alone at a core reset, while ``PITCH``,
        ``SCALE`` and ``APOD`` return to their reset values. Resetting the mask
