@@ -37,6 +37,12 @@ Runs
      - 862 (main and extra)
      - 2,555 s, beside another sign-off run
      - 0
+   * - ``sos_top_eco``
+     - 114e456, the commands of ``make drc-full-top`` (release 1.1) on the
+       build of the release run, with eight threads
+     - 862 (main and extra)
+     - 1,975 s
+     - 0
 
 The top's run::
 
@@ -54,6 +60,23 @@ The top of 49c4c95 differs from the released top only by the ECO of
 13a123a, which gives one wide clock net of the south band a second driver and
 reroutes the nets that the ECO touches. The extra rules were not run again on
 that layout; the release run checks it with the main rules.
+
+Release 1.1
+-----------
+
+A release leaves the kit's extra rules out at both levels, so the ECO'd top
+of release 1.1 had them run once on the release run's build of 114e456, on
+2026-12-20 from 20:48 to 21:21: the copy of ``signoff/sos_top_eco.toml`` with
+``extra_rules = true`` and ``signoff run COPY --only drc``, as ``make
+drc-full-top`` runs them for release 1.1::
+
+    PASS  drc          3 of 3 items passed, 1975 s
+            note: black boxes, not checked inside: sos_part (passed in build/signoff/sos_part/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The partition of release 1.1 is release 1.0's, whose extra rules ran in its
+plain sign-off runs.
 
 Not checked
 -----------

@@ -105,7 +105,7 @@ top's sign-off judged, and the partition's GDS kept its date from the build.
 Not run
 -------
 
-The kit's extra DRC rules did not run at either level, since a release of
-over 10,000 cells leaves them out; the partition ran them in its plain runs
-of release 1.0 and the top once on 49c4c95 (``drc_full.rst``), but the ECO'd
-top never. Density was not checked.
+The release leaves the kit's extra DRC rules out at both levels, since a
+release of over 10,000 cells does. They ran once afterwards on this run's
+ECO'd top, 862 rules with no marker (``drc_full.rst``), and the partition ran
+them in its plain runs of release 1.0. Density was not checked.
