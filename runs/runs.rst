@@ -458,3 +458,16 @@ is in the file named in the last column.
      - 0
      - 502,407
      - ``release_1_1.rst``
+   * - drc-full-2
+     - 2026-12-20
+     - 114e456
+     - sos_top_eco
+     - DRC with the kit's extra rules (862 rules) on the release run's
+       build, 1,975 s
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``drc_full.rst``
