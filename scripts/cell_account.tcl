@@ -17,10 +17,12 @@ if {[dict size $synthesized] == 0} {
 
 # kinds by the name that each step gives its cells
 # Names in the synthesized netlist come first, since repair keeps the name of
-# a cell that it resizes. Tie and diode cells go by their master.
+# a cell that it resizes. Tie and diode cells go by their master. A twin that
+# the top's final repair places beside a clock driver, to take the loads west
+# of a wide net, has the driver's name and _west.
 set rules {
   {^FILLER_}                  filler
-  {^clk_\w+_(driver|repeater[0-9]+|stage[0-9]+)$} clock
+  {^clk_\w+_(driver|repeater[0-9]+|stage[0-9]+)(_west)?$} clock
   {_macro_clock_cell$}        clock
   {^clkbuf_|^clkload}         clock
   {^eco_clock_buffer_[0-9]+$}  clock
@@ -53,12 +55,15 @@ set areas [dict create]
 set unknown {}
 set fillers 0
 set blocks 0
+set listed {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
   set name [string map {\\ {}} [$inst getName]]
   if {[$master getType] eq "BLOCK"} {
     incr blocks
+    set kind [expr {[string match RM_IHPSG13_* $master_name] ? "sram" : "partition"}]
+    lappend listed [list $inst $name $master_name $kind]
     continue
   }
   set kind ""
@@ -82,6 +87,7 @@ foreach inst [$block getInsts] {
     lappend unknown "$name ($master_name)"
     continue
   }
+  lappend listed [list $inst $name $master_name $kind]
   if {$kind eq "filler"} {
     incr fillers
     continue
@@ -110,6 +116,116 @@ foreach {kind label} $labels {
 }
 puts [format "cell_account %s: %-55s %8d %12.1f" $level "placed cells, fillers apart" $total $total_area]
 puts "cell_account $level: $fillers fillers and $blocks macros or partitions not counted"
+
+# kind and unit of each instance, where ACCOUNT_KINDS names a file
+# A unit is the first two instance names (u_*) above a cell. Synthesis and
+# repair leave most gates without hierarchy in their names, so each cell also
+# gets the unit of the registers, clock gates and macros that its fanout cone
+# reaches: their common first name where it reaches several units, or shared.
+if {[info exists ::env(ACCOUNT_KINDS)] && $::env(ACCOUNT_KINDS) ne ""} {
+  proc name_unit {name kind level} {
+    if {$kind eq "partition"} {
+      return $name
+    }
+    set unit {}
+    foreach part [lrange [split $name .] 0 end-1] {
+      if {![string match u_* $part] || [llength $unit] == 2} {
+        break
+      }
+      lappend unit $part
+    }
+    if {[llength $unit] == 0} {
+      return $level
+    }
+    return [join $unit .]
+  }
+
+  set seeds [dict create]
+  set starts {}
+  foreach entry $listed {
+    lassign $entry inst name master_name kind
+    if {$kind in {sram partition}
+        || ($kind eq "logic" && [regexp {^sg13g2_(s?df\w+|dl[hl]\w*|s?lgcp\w*)$} $master_name])} {
+      set unit [name_unit $name $kind $level]
+      dict set seeds [$inst getId] $unit
+      lappend starts [list $inst $unit]
+    }
+  }
+
+  # walk back from each register's, clock gate's and macro's inputs, and from
+  # the output ports
+  set reached [dict create]
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend queue [list [$iterm getInst] $level]
+        }
+      }
+    }
+  }
+  foreach start $starts {
+    lassign $start inst unit
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach driver [[$iterm getNet] getITerms] {
+          if {[$driver isOutputSignal]} {
+            lappend queue [list [$driver getInst] $unit]
+          }
+        }
+      }
+    }
+  }
+  while {[llength $queue] > 0} {
+    set next {}
+    foreach item $queue {
+      lassign $item inst unit
+      set id [$inst getId]
+      if {[dict exists $seeds $id]} {
+        continue
+      }
+      if {[dict exists $reached $id] && $unit in [dict get $reached $id]} {
+        continue
+      }
+      dict lappend reached $id $unit
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal]} {
+              lappend next [list [$driver getInst] $unit]
+            }
+          }
+        }
+      }
+    }
+    set queue $next
+  }
+
+  set kinds [open $::env(ACCOUNT_KINDS) w]
+  foreach entry $listed {
+    lassign $entry inst name master_name kind
+    set id [$inst getId]
+    if {[dict exists $seeds $id]} {
+      set load_unit [dict get $seeds $id]
+    } elseif {![dict exists $reached $id]} {
+      set load_unit [name_unit $name $kind $level]
+    } else {
+      set units [lsort -unique [dict get $reached $id]]
+      set firsts [lsort -unique [lmap unit $units {lindex [split $unit .] 0}]]
+      if {[llength $units] == 1} {
+        set load_unit [lindex $units 0]
+      } elseif {[llength $firsts] == 1} {
+        set load_unit [lindex $firsts 0]
+      } else {
+        set load_unit shared
+      }
+    }
+    puts $kinds "$name\t$master_name\t$kind\t[name_unit $name $kind $level]\t$load_unit"
+  }
+  close $kinds
+  puts "cell_account $level: instance kinds written to $::env(ACCOUNT_KINDS)"
+}
 if {[llength $unknown] > 0} {
   puts "cell_account $level: FAIL, [llength $unknown] cells of no known kind, first [lrange $unknown 0 4]"
   exit 1

@@ -124,6 +124,22 @@ dict for {corner total} $totals {
 }
 close $target
 
+# each instance at the first corner, in the sign-off power table's columns
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+  set corner [lindex $corners 0]
+  set table [open $::env(POWER_INSTANCES) w]
+  puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+  set instances 0
+  foreach inst [sta::network_leaf_instances] {
+    set name [string map {\\ {}} [get_full_name $inst]]
+    set power [sta::instance_power $inst [sta::find_corner $corner]]
+    puts $table [join [list $name [get_property $inst ref_name] {*}$power] \t]
+    incr instances
+  }
+  close $table
+  puts "power_corners $level $corner: power of $instances instances written to $::env(POWER_INSTANCES)"
+}
+
 # the block: the top with each copy of the partition at its own run's power
 if {[info exists ::env(POWER_BLOCK_RESULT)]} {
   set block $::env(POWER_BLOCK)
