@@ -32,7 +32,7 @@ TOP_EARLY_INPUT = $(TOP_SYNTH)/synth.v
 .DEFAULT_GOAL := all
 include flow/flow.mk
 
-.PHONY: all tech check-withdrawn check-model synth synth-part synth-top sim \
+.PHONY: all tech check-withdrawn check-model synth synth-part synth-top sim sim-planted \
         signoff-design signoff-design-part signoff-design-top signoff-mutants-top signoff-mutants-part \
         signoff-early signoff-early-part signoff-early-top ci tool-versions FORCE
 
@@ -95,6 +95,32 @@ SIM_SCRIPT ?= tb/run_bench.sh
 sim:
 	VERILATOR="$(VERILATOR)" FOUR_STATE_SIM="$(SIM_FOUR_STATE_CMD)" bash $(SIM_SCRIPT)
 
+# Each planted fault of the RTL must fail its run with the message given
+# (dots stand for spaces).
+SIM_PLANTED := bench_choice_from_working_copy:mask_load:result.of.region.0: \
+               bench_mask_on_update_only:mask_cases:result.of.region.2: \
+               bench_mask_port_reset:reg_reset:SPEED_MASK.read.in.the.first.cycle.after.a.register.reset
+SIM_PLANTED_DIR := $(BUILD)/bench_planted
+
+sim-planted:
+	@failed=0; \
+	for fault in $(SIM_PLANTED); do \
+	    IFS=: read -r name test text <<< "$$fault"; \
+	    folder=$(SIM_PLANTED_DIR)/$$name; \
+	    rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/; \
+	    patch -p1 --no-backup-if-mismatch --quiet -d $$folder < tests/cases/$$name.patch || exit 1; \
+	    log=$$folder/bench/sos_tb.test=$$test.two.log; \
+	    if BENCH_RTL=$$folder/rtl BENCH_BUILD=$$folder/bench bash $(SIM_SCRIPT) $$test > $$folder/bench.log 2>&1; then \
+	        echo "sim-planted: $$name passed $$test"; failed=1; \
+	    elif ! grep -q "BENCH FAIL $$test .*$$text" $$log; then \
+	        tail -5 $$folder/bench.log; echo "sim-planted: $$name failed $$test for another reason"; failed=1; \
+	    else \
+	        grep -m 1 "BENCH FAIL $$test .*$$text" $$log | cut -c1-200; \
+	    fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "sim-planted: PASS (every planted fault fails its run)"; \
+	else echo "sim-planted: FAIL"; exit 1; fi
+
 # reference model against its own properties, and the cases against the model
 check-model:
 	$(PYTHON_EXE) model/check_model.py
@@ -130,34 +156,18 @@ signoff-early-top: $(TOP_EARLY_INPUT)
 signoff-early: signoff-early-part signoff-early-top
 
 # continuous integration: every step runs, and the last line counts them
-# CI checks release 1.1, the patched top from its sources to its netlist patch
-# and the partition, and keeps release 1.0's top at its bench and early check.
-# Layouts past the partition's global placement, the ECO itself, the whole
-# sign-off runs and the own checks on the routed block are left to make
-# signoff.
+# Layouts past the partition's global placement, the whole sign-off runs and
+# the own checks on the routed block are left to make signoff.
 # The mutants take most of the run, so they go on beside the other steps and
-# their log is shown at the end. Release 1.0's top runs no mutants here, since
-# a third run of four threads beside these two is expected to take CI past 20
-# minutes, and the patched top's mutants cover the same RTL. The patched RTL
-# and its synthesis are made before the mutants start, so that no step makes
-# them again while that run reads them.
-CI_FIRST_STEPS = eco-rtl synth-eco
-CI_BACKGROUND_STEPS = signoff-mutants-eco signoff-mutants-part
-CI_STEPS = check-model formal formal-eco synth $(ECO_PATCH)/patch.tcl check-withdrawn check-withdrawn-eco \
-           $(CI_FLOW_TARGETS) check-global-place check-global-place-planted equiv-part equiv-part-planted \
-           checks-planted signoff-design-top signoff-early-part signoff-early-top signoff-early-eco
+# their log is shown at the end.
+CI_BACKGROUND_STEPS = signoff-mutants-top signoff-mutants-part
+CI_STEPS = check-model formal synth check-withdrawn $(CI_FLOW_TARGETS) \
+           check-global-place check-global-place-planted equiv-part equiv-part-planted \
+           checks-planted signoff-early-part signoff-early-top
 CI_LOGS := $(BUILD)/ci
 
 ci:
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; background=""; \
-	for step in $(CI_FIRST_STEPS); do \
-	    echo "ci: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); \
-	    else \
-	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
-	    fi; \
-	done; \
 	for step in $(CI_BACKGROUND_STEPS); do \
 	    echo "ci: $$step, in the background"; \
 	    $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1 & \
@@ -189,7 +199,5 @@ tool-versions:
 
 FORCE:
 include scripts/formal.mk
-include scripts/eco.mk
-include scripts/release.mk
 include scripts/checks.mk
 include scripts/handoff.mk

@@ -33,8 +33,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=offcentre",
-      "+test=deep",
+      "+test=windows",
       "+test=config",
       "+test=zero_tie",
       "+test=reuse",
@@ -42,7 +41,9 @@
       "+test=core_reset",
       "+test=core_reset_ack",
       "+test=reg_reset",
-      "+test=regs"
+      "+test=regs",
+      "+test=mask_load",
+      "+test=mask_cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -34,8 +34,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=offcentre",
-      "+test=deep",
+      "+test=windows",
       "+test=config",
       "+test=zero_tie",
       "+test=reuse",
@@ -43,7 +42,9 @@
       "+test=core_reset",
       "+test=core_reset_ack",
       "+test=reg_reset",
-      "+test=regs"
+      "+test=regs",
+      "+test=mask_load",
+      "+test=mask_cases"
     ]
   },
   "spec": "doc/plan.rst",

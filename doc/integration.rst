@@ -9,7 +9,9 @@ an ECO on 1.0's routed top. Figures marked 1.1 are of the release run of
 release 1.1 (``runs/release_1_1.rst``); the others are of release 1.0's
 layout of commit 13a123a (sign-off run clean-4), unless they name the layout
 of 2c14e4a, whose partitions equal the released ones and whose top differs in
-its routing.
+its routing. Release 1.2, under way on the main line, implements release
+1.1's function in a full layout of the block, so ``make handoff`` on the main
+line writes views of that layout, to which these figures do not apply.
 
 Release 1.1
 -----------
@@ -20,7 +22,7 @@ release 1.0. The block's abstract therefore has the same pins and
 obstructions, and a chip floorplan of release 1.0 holds. What changes:
 
 - the GDS, the netlist, the timing models and the SPEF of the top, which
-  ``make handoff`` writes from the ECO'd layout;
+  ``make handoff`` of commit 114e456 writes from the ECO'd layout;
 - the register map: ``SPEED_MASK`` at 0x001C (reset 0xFFFF by the core reset
   only) and ``ID`` 0x534F5302; a release 1.0 block reads 0x534F5301 and 0 at
   0x001C, so software can tell the two apart;

@@ -7,10 +7,10 @@ its own clock ``reg_clk``. A transfer takes place on a rising edge of its
 clock at which both valid and ready are high. A sender keeps valid and data
 unchanged until the transfer. The number formats are those of ``plan.rst``.
 
-This page describes release 1.1, which adds the ``SPEED_MASK`` register to
-release 1.0 (commit 2b00f58). The change is made as a functional ECO on the
-routed top of release 1.0, and the ports of both levels and the partitions are
-unchanged.
+This page describes release 1.1 (commit 114e456), which adds the
+``SPEED_MASK`` register to release 1.0 (commit 2b00f58), and the main line,
+which holds the same function. The ports of both levels and the partitions'
+RTL are those of release 1.0.
 
 Ports of sos_top
 ----------------

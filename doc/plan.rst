@@ -546,13 +546,14 @@ returns 0 there. The mask is a register of the ``clk`` domain like ``PITCH``,
 ``SCALE`` and ``APOD``. The core reset returns it to 0xFFFF and the register
 port reset leaves it, so the release adds no clock-domain or reset crossing.
 
-The change is made as a functional ECO on the routed top of release 1.0, and
-the partitions, their views and their GDS are unchanged. Release 1.0 stays
-frozen, so that make rebuilds its databases exactly. ``rtl/`` keeps its RTL,
-and its flow scripts and constraints stay as they are. The RTL change is a
-patch in ``eco/`` that make applies to a copy in the build folder, and the
-patched copy is synthesized and is the reference for equivalence. The top
-gains the following logic:
+Release 1.1 (commit 114e456) made the change as a functional ECO on the
+routed top of release 1.0, with the partitions, their views and their GDS
+unchanged and release 1.0's RTL, flow scripts and constraints frozen. Its RTL
+change was a patch that the build applied to a copy of the RTL, and the
+patched copy was synthesized and was the reference for equivalence. The main
+line holds the change in ``rtl/``, and release 1.2 implements the same
+function in a full layout of the block. The change adds the following logic
+to the top:
 
 * 16 flops of the programmed mask in ``u_regs``, behind a clock gate of their
   own, and the read multiplexer entry
@@ -563,17 +564,17 @@ gains the following logic:
   and the zeroed speed and ``CF`` fields of a no-signal result
 * the changed ``ID`` constant
 
-The ECO script places the new cells in free sites and moves no placed cell.
-Every new flop becomes a scan flop in one of the top's existing core chains,
-so the chain count is unchanged, and the new flops and clock gates are joined
-to existing leaves of the clock tree. Routing is incremental, and timing
-repair may resize or buffer but not move a cell. The ECO's own targets are at
-most 300 added cells, tightened to 260 from the 163 cells of the synthesized
-patch, no moved cell, removed cells only where a gate is replaced (none is),
-and at most 750 rerouted nets, derived from the new nets and the nets that
-the patch taps before the run. Every target of
-release 1.0 still holds, including the clock, hold at the fast corner,
+In release 1.1 the ECO script placed the new cells in free sites and moved
+no placed cell. Every new flop became a scan flop in one of the top's
+existing core chains, so the chain count was unchanged, and the new flops and
+clock gates were joined to existing leaves of the clock tree. Routing was
+incremental, and timing repair could resize or buffer but not move a cell.
+The ECO's own targets were at most 300 added cells, tightened to 260 from the
+163 cells of the synthesized patch, no moved cell, removed cells only where a
+gate is replaced (none was), and at most 750 rerouted nets, derived from the
+new nets and the nets that the patch tapped before the run. Every target of
+release 1.0 still held, including the clock, hold at the fast corner,
 insertion and skew, IR drop, the read latency of 5 cycles, the region rate,
-the die area, no withdrawn shape and full scan. The 1.1 top has its own
+the die area, no withdrawn shape and full scan. The 1.1 top had its own
 sign-off configuration, with the same locked limits as the top and a
-``[frozen]`` table whose start is release 1.0's routed top.
+``[frozen]`` table whose start was release 1.0's routed top.

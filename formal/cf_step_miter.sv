@@ -4,6 +4,7 @@ module cf_step_miter (
   input logic        start,
   input logic [4:0]  start_slot,
   input logic        start_clamped,
+  input logic [15:0] start_mask,
   input logic        read_grant,
   input logic        read_valid,
   input logic [51:0] num,
@@ -24,6 +25,7 @@ module cf_step_miter (
     .start         (start),
     .start_slot    (start_slot),
     .start_clamped (start_clamped),
+    .start_mask    (start_mask),
     .read_request  (request[0]),
     .read_addr     (addr[0]),
     .read_grant    (read_grant),
@@ -43,6 +45,7 @@ module cf_step_miter (
     .start         (start),
     .start_slot    (start_slot),
     .start_clamped (start_clamped),
+    .start_mask    (start_mask),
     .read_request  (request[1]),
     .read_addr     (addr[1]),
     .read_grant    (read_grant),
@@ -76,6 +79,7 @@ module cf_step_miter (
   `SAME(best_cf)
   `SAME(best_speed)
   `SAME(no_signal)
+  `SAME(found)
   `SAME(remainder)
   `SAME(divisor)
   `SAME(quotient)

@@ -8,6 +8,7 @@ module seq_miter (
   input logic [15:0] line_step,
   input logic [15:0] row_step,
   input logic [15:0] pitch,
+  input logic [15:0] speed_mask,
   input logic [15:0] apod_weight,
   input logic geo_ready,
   input logic [16:0] geo_dt,
@@ -17,6 +18,8 @@ module seq_miter (
   input logic combine_busy,
   input logic combine_busy_mutant
 );
+
+  logic [15:0] choice_mask [2];
 
   logic desc_ready [2];
   logic load_ready [2];
@@ -49,6 +52,8 @@ module seq_miter (
     .line_step     (line_step),
     .row_step      (row_step),
     .pitch         (pitch),
+    .speed_mask    (speed_mask),
+    .choice_mask   (choice_mask[0]),
     .apod_weight   (apod_weight),
     .geo_ready     (geo_ready),
     .geo_dt        (geo_dt),
@@ -88,6 +93,8 @@ module seq_miter (
     .line_step     (line_step),
     .row_step      (row_step),
     .pitch         (pitch),
+    .speed_mask    (speed_mask),
+    .choice_mask   (choice_mask[1]),
     .apod_weight   (apod_weight),
     .geo_ready     (geo_ready),
     .geo_dt        (geo_dt),
@@ -126,6 +133,7 @@ module seq_miter (
 
   // ports
   always @* begin
+    assert (choice_mask[0] == choice_mask[1]);
     assert (desc_ready[0] == desc_ready[1]);
     assert (load_ready[0] == load_ready[1]);
     assert (beat_valid[0] == beat_valid[1]);
@@ -184,5 +192,7 @@ module seq_miter (
   always @* assert (u_original.all_returned == u_mutant.all_returned);
   always @* assert (u_original.u_desc_gate.u_cell.enable == u_mutant.u_desc_gate.u_cell.enable);
   always @* assert (u_original.u_copy_gate.u_cell.enable == u_mutant.u_copy_gate.u_cell.enable);
+  always @* assert (u_original.mask_work == u_mutant.mask_work);
+  always @* assert (u_original.u_choice_gate.u_cell.enable == u_mutant.u_choice_gate.u_cell.enable);
 
 endmodule

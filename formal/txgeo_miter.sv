@@ -8,11 +8,14 @@ module txgeo_miter (
   input logic [15:0] line_step,
   input logic [15:0] row_step,
   input logic [15:0] pitch,
+  input logic [15:0] speed_mask,
   input logic [15:0] apod_weight,
   input logic tag_pop,
   input logic result_busy,
   input logic combine_busy
 );
+
+  logic [15:0] choice_mask [2];
 
   logic desc_ready [2];
   logic load_ready [2];
@@ -48,6 +51,8 @@ module txgeo_miter (
     .line_step     (line_step),
     .row_step      (row_step),
     .pitch         (pitch),
+    .speed_mask    (speed_mask),
+    .choice_mask   (choice_mask[0]),
     .apod_weight   (apod_weight),
     .tag_pop       (tag_pop),
     .result_busy   (result_busy),
@@ -99,6 +104,8 @@ module txgeo_miter (
     .line_step     (line_step),
     .row_step      (row_step),
     .pitch         (pitch),
+    .speed_mask    (speed_mask),
+    .choice_mask   (choice_mask[1]),
     .apod_weight   (apod_weight),
     .tag_pop       (tag_pop),
     .result_busy   (result_busy),
@@ -141,6 +148,7 @@ module txgeo_miter (
 
   // ports of the sequencer, which alone reads the transmit geometry
   always @* begin
+    assert (choice_mask[0] == choice_mask[1]);
     assert (desc_ready[0] == desc_ready[1]);
     assert (load_ready[0] == load_ready[1]);
     assert (beat_valid[0] == beat_valid[1]);

@@ -25,7 +25,6 @@ set rules {
   {^clk_\w+_(driver|repeater[0-9]+|stage[0-9]+)(_west)?$} clock
   {_macro_clock_cell$}        clock
   {^clkbuf_|^clkload}         clock
-  {^eco_clock_buffer_[0-9]+$}  clock
   {^hold[0-9]+$}              hold
   {^input[0-9]+$}             port
   {^output[0-9]+$}            port

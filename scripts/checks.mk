@@ -1,7 +1,7 @@
 # the project's own checks, beside the sign-off command
 # Each prints a last line with PASS or FAIL and fails when it can't run.
 
-CHECKS := $(BUILD)/own_checks$(RELEASE_SUFFIX)
+CHECKS := $(BUILD)/own_checks
 SIGNOFF_OUT := $(BUILD)/signoff
 # seconds for one session of the layout tool
 CHECK_TIMEOUT ?= 1800
@@ -16,9 +16,10 @@ SRAM_MODELS = $(TECH_DIR)/sg13g2_sram/verilog/$(SRAM).v \
               $(TECH_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CLOCK_GATE_MODEL := tb/models/sg13g2_slgcp_1.v
 PART_FINAL = $(PART_RESULTS)/6_final
+TOP_FINAL = $(TOP_RESULTS)/6_final
 
 .PHONY: check-global-place check-global-place-planted equiv-part equiv-part-planted \
-        check-latency check-scan check-reset check-flat-timing check-clock \
+        check-latency check-scan check-reset check-flat-timing check-clock top-final-check top-final-check-planted \
         checks-planted signoff signoff-build signoff-part signoff-top drc-full-top cell-account worst-paths
 
 # after global placement of the partition
@@ -105,12 +106,11 @@ check-reset:
 # name each parasitics file after its corner's library.
 PARASITICS_slow := slow_1p08V_125C
 PARASITICS_fast := fast_1p32V_m40C
-level_run = $(SIGNOFF_OUT)/$(call level_signoff,$(1))
 flat = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/sos_top_$(1).sdc FLAT_LIBS="$(LIBS_$(2))" \
-    FLAT_NETLISTS="$(call level_run,sos_part)/layout/final.v $(call level_run,sos_top)/layout/final.v" \
+    FLAT_NETLISTS="$(SIGNOFF_OUT)/sos_part/layout/final.v $(SIGNOFF_OUT)/sos_top/layout/final.v" \
     FLAT_TOP=sos_top FLAT_BLOCK=sos_part \
-    FLAT_TOP_SPEF=$(call level_run,sos_top)/parasitics/$(PARASITICS_$(2)).spef \
-    FLAT_BLOCK_SPEF=$(call level_run,sos_part)/parasitics/$(PARASITICS_$(2)).spef \
+    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/sos_top/parasitics/$(PARASITICS_$(2)).spef \
+    FLAT_BLOCK_SPEF=$(SIGNOFF_OUT)/sos_part/parasitics/$(PARASITICS_$(2)).spef \
     timeout $(CHECK_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/$(3).tcl > $(CHECKS)/flat/$(3)_$(1)_$(2).log 2>&1
 
 check-flat-timing:
@@ -140,10 +140,10 @@ check-clock:
 # netlists and parasitics: the partition alone and the top through its
 # partitions
 worst_paths = WORST_LEVEL=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/$(1)_func.sdc FLAT_LIBS="$(LIBS_$(2))" \
-    FLAT_NETLISTS="$(call level_run,sos_part)/layout/final.v $(if $(filter sos_top,$(1)),$(call level_run,sos_top)/layout/final.v)" \
+    FLAT_NETLISTS="$(SIGNOFF_OUT)/sos_part/layout/final.v $(if $(filter sos_top,$(1)),$(SIGNOFF_OUT)/sos_top/layout/final.v)" \
     FLAT_TOP=sos_top FLAT_BLOCK=sos_part \
-    FLAT_TOP_SPEF=$(call level_run,sos_top)/parasitics/$(PARASITICS_$(2)).spef \
-    FLAT_BLOCK_SPEF=$(call level_run,sos_part)/parasitics/$(PARASITICS_$(2)).spef \
+    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/sos_top/parasitics/$(PARASITICS_$(2)).spef \
+    FLAT_BLOCK_SPEF=$(SIGNOFF_OUT)/sos_part/parasitics/$(PARASITICS_$(2)).spef \
     timeout $(CHECK_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/worst_paths.tcl \
     > $(CHECKS)/flat/worst_paths_$(1)_$(2).log 2>&1
 
@@ -187,28 +187,14 @@ checks-planted: tech
 	else echo "checks-planted: FAIL"; exit 1; fi
 
 # placed cells by kind, from the final databases
-cell_account = ACCOUNT_LEVEL=$(1) ACCOUNT_DB=$(2).odb ACCOUNT_SYNTH=$(3) \
+cell_account = ACCOUNT_LEVEL=$(1) ACCOUNT_DB=$(2).odb ACCOUNT_SYNTH=$(3)/synth.v \
     timeout $(CHECK_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads 1 scripts/cell_account.tcl
 
-# The ECO'd top holds release 1.0's synthesized cells and the patch's, which
-# the layout names as the patch list does, so the list joins the netlist as
-# instance lines.
-ACCOUNT_TOP_SYNTH_1.0 = $(TOP_SYNTH)/synth.v
-ACCOUNT_TOP_SYNTH_1.1 = $(CHECKS)/sos_top_eco_synth.v
-ACCOUNT_INPUTS_1.1 = $(ACCOUNT_TOP_SYNTH_1.1)
-
-$(CHECKS)/sos_top_eco_synth.v: FORCE
-	@mkdir -p $(@D)
-	@grep -q '^set eco_instances' $(ECO_PATCH)/patch.tcl || { echo "cell_account: no patch list in $(ECO_PATCH)"; exit 1; }
-	cat $(TOP_SYNTH)/synth.v > $@.new
-	sed -n '/^set eco_instances/,/^}/s/^ *{{\([^}]*\)} \(sg13g2_[a-z0-9_]*\) .*/  \2 \1 (/p' $(ECO_PATCH)/patch.tcl >> $@.new
-	@mv $@.new $@
-
-cell-account: $(ACCOUNT_INPUTS_$(RELEASE))
+cell-account:
 	@mkdir -p $(CHECKS)
 	@failed=0; \
-	$(call cell_account,sos_part,$(PART_FINAL),$(PART_SYNTH)/synth.v) > $(CHECKS)/cell_account_sos_part.log 2>&1 || failed=1; \
-	$(call cell_account,sos_top,$(TOP_FINAL),$(ACCOUNT_TOP_SYNTH_$(RELEASE))) > $(CHECKS)/cell_account_sos_top.log 2>&1 || failed=1; \
+	$(call cell_account,sos_part,$(PART_FINAL),$(PART_SYNTH)) > $(CHECKS)/cell_account_sos_part.log 2>&1 || failed=1; \
+	$(call cell_account,sos_top,$(TOP_FINAL),$(TOP_SYNTH)) > $(CHECKS)/cell_account_sos_top.log 2>&1 || failed=1; \
 	grep -h "^cell_account" $(CHECKS)/cell_account_sos_part.log $(CHECKS)/cell_account_sos_top.log; \
 	if [ $$failed -eq 0 ]; then echo "cell_account: PASS (every placed cell of both levels has a kind)"; \
 	else echo "cell_account: FAIL"; exit 1; fi
@@ -222,13 +208,13 @@ cell-account: $(ACCOUNT_INPUTS_$(RELEASE))
 POWER_CORNERS := slow typ fast
 PARASITICS_typ := typ_1p20V_25C
 LIBS_typ = $(LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(LIB_DIR)/$(SRAM)_typ_1p20V_25C.lib
-POWER_ACTIVITY_sos_part ?= $(call level_run,sos_part)/activity/activity.tcl
-POWER_ACTIVITY_sos_top ?= $(call level_run,sos_top)/activity/activity.tcl
+POWER_ACTIVITY_sos_part ?= $(SIGNOFF_OUT)/sos_part/activity/activity.tcl
+POWER_ACTIVITY_sos_top ?= $(SIGNOFF_OUT)/sos_top/activity/activity.tcl
 POWER_LIBS_sos_top = $(PART_VIEWS_DIR)/sos_part_CORNER.lib
 power_corners = POWER_LEVEL=$(1) POWER_CORNERS="$(POWER_CORNERS)" POWER_ACTIVITY=$(POWER_ACTIVITY_$(1)) \
-    POWER_NETLIST=$(call level_run,$(1))/layout/final.v POWER_SDC=constraints/$(1)_func.sdc \
+    POWER_NETLIST=$(SIGNOFF_OUT)/$(1)/layout/final.v POWER_SDC=constraints/$(1)_func.sdc \
     $(foreach corner,$(POWER_CORNERS),POWER_LIBS_$(corner)="$(LIBS_$(corner)) $(subst CORNER,$(corner),$(POWER_LIBS_$(1)))" \
-        POWER_SPEF_$(corner)=$(call level_run,$(1))/parasitics/$(PARASITICS_$(corner)).spef) \
+        POWER_SPEF_$(corner)=$(SIGNOFF_OUT)/$(1)/parasitics/$(PARASITICS_$(corner)).spef) \
     POWER_RESULT=$(CHECKS)/power/$(1).txt $(2) \
     timeout $(CHECK_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads 1 scripts/power_corners.tcl > $(CHECKS)/power/$(1).log 2>&1
 
@@ -242,14 +228,55 @@ power-corners:
 	if [ $$failed -eq 0 ]; then echo "power_corners: PASS (both levels and the block at $(POWER_CORNERS))"; \
 	else echo "power_corners: FAIL"; exit 1; fi
 
+# floorplan check of the final top
+# The routed layout also has fill and decap cells in the channels, which the
+# check would take for logic there, so it reads a copy of the DEF without
+# them and with its component count corrected.
+FINAL_FLOORPLAN = $(CHECKS)/floorplan
+final_floorplan_def = count=$$({ grep -c '^ *- [^ ]* sg13g2_\(fill\|decap\)' $(TOP_FINAL).def || true; }) && \
+    awk -v dropped=$$count ' \
+        /^COMPONENTS [0-9]+ ;/ { $$2 -= dropped; inside = 1 } \
+        /^END COMPONENTS/ { inside = 0 } \
+        !(inside && $$1 == "-" && $$3 ~ /^sg13g2_(fill|decap)/)' $(TOP_FINAL).def \
+        $(if $(2),| sed -f $(2)) > $(1)
+
+top-final-check:
+	@mkdir -p $(FINAL_FLOORPLAN)
+	@$(call final_floorplan_def,$(FINAL_FLOORPLAN)/sos_top.def,)
+	$(call check_floorplan,$(FINAL_FLOORPLAN)/sos_top.def,flow/sos_top/config.mk,$(TOP_LEFS))
+
+# a synthesized gate moved into the central channel must fail the keep-outs
+FINAL_FLOORPLAN_PLANT := tests/cases/floorplan_channel_gate.sed
+
+top-final-check-planted:
+	@mkdir -p $(FINAL_FLOORPLAN)
+	@$(call final_floorplan_def,$(FINAL_FLOORPLAN)/planted.def,$(FINAL_FLOORPLAN_PLANT))
+	@$(call final_floorplan_def,$(FINAL_FLOORPLAN)/unplanted.def,)
+	@if cmp -s $(FINAL_FLOORPLAN)/planted.def $(FINAL_FLOORPLAN)/unplanted.def; then \
+	    echo "top-final-check-planted: $(FINAL_FLOORPLAN_PLANT) changed nothing"; exit 1; \
+	fi
+	@rm -f $(FINAL_FLOORPLAN)/unplanted.def
+	@if $(call check_floorplan,$(FINAL_FLOORPLAN)/planted.def,flow/sos_top/config.mk,$(TOP_LEFS)) \
+	        > $(FINAL_FLOORPLAN)/planted.log 2>&1; then \
+	    echo "top-final-check-planted: the gate in the central channel passed"; exit 1; \
+	elif ! grep -q "^FAIL keepout: 1 problem: _[0-9]*_ (sg13g2_nand2_[0-9]*) in the central channel$$" \
+	        $(FINAL_FLOORPLAN)/planted.log; then \
+	    grep "^FAIL\|^FLOORPLAN" $(FINAL_FLOORPLAN)/planted.log | cut -c1-300; \
+	    echo "top-final-check-planted: failed for another reason"; exit 1; \
+	else \
+	    grep "^FAIL keepout" $(FINAL_FLOORPLAN)/planted.log; \
+	    echo "top-final-check-planted: PASS (the gate in the central channel is caught)"; \
+	fi
+
 # sign-off
-# Every level is built to GDS, the ECO included, the sign-off command runs
-# whole on the partition and then on the release's top, and the own checks
+# Every level is built to GDS, the sign-off command runs whole with the
+# release bars on the partition and then on the top, and the own checks
 # follow. A build that fails leaves the rest unjudged, since they would read
 # older layouts.
-SIGNOFF_BUILD_TARGETS = all part-final part-views $(TOP_BUILD_TARGETS)
-SIGNOFF_STEPS = signoff-part $(TOP_SIGNOFF_STEP) check-withdrawn part-check $(TOP_CHECK_STEPS) check-latency \
-                check-scan check-reset check-flat-timing check-clock cell-account worst-paths
+SIGNOFF_BARS := --release
+SIGNOFF_BUILD_TARGETS = all part-final part-views top-final
+SIGNOFF_STEPS = signoff-part signoff-top check-withdrawn part-check top-check top-final-check top-final-check-planted \
+                check-latency check-scan check-reset check-flat-timing check-clock cell-account worst-paths
 
 signoff-build:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_TARGETS)
@@ -267,17 +294,17 @@ signoff-top:
 	-$(SIGNOFF) run signoff/sos_top.toml $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/sos_top -j $(SIGNOFF_THREADS)
 	@$(call signoff_verdict,sos_top)
 
-# the release top's DRC with the kit's extra rules, which its release run
-# leaves out (the partition's sign-off runs them every time)
+# the top's DRC with the kit's extra rules, which its sign-off run leaves out
+# (the partition's plain sign-off runs them every time)
 DRC_FULL := $(BUILD)/drc_full
 
 drc-full-top:
 	@mkdir -p $(DRC_FULL)
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP_SIGNOFF).toml > $(DRC_FULL)/$(TOP_SIGNOFF).toml
-	@grep -q '^extra_rules = true$$' $(DRC_FULL)/$(TOP_SIGNOFF).toml || { echo "drc-full-top: no extra_rules line to turn on"; exit 1; }
-	-$(SIGNOFF) run $(DRC_FULL)/$(TOP_SIGNOFF).toml --only drc --out $(DRC_FULL)/$(TOP_SIGNOFF) -j $(SIGNOFF_THREADS)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/sos_top.toml > $(DRC_FULL)/sos_top.toml
+	@grep -q '^extra_rules = true$$' $(DRC_FULL)/sos_top.toml || { echo "drc-full-top: no extra_rules line to turn on"; exit 1; }
+	-$(SIGNOFF) run $(DRC_FULL)/sos_top.toml --only drc --out $(DRC_FULL)/sos_top -j $(SIGNOFF_THREADS)
 	@$(PYTHON_EXE) -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
-	    print(f"drc-full-top: {verdict}"); sys.exit(verdict not in ("PASS", "PARTIAL"))' $(DRC_FULL)/$(TOP_SIGNOFF)/report.json
+	    print(f"drc-full-top: {verdict}"); sys.exit(verdict not in ("PASS", "PARTIAL"))' $(DRC_FULL)/sos_top/report.json
 
 signoff:
 	@mkdir -p $(CHECKS)
@@ -293,5 +320,5 @@ signoff:
 	    failed=1; printf '%-26s %s\n' build "FAIL, nothing judged" >> $$summary; \
 	fi; \
 	echo; cat $$summary; \
-	if [ $$failed -eq 0 ]; then echo "make signoff: PASS (release $(RELEASE), sos_part and $(TOP_SIGNOFF) signed off, every own check passed)"; \
-	else echo "make signoff: FAIL (release $(RELEASE), $$failed failed)"; exit 1; fi
+	if [ $$failed -eq 0 ]; then echo "make signoff: PASS (sos_part and sos_top signed off, every own check passed)"; \
+	else echo "make signoff: FAIL ($$failed failed)"; exit 1; fi

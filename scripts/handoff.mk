@@ -1,8 +1,6 @@
 # hand-off views for chip integration
-# The block's views come from the release's final top, the ECO'd one from
-# release 1.1 on, and the partition's are release 1.0's.
 
-HANDOFF := $(BUILD)/handoff$(RELEASE_SUFFIX)
+HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_THREADS ?= 2
 HANDOFF_LIB_DIR = $(PLATFORM_DIR)/lib
@@ -32,7 +30,7 @@ handoff_session = HANDOFF_STEP=$(1) HANDOFF_NAME=$(2) HANDOFF_DB=$(3) HANDOFF_OU
 # reads them. handoff-views alone packs the databases that are there, and the
 # timing models are then held to the layout.
 handoff:
-	$(MAKE) --no-print-directory part-views $(TOP_BUILD_TARGETS)
+	$(MAKE) --no-print-directory part-views top-final
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-models
 
@@ -79,10 +77,10 @@ $(HANDOFF)/memory_map.rst: $(HANDOFF_PLAN)
 
 # parasitics as sign-off extracts them, one extraction a level with the
 # level's sign-off configuration, which the model check shares
-MODEL_CHECK = $(BUILD)/model_timing$(RELEASE_SUFFIX)
+MODEL_CHECK = $(BUILD)/model_timing
 MODEL_SIGNOFF = $(MODEL_CHECK)/signoff
 PARASITICS_typ := typ_1p20V_25C
-MODEL_TOP_SPEF = $(MODEL_SIGNOFF)/$(TOP_SIGNOFF)/parasitics/$(PARASITICS_slow).spef
+MODEL_TOP_SPEF = $(MODEL_SIGNOFF)/sos_top/parasitics/$(PARASITICS_slow).spef
 
 $(MODEL_SIGNOFF)/sos_part/parasitics/$(PARASITICS_slow).spef: $(PART_RESULTS)/6_final.odb
 $(MODEL_TOP_SPEF): $(TOP_FINAL).odb
@@ -93,7 +91,7 @@ $(MODEL_SIGNOFF)/%/parasitics/$(PARASITICS_slow).spef:
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sos_top_$(corner).spef): $(HANDOFF)/sos_top_%.spef: $(MODEL_TOP_SPEF)
 	@mkdir -p $(@D)
-	cp $(MODEL_SIGNOFF)/$(TOP_SIGNOFF)/parasitics/$(PARASITICS_$*).spef $@
+	cp $(MODEL_SIGNOFF)/sos_top/parasitics/$(PARASITICS_$*).spef $@
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sos_part_$(corner).spef): $(HANDOFF)/sos_part_%.spef: \
         $(MODEL_SIGNOFF)/sos_part/parasitics/$(PARASITICS_slow).spef
@@ -130,12 +128,12 @@ $(foreach mode,func shift,$(HANDOFF)/sos_top_$(mode).resolved.sdc): $(HANDOFF)/s
 	    $(call handoff_session,constraints,sos_top,$<) > $(HANDOFF)/sos_top_$*_constraints.log 2>&1 || \
 	    { tail -20 $(HANDOFF)/sos_top_$*_constraints.log; exit 1; }
 
-$(HANDOFF)/sos_top.lef: $(TOP_FINAL).odb scripts/handoff.tcl flow/scripts/pin_antennas.tcl signoff/$(TOP_SIGNOFF).toml
+$(HANDOFF)/sos_top.lef: $(TOP_FINAL).odb scripts/handoff.tcl flow/scripts/pin_antennas.tcl signoff/sos_top.toml
 	@mkdir -p $(@D)
 	$(call handoff_session,abstract,sos_top,$<) > $(HANDOFF)/sos_top_abstract.log 2>&1 || \
 	    { tail -20 $(HANDOFF)/sos_top_abstract.log; exit 1; }
 	@grep -h "^handoff:\|FLW-0150" $(HANDOFF)/sos_top_abstract.log
-	CHECK_LEF=$@ CHECK_LEFS=$(PLATFORM_DIR)/lef/sg13g2_tech.lef CHECK_CONFIG=signoff/$(TOP_SIGNOFF).toml \
+	CHECK_LEF=$@ CHECK_LEFS=$(PLATFORM_DIR)/lef/sg13g2_tech.lef CHECK_CONFIG=signoff/sos_top.toml \
 	    $(OPENROAD_EXE) -exit -no_init -threads 1 scripts/check_pin_antennas.tcl
 
 # the merged layout is checked against the partition's own, and the whole
@@ -166,9 +164,9 @@ MODEL_GROUPS_sos_part_func := part_id part_id* ld ld_* cmd cmd_* psum psum_*
 MODEL_GROUPS_sos_part_shift := scan scan_*
 MODEL_RUNS := $(foreach level,sos_part sos_top,$(foreach mode,func shift,$(foreach corner,$(MODEL_CORNERS),$(level).$(mode).$(corner))))
 
-model_spef_signoff = $(MODEL_SIGNOFF)/$(call level_signoff,$(1))/parasitics/$(PARASITICS_$(2)).spef
+model_spef_signoff = $(MODEL_SIGNOFF)/$(1)/parasitics/$(PARASITICS_$(2)).spef
 model_spef_handoff = $(HANDOFF)/$(1)_$(2).spef
-model_netlist_signoff = $(MODEL_SIGNOFF)/$(call level_signoff,$(1))/layout/final.v
+model_netlist_signoff = $(MODEL_SIGNOFF)/$(1)/layout/final.v
 model_netlist_handoff = $(HANDOFF)/$(1).v
 model_spef = $(call model_spef_$(MODEL_PARASITICS),$(1),$(2))
 model_netlist = $(call model_netlist_$(MODEL_PARASITICS),$(1))

@@ -3,6 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+rtl=${BENCH_RTL:-$root/rtl}
 build=${BENCH_BUILD:-$root/build/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 period_ns=8.5
@@ -10,8 +11,7 @@ period_ns=8.5
 # runs of the top's bench, then of the partition's own bench
 runs=(
   "sos_tb +test=workload"
-  "sos_tb +test=offcentre"
-  "sos_tb +test=deep"
+  "sos_tb +test=windows"
   "sos_tb +test=config"
   "sos_tb +test=zero_tie"
   "sos_tb +test=reuse"
@@ -20,6 +20,8 @@ runs=(
   "sos_tb +test=core_reset_ack"
   "sos_tb +test=reg_reset"
   "sos_tb +test=regs"
+  "sos_tb +test=mask_load"
+  "sos_tb +test=mask_cases"
   "sos_part_tb +seed=1"
   "sos_part_tb +seed=2 +test_mode=1"
 )
@@ -32,7 +34,7 @@ for bench in sos_tb sos_part_tb; do
     "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$root/tb/models/sg13g2_slgcp_1.v" \
-    "$root"/rtl/*.sv \
+    "$rtl"/*.sv \
     "$root/tb/$bench.sv" > "$build/$bench.build.log" 2>&1
   if [ ! -x "$build/$bench/$bench" ]; then
     tail -20 "$build/$bench.build.log"
@@ -69,7 +71,7 @@ for state in $states; do
       # shellcheck disable=SC2086
       $FOUR_STATE_SIM --top "$bench" --out "$build/four_state" -DFUNCTIONAL \
         "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-        "$root/tb/models/sg13g2_slgcp_1.v" "$root"/rtl/*.sv "$root/tb/$bench.sv" \
+        "$root/tb/models/sg13g2_slgcp_1.v" "$rtl"/*.sv "$root/tb/$bench.sv" \
         $run +period_ns=$period_ns > "$log" 2>&1
     fi
     seconds=$(echo "$(date +%s.%N) - $start" | bc)

@@ -1,57 +1,0 @@
-{
-  "top": "sos_top",
-  "files": [
-    "build/eco/rtl/sos_sync.sv",
-    "build/eco/rtl/sos_reset_sync.sv",
-    "build/eco/rtl/sos_clock_gate.sv",
-    "build/eco/rtl/sos_sram_512x64.sv",
-    "build/eco/rtl/sos_isqrt_pipe.sv",
-    "build/eco/rtl/sos_bank.sv",
-    "build/eco/rtl/sos_lane.sv",
-    "build/eco/rtl/sos_part.sv",
-    "build/eco/rtl/sos_regs.sv",
-    "build/eco/rtl/sos_seq.sv",
-    "build/eco/rtl/sos_txgeo.sv",
-    "build/eco/rtl/sos_row_port.sv",
-    "build/eco/rtl/sos_combine.sv",
-    "build/eco/rtl/sos_cf.sv",
-    "build/eco/rtl/sos_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {"port": "clk", "period_ns": 8.5, "target_ns": 8.5},
-    {"port": "reg_clk", "period_ns": 20.0, "target_ns": 20.0}
-  ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
-  ],
-  "bench": {
-    "top": "sos_tb",
-    "files": ["build/eco/tb/sos_tb.sv"],
-    "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=windows",
-      "+test=config",
-      "+test=zero_tie",
-      "+test=reuse",
-      "+test=backpressure +seed=7",
-      "+test=core_reset",
-      "+test=core_reset_ack",
-      "+test=reg_reset",
-      "+test=regs",
-      "+test=mask_load",
-      "+test=mask_cases"
-    ]
-  },
-  "spec": "doc/plan.rst",
-  "model": "model/sos_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "sos_part"],
-  "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/sos_top/config.mk", "sdc": ["constraints/sos_top_func.sdc"]},
-  "goal": {"figure": "bench_region_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
-}
