@@ -179,6 +179,66 @@ step::
 The 17.5 minutes were taken with the release run's sign-off on the same
 machine; the 1.1 top's mutant run sets the duration.
 
+Folded main line
+----------------
+
+Release 1.1 was folded into the main line at ee735b1, so CI lost the ECO's
+steps (the patch applied and synthesized, its netlist patch, the
+withdrawn-shape and early checks of the ECO's files and the ECO top's
+mutants) and runs the top's mutants again beside the partition's, 16 steps
+in all. It was run once at 08294a0 in a fresh clone with an empty build
+folder and an empty ``HOME``, as ``env -i`` with the path and the kit's
+variables and ``SIGNOFF_THREADS=4``, through ``.ci/run``, whose package step
+found everything installed. Other layout and sign-off runs shared the
+machine, at a load average of up to 24 on its 15 cores. Every step passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - finished after
+   * - ``check-model`` to ``signoff-early-top``
+     - 14 steps pass: ``formal`` proves its 9 tasks and refutes both planted
+       mutants (at steps 7 and 9), synthesis gives 18,516 cells in
+       ``sos_part`` and 15,114 in ``sos_top``, the placed partition is
+       equivalent to the RTL, and every planted fault is caught
+     - 198 s
+   * - ``signoff-mutants-part``
+     - mutants 29 of 30 and 19 of 20 (control), lines 100%, branches 96.4%
+     - 995 s
+   * - ``signoff-mutants-top``
+     - mutants 27 of 30 and 16 of 20 (control), lines 99.7%, branches
+       98.3%
+     - 1,150 s
+
+The top's survivors are those of release 1.1's draw, with the same numbers
+and lines, now reported in ``rtl/``::
+
+    PASS  bench        16 of 16 items passed, 401 s
+            note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      2 of 2 items passed, 1147 s
+            note: survivor 6 (all): rtl/sos_cf.sv:91: the case match for 'CHECK: begin' stuck at 0, ...
+            note: survivor 10 (all): rtl/sos_txgeo.sv:74: 'step == '0' inverted in 'if (step == '0) begin', ...
+            note: survivor 17 (all): rtl/sos_lane.sv:409: u_part0.u_lane0.last_channel stuck at 1
+            note: survivor 94 (control): rtl/sos_combine.sv:256: u_combine.write_last stuck at 0 in ...
+            note: survivor 95 (control): rtl/sos_lane.sv:121: u_part2.u_lane1.depth_take stuck at 1 ...
+            note: survivor 97 (control): rtl/sos_combine.sv:90: u_combine.part_valid is never reset
+            note: survivor 107 (control): rtl/sos_seq.sv:203: '~config_first' stuck at 1, ...
+    ci: 16 passed, 0 failed
+    real    19m11.281s
+
+The partition kept its survivors 8 and 93. The ``formal`` step proves 6, 10,
+94, 95 and 97 and the partition's two redundant, and 17 and 107 stay open
+("Surviving mutants", section "Release 1.1").
+
+The run took 19.2 minutes, within the aim of about 20 by under a minute, and
+the top's mutants set it. The other steps were done after 198 s. The
+twelve top runs took 44 s in the top's run and 41 s in the partition's,
+against about 25 s alone, so the load of the other runs cost most of the
+margin. ``make sim-planted`` and the final top's floorplan check are not in
+CI.
+
 What was not checked
 --------------------
 

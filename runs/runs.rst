@@ -471,3 +471,17 @@ is in the file named in the last column.
      - 0
      -
      - ``drc_full.rst``
+   * - ci-fold
+     - 2026-12-20
+     - 08294a0
+     - both
+     - ``make ci`` through ``.ci/run`` in a fresh clone of the folded main
+       line: 16 of 16 steps passed in 19.2 minutes, mutants 27 of 30 (top)
+       and 29 of 30 (partition)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ci.rst``
