@@ -63,16 +63,26 @@ Survivors
    * - top 17
      - ``u_part0.u_lane0.last_channel`` stuck at 1, so partition 0 gives
        eight ``psum_valid`` cycles a pixel command
-     - Open. Caught at the partition level, where the partition bench sees
-       the extra cycles. At the top, ``u_row_lo`` joins the valid bits of
-       partitions 0 and 1, which take the same commands, so only the true
-       cycle passes and its sums are complete. An assertion in
-       ``sos_row_port.sv`` cannot catch it in the command's mutant runs,
-       which simulate a flat netlist that Yosys writes after reading the RTL
-       with ``--ignore-assertions`` and ``chformal -remove``
-       (``mutants/read_slang.ys``, ``mutants/runs/17.log.cmd``), so none was
-       added. A proof would need two partitions, their eight SRAMs and the
-       score maps.
+     - Caught at the partition level, where the partition bench sees the
+       extra cycles, and proved at the top by ``lane_last_channel`` in three
+       tasks on release 1.1's RTL. The task ``lane`` shows that the mutant lane, and a second original
+       that stands for lane 1, give the original's sums in every cycle and
+       ``sum_valid`` wherever the original does. The task ``row`` holds two
+       copies of partition 0, one with the mutant lane, beside a single
+       partition 1, behind two copies of ``u_row_lo`` and the combine. The
+       lane sums of both copies are cut to the original's, as the lane task
+       allows, and partition 1's sums are free. Partition 1 gives
+       ``psum_valid`` with the original partition 0, so the join passes only
+       the true cycle, and the combine's ports agree except for the score
+       maps' write data while ``map_write`` is low and ``clamp_count`` while
+       ``clamp_valid`` is low. The maps take no write data then, and the
+       task ``regs`` shows that ``u_regs`` keeps equal ports. The mutant
+       combine's square products are cut free and tied to the original's
+       where the magnitude was equal at the loading edge. A variant that ends
+       the sums at channel 6 makes the lane task fail at step 57, and a
+       bounded run of the row task fail at step 67, both where the
+       original's ``sum_valid`` finds none in the variant. ``make formal``
+       ran the three tasks in 28, 24 and 18 s.
    * - top 19
      - the step count of ``u_cf`` not cleared in ``CHECK``
      - Proved by ``cf_step``. The count wraps to 0 after the sixteenth divide
@@ -103,10 +113,19 @@ Survivors
      - ``~config_first`` stuck at 1 in ``u_seq.channel_send``
      - Open. The sequencer sends one extra channel command for channel 0,
        with the last region's position, in the cycle before the true
-       channel-0 command, which overwrites it. No pixel is in flight then,
-       since a descriptor is taken only after the last sums have returned.
-       A proof would need the lanes' channel registers and a bound on the
-       partitions' latency, and was not written.
+       channel-0 command, which overwrites it in lane 0 of partition 0 one
+       cycle later. In that cycle no slot that reads the stale position holds
+       a channel, because the command before it was the extra one and not a
+       pixel command. The weight, however, is read at stage 18, so the proof
+       needs every lane to be empty when a descriptor is taken. That rests on
+       ``returned`` counting exactly the pixel commands that have left the
+       lanes, an invariant across the sequencer, both row ports, the control
+       of all eight lanes and the combine's first stage (37 cycles from issue
+       to ``tag_pop``), and it was not written. With it, the rest is a
+       sequencer miter whose ports differ only in that one command and a
+       partition miter whose command streams differ only there, with the
+       lane's stages compared where their slot holds a channel, as in
+       ``lane_depth_take``.
    * - part 8
      - ``u_lane0.issue_channel`` loses its reset
      - Proved by ``lane_issue_reset``. The count is read only while
@@ -177,7 +196,7 @@ does not change in 1.1, so its survivors 8 and 93 keep their 1.0 proofs.
    * - 17
      - 17
      - ``sos_lane.sv:409``
-     - open
+     - ``lane_last_channel``, three tasks
    * - 94
      - 94
      - ``sos_combine.sv:256``

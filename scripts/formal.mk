@@ -15,7 +15,8 @@ FORMAL_TASKS := cf_step:survivor \
                 combine_write_last:invariants combine_write_last:combine combine_write_last:survivor \
                 lane_depth_take:survivor \
                 lane_transmit_take:survivor \
-                lane_issue_reset:survivor
+                lane_issue_reset:survivor \
+                lane_last_channel:lane lane_last_channel:row lane_last_channel:regs
 
 define formal_run
 	@mkdir -p $(FORMAL)/sources; failed=0; \
