@@ -88,6 +88,52 @@ if {$removed == 0} {
     exit 1
 }
 
+# cut resistance
+# The platform's RC settings give each via cut a tenth of the resistance that
+# the technology LEF states, which sign-off's extraction puts back. The copy
+# takes the LEF's values, so that the flow's estimates, its extraction and
+# the partition's timing views see the vias as sign-off does.
+set platform [file join $out ihp-sg13g2]
+set channel [open [file join $platform lef sg13g2_tech.lef]]
+set cut_resistance [dict create]
+set layer ""
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+        set layer $name
+    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+(\S+)\s*;} $line -> ohms]} {
+        dict set cut_resistance $layer $ohms
+    } elseif {[regexp {^\s*END\s} $line]} {
+        set layer ""
+    }
+}
+close $channel
+set rc_file [file join $platform setRC.tcl]
+set channel [open $rc_file]
+set lines [split [read $channel] \n]
+close $channel
+set replaced 0
+set rewritten {}
+foreach line $lines {
+    if {[regexp {^set_layer_rc -via (\S+) -resistance \S+$} $line -> via]} {
+        if {![dict exists $cut_resistance $via]} {
+            puts stderr "tech_setup: the technology LEF gives no resistance for $via"
+            exit 1
+        }
+        set line "set_layer_rc -via $via -resistance [expr {[dict get $cut_resistance $via] * 1e-3}]"
+        incr replaced
+    }
+    lappend rewritten $line
+}
+if {$replaced == 0} {
+    puts stderr "tech_setup: $rc_file sets no via resistance"
+    exit 1
+}
+file delete $rc_file
+set channel [open $rc_file w]
+puts -nonewline $channel [join $rewritten \n]
+close $channel
+puts "tech_setup: $replaced via resistances taken from the technology LEF"
+
 # memory list
 set list_file [file join $out memories.txt]
 set channel [open $list_file.new w]
