@@ -184,4 +184,7 @@ foreach entry $::detached_clock_pins {
 estimate_parasitics -placement
 
 repair_timing_helper
+if {[info exists ::env(POWER_RECOVERY)]} {
+  repair_timing -recover_power $::env(POWER_RECOVERY)
+}
 detailed_placement

@@ -40,10 +40,12 @@ export PDN_TCL = $(FLOW_DIR)/scripts/part_pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/grid_check.tcl
 
 # placement
-export PLACE_DENSITY = 0.55
-# nets keep 15% below the load limit, since the slow corner's wires carry 12%
+# a denser spread than the stock one shortens the nets, which takes repair
+# buffers and wire capacitance off the lanes' logic
+export PLACE_DENSITY = 0.70
+# nets keep 12% below the load limit, since the slow corner's wires carry 12%
 # more capacitance than the flow's extraction
-export CAP_MARGIN = 15
+export CAP_MARGIN = 12
 # Timing-driven placement stays off. On, it took the scan outputs' port
 # buffers that the chain stitching needs. With those restored it gained 41 ps
 # of setup here (+0.610 against +0.569 ns), where 0.5 ns is to spare, and the
@@ -51,6 +53,9 @@ export CAP_MARGIN = 15
 # input, against +0.076 ns before.
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+# constant pins share a tie cell within 50 um, eight to a cell
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/tie_merge.tcl
+export TIE_REACH = 50
 export SCAN_CHAINS = clk 0 4
 
 # clock tree
@@ -65,6 +70,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_macros.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export SRAM_CLOCK_LEAD = 0.3
 export HOLD_SLACK_MARGIN = 0.1
+# setup to spare after the tree's repair goes to smaller cells
+export POWER_RECOVERY = 100
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

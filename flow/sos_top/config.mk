@@ -66,6 +66,9 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_global_placed.tcl
 export SCAN_CHAINS = clk 16 7 reg_clk 23 1
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/top_repeaters.tcl
+# constant pins share a tie cell within 50 um, eight to a cell
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/tie_merge.tcl
+export TIE_REACH = 50
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/top_channel.tcl
 
 # clock tree
