@@ -200,4 +200,5 @@ tool-versions:
 FORCE:
 include scripts/formal.mk
 include scripts/checks.mk
+include scripts/account.mk
 include scripts/handoff.mk
