@@ -11,7 +11,10 @@ and the descriptor rule), and R18 and R19 from a second reading of the plan
 against the requirements after the RTL freeze. Findings E1 to E4 come from the
 review of release 1.1 (the speed mask), whose change plan was read against the
 requirements, the plan and the released RTL. They are covered by runs of the
-release 1.1 testbench and by the sign-off of the 1.1 top.
+release 1.1 testbench and by the sign-off of the 1.1 top. Findings G1 to G5 come from
+the review of release 1.2's clock gates in the partition (commit 7458a25),
+which worked cases through the gated RTL, the partition's layout and the
+1.1 top against the requirements and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +231,44 @@ release 1.1 testbench and by the sign-off of the 1.1 top.
      - 1.1 bench run ``mask_cases`` (a ``SPEED_MASK`` write stepped across a
        descriptor acceptance, every region with the whole old or the whole
        new mask)
+
+   * - G1
+     - The partial sums sat behind a clock gate that is shut in reset, so a
+       simulation that starts with the partition's synchronized reset
+       already low sees no falling edge and never clears them. From random
+       start states the partition bench reported sums that were not 0 in
+       reset (14 of 64 starts in Verilator, 4 of 8 in the four-state
+       simulator). Silicon clears them on the level.
+     - minor
+     - The partial-sum registers are enable registers on the free clock
+       again, as in release 1.1 (commit 6cba86d).
+     - 64 random starts of the partition bench (none fails); ``make sim``
+   * - G2
+     - The gates raise the partition's insertion at the slow corner from
+       1.12 to 1.26 ns to 1.30 to 1.44 ns, and in release 1.1's top the flat
+       skew then reaches 0.78 ns, over the 0.7 ns limit.
+     - minor
+     - The top's tree is built anew on the partition's new timing views,
+       and the integration notes give the new insertion.
+     - own flat clock check (``make check-clock``) in the release run
+   * - G3
+     - The setup slack of the new gate enables was read with port delays
+       from the ideal edge. Measured as the flow and sign-off measure it,
+       the load gate keeps 2.09 ns and the command gate 2.89 ns, against
+       the 3.5 ns first stated.
+     - note
+     - None needed in the design. The record gives the measured figures.
+     - sign-off slack of the partition
+   * - G4
+     - The worst functional hold at the fast corner moves to an SRAM data
+       pin behind the gated write data, 0.054 ns in the first layout
+       against 0.097 ns in release 1.1.
+     - note
+     - None needed. Hold is held to 0.05 ns at sign-off.
+     - sign-off slack of the partition in the release run
+   * - G5
+     - Mutant numbers, insertion and cell counts in the records and the
+       proofs' comments name release 1.1's figures.
+     - note
+     - The release's records give the new figures.
+     - release run records
