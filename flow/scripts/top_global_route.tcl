@@ -3,11 +3,14 @@
 # score maps, which close Metal1 to Metal4 under them, so the top keeps less
 # of Metal2 and Metal3 in reserve than the partition does. Metal2 keeps 0.45
 # in the bands through the region adjustments below.
+# Metal4 and TopMetal1 hold no cell pins and keep no reserve. TopMetal1 is
+# the only vertical layer over the score maps, where a 0.1 reserve left one
+# track a gcell beside the straps.
 set_global_routing_layer_adjustment Metal2 0.2
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.1
-set_global_routing_layer_adjustment TopMetal1 0.1
+set_global_routing_layer_adjustment TopMetal1 0.0
 
 # metal2 outside the central channel
 # The channel holds only repeaters and the clock trunk, whose few pins need

@@ -171,3 +171,15 @@ foreach inst $movable {
   dict incr counts $half
 }
 utl::info FLW 90 "cells held for global placement after $round rounds: $counts"
+
+# south mouth
+# The band's logic under the channel's south end took the vertical tracks
+# that the channel's nets need to turn east and west, so the placer keeps the
+# 50 um below the mouth and 40 um to either side at most 30% full.
+set mouth_side [expr {round(40.0 * $dbu)}]
+set mouth_depth [expr {round(50.0 * $dbu)}]
+set channel_west [[dict get $parts 0] xMax]
+set channel_east [[dict get $parts 1] xMin]
+set blockage [odb::dbBlockage_create $block [expr {$channel_west - $mouth_side}] [expr {$south_top - $mouth_depth}] \
+  [expr {$channel_east + $mouth_side}] $south_top]
+$blockage setMaxDensity 30
