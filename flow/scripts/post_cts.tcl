@@ -183,7 +183,8 @@ foreach entry $::detached_clock_pins {
 }
 estimate_parasitics -placement
 
-repair_timing_helper
+# hold waits for the global routes, on whose arrivals fewer ends are padded
+repair_timing_helper -setup
 if {[info exists ::env(POWER_RECOVERY)]} {
   repair_timing -recover_power $::env(POWER_RECOVERY)
 }
