@@ -30,7 +30,7 @@ FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,tracks.tcl fastroute.tcl scan_swa
     part_macros.tcl part_pins.tcl rows.tcl part_pdn.tcl grid_check.tcl \
     top_macros.tcl top_rows.tcl top_pins.tcl top_pdn.tcl top_part_straps.tcl)
 PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl top_regions.tcl \
-    top_global_placed.tcl top_repeaters.tcl top_channel.tcl tie_merge.tcl)
+    top_global_placed.tcl top_repeaters.tcl top_channel.tcl tie_merge.tcl fanout_tree.tcl top_resize.tcl)
 CTS_SCRIPTS := $(addprefix flow/scripts/,cts_macros.tcl post_cts.tcl top_clock_trunk.tcl \
     top_clock_balance.tcl top_clock_groups.tcl top_clock_views.tcl top_post_cts.tcl)
 ROUTE_SCRIPTS := $(addprefix flow/scripts/,part_antennas.tcl top_global_route.tcl)

@@ -53,6 +53,13 @@ export CAP_MARGIN = 12
 # input, against +0.076 ns before.
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+# nets of 200 loads or more (the scan enable) get a planned tree of eight
+# loads to a buffer
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/fanout_tree.tcl
+export FANOUT_TREE_LEAST = 200
+export FANOUT_TREE_ROW = 20
+export FANOUT_TREE_LEAF = sg13g2_buf_2
+export FANOUT_TREE_UPPER = sg13g2_buf_4
 # constant pins share a tie cell within 50 um, eight to a cell
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/tie_merge.tcl
 export TIE_REACH = 50

@@ -65,7 +65,14 @@ export SLEW_MARGIN = 20
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_global_placed.tcl
 export SCAN_CHAINS = clk 16 7 reg_clk 23 1
-export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/top_repeaters.tcl
+# the channel opens to repair's repeaters, and nets of 200 loads or more (the
+# scan enables and the core reset) get a planned tree of eight loads to a
+# buffer
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/top_resize.tcl
+export FANOUT_TREE_LEAST = 200
+export FANOUT_TREE_ROW = 20
+export FANOUT_TREE_LEAF = sg13g2_buf_2
+export FANOUT_TREE_UPPER = sg13g2_buf_4
 # constant pins share a tie cell within 50 um, eight to a cell
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/tie_merge.tcl
 export TIE_REACH = 50
