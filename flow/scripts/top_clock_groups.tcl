@@ -100,7 +100,8 @@ proc band_arrivals {} {
 
 # latest arrival in each group that the trunk feeds: a band's registers, its
 # partitions with the latest insertion of their views, and its score maps,
-# which are to lead their band's mean by SRAM_CLOCK_LEAD
+# whose mean is to lead their band's mean by SRAM_CLOCK_LEAD, since the two
+# maps' arrivals can lie 0.2 ns apart
 proc group_arrivals {} {
   set block [ord::get_db_block]
   set groups [dict create]
@@ -128,7 +129,7 @@ proc group_arrivals {} {
       foreach iterm [net_sinks $net] {
         lappend times [pin_arrival [$iterm getInst] [[$iterm getMTerm] getName]]
       }
-      dict set groups clk_maps_$side [expr {[tcl::mathfunc::max {*}$times] + $::env(SRAM_CLOCK_LEAD) \
+      dict set groups clk_maps_$side [expr {[mean $times] + $::env(SRAM_CLOCK_LEAD) \
         + [dict get $spread clk_$side]}]
     }
   }
