@@ -82,15 +82,16 @@ module txgeo_miter (
   );
 
   sos_txgeo u_geo_original (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (geo_start[0]),
-    .x     (geo_x[0]),
-    .z     (geo_z[0]),
-    .x_tx  (geo_x_tx[0]),
-    .ready (geo_ready[0]),
-    .dt    (geo_dt[0]),
-    .z2    (geo_z2[0])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (1'b0),
+    .start   (geo_start[0]),
+    .x       (geo_x[0]),
+    .z       (geo_z[0]),
+    .x_tx    (geo_x_tx[0]),
+    .ready   (geo_ready[0]),
+    .dt      (geo_dt[0]),
+    .z2      (geo_z2[0])
   );
 
   sos_seq u_seq_mutant (
@@ -135,15 +136,16 @@ module txgeo_miter (
   );
 
   sos_txgeo_mutant u_geo_mutant (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (geo_start[1]),
-    .x     (geo_x[1]),
-    .z     (geo_z[1]),
-    .x_tx  (geo_x_tx[1]),
-    .ready (geo_ready[1]),
-    .dt    (geo_dt[1]),
-    .z2    (geo_z2[1])
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (1'b0),
+    .start   (geo_start[1]),
+    .x       (geo_x[1]),
+    .z       (geo_z[1]),
+    .x_tx    (geo_x_tx[1]),
+    .ready   (geo_ready[1]),
+    .dt      (geo_dt[1]),
+    .z2      (geo_z2[1])
   );
 
   // ports of the sequencer, which alone reads the transmit geometry
