@@ -14,7 +14,9 @@ requirements, the plan and the released RTL. They are covered by runs of the
 release 1.1 testbench and by the sign-off of the 1.1 top. Findings G1 to G5 come from
 the review of release 1.2's clock gates in the partition (commit 7458a25),
 which worked cases through the gated RTL, the partition's layout and the
-1.1 top against the requirements and the plan.
+1.1 top against the requirements and the plan. Findings T1 and T2 come
+from the same review of the top's clock gates (commit e53ae41), which found
+no fault in their function, their reset or their clock domains.
 
 .. list-table::
    :header-rows: 1
@@ -272,3 +274,18 @@ which worked cases through the gated RTL, the partition's layout and the
      - note
      - The release's records give the new figures.
      - release run records
+   * - T1
+     - Synthesis of the gated top falls by 1,142 cells, and the top's placed
+       count needed to fall by about 1,500, so the gates alone do not close
+       the top's cell goal.
+     - note
+     - None needed in the RTL. The placed count is judged on the layout.
+     - placed cells of the top in the release run
+   * - T2
+     - The register port's clock takes its first gates, 65 of its 73 sinks,
+       and its holding registers take the register port inputs, whose least
+       input delay is 0, on a later clock.
+     - note
+     - None needed in the RTL. The tree and hold of ``reg_clk`` are judged
+       on the layout.
+     - sign-off hold and the flat clock check in the release run
