@@ -55,7 +55,14 @@ global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 open_channel
-repair_timing_helper
+repair_timing_helper -setup
+
+# hold pads
+# Padded with the smallest buffer, a hold end took a chain of up to five
+# cells of 40 ps each, so hold repair leaves that buffer out.
+set_dont_use $::env(HOLD_DONT_USE)
+repair_timing_helper -hold
+unset_dont_use $::env(HOLD_DONT_USE)
 global_route -start_incremental
 close_channel
 detailed_placement

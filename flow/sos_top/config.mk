@@ -92,6 +92,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_post_cts.tcl
 export SRAM_CLOCK_LEAD = 0.3
 export HOLD_SLACK_MARGIN = 0.1
+# hold pads on global routes take no cell of the smallest buffer
+export HOLD_DONT_USE = sg13g2_buf_1
 # the long band nets come out slower once routed than their estimates, so the
 # repairs before routing keep 0.1 ns of setup in hand
 export SETUP_SLACK_MARGIN = 0.1
