@@ -19,7 +19,8 @@ if {[dict size $synthesized] == 0} {
 # Names in the synthesized netlist come first, since repair keeps the name of
 # a cell that it resizes. Tie and diode cells go by their master. A twin that
 # the top's final repair places beside a clock driver, to take the loads west
-# of a wide net, has the driver's name and _west.
+# of a wide net, has the driver's name and _west. The planned trees of nets
+# of many loads count with repair's fanout buffers.
 set rules {
   {^FILLER_}                  filler
   {^clk_\w+_(driver|repeater[0-9]+|stage[0-9]+)(_west)?$} clock
@@ -32,6 +33,7 @@ set rules {
   {^max_cap[0-9]+$}           design
   {^max_length[0-9]+$}        design
   {^fanout[0-9]+$}            design
+  {^fanout_tree_[0-9]+$}      design
   {^wire[0-9]+$}              design
   {^rebuffer[0-9]+$}          timing
   {^split[0-9]+$}             timing

@@ -268,6 +268,30 @@ top-final-check-planted:
 	    echo "top-final-check-planted: PASS (the gate in the central channel is caught)"; \
 	fi
 
+# the top's die area, pins and pin order against release 1.1's, so that the
+# block drops into the chip's floorplan unchanged
+PINS_REFERENCE := tests/cases/sos_top_pins_1_1.tsv
+
+.PHONY: check-pins check-pins-planted
+
+check-pins:
+	$(PYTHON_EXE) scripts/check_pins.py --def $(TOP_FINAL).def --reference $(PINS_REFERENCE)
+
+# a copy of the reference with one pin moved by 1 um must fail
+check-pins-planted:
+	@mkdir -p $(CHECKS)/planted
+	@sed '/\tcfg_ack\t/s/\t3827900,/\t3826900,/' $(PINS_REFERENCE) > $(CHECKS)/planted/pins_moved.tsv
+	@if cmp -s $(PINS_REFERENCE) $(CHECKS)/planted/pins_moved.tsv; then \
+	    echo "check-pins-planted: the pin was not moved"; exit 1; fi
+	@if $(PYTHON_EXE) scripts/check_pins.py --def $(TOP_FINAL).def --reference $(CHECKS)/planted/pins_moved.tsv \
+	        > $(CHECKS)/planted/pins.log 2>&1; then \
+	    cat $(CHECKS)/planted/pins.log; echo "check-pins-planted: the moved pin passed"; exit 1; \
+	elif ! grep -q "1 pins differ in direction, layer, shape or place, first \['cfg_ack'\]" $(CHECKS)/planted/pins.log; then \
+	    cat $(CHECKS)/planted/pins.log; echo "check-pins-planted: failed for another reason"; exit 1; \
+	else \
+	    grep "pins differ" $(CHECKS)/planted/pins.log; echo "check-pins-planted: PASS (the moved pin is caught)"; \
+	fi
+
 # sign-off
 # Every level is built to GDS, the sign-off command runs whole with the
 # release bars on the partition and then on the top, and the own checks
@@ -276,6 +300,7 @@ top-final-check-planted:
 SIGNOFF_BARS := --release
 SIGNOFF_BUILD_TARGETS = all part-final part-views top-final
 SIGNOFF_STEPS = signoff-part signoff-top check-withdrawn part-check top-check top-final-check top-final-check-planted \
+                check-pins check-pins-planted \
                 check-latency check-scan check-reset check-flat-timing check-clock cell-account worst-paths
 
 signoff-build:
