@@ -11,6 +11,53 @@ set_propagated_clock [all_clocks]
 read_corner_parasitics
 report_slack "before the ECO"
 
+# antennas at the SRAM pins
+# Sign-off counts a wire's area on the layers below from the SRAM pin up,
+# where the router's check leaves the lowest layer out, and it read an SRAM
+# address net at 227 against the limit of 200 that the router put at 189.
+# Every net whose ratio at an SRAM pin comes within ANTENNA_MARGIN percent of
+# its limit on the router's check gets a diode beside that pin.
+set report [file join $::env(REPORTS_DIR) 6_eco_antennas.rpt]
+check_antennas -verbose -report_file $report
+set source [open $report]
+set net ""
+set pin ""
+set guarded [dict create]
+foreach line [split [read $source] \n] {
+  if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} {
+    set pin ""
+  } elseif {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master]} {
+    if {![string match RM_* $master]} {
+      set pin ""
+    }
+  } elseif {$pin ne "" && [regexp {Cumulative area ratio:\s+(\S+)} $line -> ratio]} {
+    set cumulative $ratio
+  } elseif {$pin ne "" && [regexp {Required ratio:\s+(\S+)\s+\(Cumulative area\)} $line -> limit]
+        && $limit > 0 && $cumulative > (1.0 - $::env(ANTENNA_MARGIN) / 100.0) * $limit} {
+    dict set guarded $pin $net
+  }
+}
+close $source
+set fillers [take_out_fillers $block]
+set before [snapshot $block]
+global_route -start_incremental
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set count 0
+dict for {pin net} $guarded {
+  set iterm [$block findITerm $pin]
+  lassign [$iterm getAvgXY] found x y
+  incr count
+  set inst [odb::dbInst_create $block $diode sram_antenna_$count]
+  [$inst findITerm A] connect [$block findNet $net]
+  $inst setLocation $x [[[$iterm getInst] getBBox] yMin]
+  $inst setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+route_changes $block $before $fillers
+utl::info FLW 63 "$count SRAM pins within $::env(ANTENNA_MARGIN)% of an antenna limit take a diode"
+read_corner_parasitics
+
 if {[worst_slack -min] >= $hold_margin && [worst_slack -max] >= $setup_margin} {
   utl::info FLW 61 "no repair is needed"
   return

@@ -96,6 +96,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/part_eco.tcl
 export ECO_HOLD_MARGIN = 0.05
 export ECO_SETUP_MARGIN = 0
+export ANTENNA_MARGIN = 20
 
 export SKIP_REPORT_METRICS = 1
 export NUM_CORES = 6
