@@ -11,6 +11,22 @@ set_propagated_clock [all_clocks]
 read_corner_parasitics
 report_slack "before the ECO"
 
+if {[worst_slack -min] >= $hold_margin && [worst_slack -max] >= $setup_margin} {
+  utl::info FLW 61 "no repair is needed"
+} else {
+
+  set fillers [take_out_fillers $block]
+  set before [snapshot $block]
+
+  global_route -start_incremental
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_pin_swap -verbose
+  detailed_placement
+  route_changes $block $before $fillers
+
+  read_corner_parasitics
+  report_slack "after the ECO"
+}
+
 # antennas at the SRAM pins
 # Sign-off counts a wire's area on the layers below from the SRAM pin up,
 # where the router's check leaves the lowest layer out, and it read an SRAM
@@ -57,19 +73,4 @@ detailed_placement
 route_changes $block $before $fillers
 utl::info FLW 63 "$count SRAM pins within $::env(ANTENNA_MARGIN)% of an antenna limit take a diode"
 read_corner_parasitics
-
-if {[worst_slack -min] >= $hold_margin && [worst_slack -max] >= $setup_margin} {
-  utl::info FLW 61 "no repair is needed"
-  return
-}
-
-set fillers [take_out_fillers $block]
-set before [snapshot $block]
-
-global_route -start_incremental
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_pin_swap -verbose
-detailed_placement
-route_changes $block $before $fillers
-
-read_corner_parasitics
-report_slack "after the ECO"
+report_slack "after the diodes"
