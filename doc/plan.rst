@@ -578,3 +578,103 @@ insertion and skew, IR drop, the read latency of 5 cycles, the region rate,
 the die area, no withdrawn shape and full scan. The 1.1 top had its own
 sign-off configuration, with the same locked limits as the top and a
 ``[frozen]`` table whose start was release 1.0's routed top.
+
+Release 1.2
+-----------
+
+Release 1.2 implements release 1.1's function again from RTL to GDS at both
+levels, with the outline, the top's pins and pin order and the two-by-two
+partitions of release 1.1, and with fewer placed cells and less power. Its
+goals are at most 21,900 placed cells at each level, at most 31.4 mW for a
+partition and at most 148 mW for the block at the typical corner on the
+sustained workload, besides every target of releases 1.0 and 1.1.
+
+The breakdown of release 1.1's function, built anew with release 1.0's flow
+(``runs/breakdown.rst``), places 23,266 cells in the partition and 23,447 in
+the top. Synthesized logic is 17,860 and 14,580 of them. The rest are repair
+buffers (2,212 and 4,612), hold cells (611 and 1,552), ties (1,260 and 928),
+the clock tree (646 and 1,103), port buffers and diodes. The partition draws
+32.79 mW at sign-off, of which the flops take 14.29, the SRAMs 7.74, the
+combinational logic 5.12, the clock tree 4.48 and repair buffers 1.12. The
+block draws 154.68 mW, four partitions and the top's own 23.52 mW. Sign-off
+counts each flop's unconditioned clock-pin power group at full activity,
+so its flop figure is 4.48 mW a partition above the layout tool's, which
+makes a flop's clock pin the largest single item of the power account.
+
+The recovery takes each cause in turn:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 14 12 18
+
+   * - cause in the breakdown
+     - fix
+     - cells (partition, top)
+     - mW (partition)
+     - why
+   * - 606 enable registers in the partition and 714 in the top, clocked
+       every cycle through a multiplexer, and the command, load and write
+       data words loaded every cycle although every reader checks the valid
+       bit
+     - clock gates in the RTL whose enable is each group's load condition
+       (the partition's partial sums excepted, review finding G1)
+     - -300, -1,100
+     - -3.8
+     - the commands come in 12% of cycles and the loads in 3%, so a gated
+       group takes no clock-pin energy most of the time, and each gated bit
+       loses its multiplexer
+   * - each SRAM constant pin has its own tie cell, and repair shares the
+       registers' reset ties loosely
+     - one tie cell for up to eight pins within 50 um, kept from repair
+     - -740, -400
+     - 0
+     - 828 SRAM pins in the partition, 414 in the top
+   * - the scan enable and the core reset are buffered net by net by repair
+     - a planned tree of eight loads to a buffer
+     - -150, -300
+     - small
+     - 590 and 991 buffers against about 440 and 705
+   * - hold cells padded on the tree's placement estimates, and at the top
+       with chains of the smallest buffer
+     - hold repaired on global routes and extracted wires only, and at the
+       top without that buffer
+     - -200, -500
+     - small
+     - the top's gated branches and trunk taps still change after the tree,
+       and a chain of five 40 ps buffers pads what one larger cell does
+   * - the flow counts a tenth of the via resistance
+     - the technology LEF's cut resistance in the flow's copy of the platform
+     - more repair, fewer surprises
+     - 0
+     - the partition's views then carry the insertion that the flat check
+       measures
+   * - the partition keeps 0.57 ns of setup and loads 15% under its
+       capacitance limits
+     - denser placement (0.70), a 12% capacitance margin (the slow corner's
+       wires), spare setup to smaller cells
+     - -100 to -300
+     - -0.6
+     - shorter nets and smaller cells switch less capacitance
+   * - the top's global route ends over its capacity at the central
+       channel's south mouth
+     - no reserve on Metal4 and TopMetal1, a 30% placement limit under the
+       mouth
+     - 0
+     - 0
+     - ``runs/recovery.rst``
+
+Partition synthesis lost fewer cells to the gates than its enable registers
+suggest (18,516 to 18,202), since the gated words that used to load every
+cycle had no multiplexer, and the partial sums keep theirs.
+
+The write data into a partition's SRAMs hold for 0.4 ns at the fast corner,
+and 343 hold cells pad their 256 data pins. Clocking the write data
+registers later would mend that at the clock, but it moved the block's flat
+skew to 1.1 ns against the 0.7 ns limit, which is almost spent by the
+SRAMs' 0.3 ns clock lead, so the pads stay. The flops that do load in most
+cycles (the lanes' pipeline, 95% busy on the sustained workload, and the
+accumulators) keep their clock, and their clock-pin energy limits the
+partition's power at about 28 mW. Repair buffers on the top's long band and
+channel nets, fanout buffers under the cells' limit of eight loads and the
+SRAM read data's repeaters (256 a partition, set by the SRAM's 64 fF load
+limit) limit the cell counts.

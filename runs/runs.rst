@@ -485,3 +485,87 @@ is in the file named in the last column.
      -
      -
      - ``ci.rst``
+   * - breakdown-1
+     - 2026-12-20
+     - c53b2f7 with the 1.1 RTL
+     - both
+     - ``make top-final`` with release 1.0's flow; sign-off power of each level (32.79 and 23.52 mW, block 154.68 mW; layout tool 131.14 mW), cells and power by group and unit
+     - +0.57 (part, 1.1 sign-off)
+     - 0
+     -
+     - 57 (top)
+     -
+     - 382,053 (part), 499,381 (top)
+     - ``breakdown.rst``
+   * - y1, y2
+     - 2026-12-20
+     - 08294a0 with flow changes
+     - sos_part
+     - final report; via resistance of the LEF, shared ties, density 0.7; y2 with power recovery: 22,356 and 22,125 cells, 32.26 and 32.18 mW (sign-off)
+     - +0.472, +0.296 (sign-off)
+     - 0
+     - +0.082, +0.084
+     -
+     -
+     -
+     - ``recovery.rst``
+   * - rtlcg
+     - 2026-12-20
+     - 7458a25
+     - sos_part
+     - final report and sign-off power of the partition's clock gates with release 1.0's flow: 28.80 mW, synthesis 17,381 cells
+     - +0.353 (flow)
+     - 0
+     - +0.054 (flow)
+     -
+     -
+     -
+     - ``recovery.rst``
+   * - z7
+     - 2026-12-20
+     - d8bf16d with 6cba86d
+     - both
+     - final reports, flat clock check; partition sign-off power 29.03 mW; 21,436 and 23,104 cells
+     - +0.470 (part, sign-off), +0.091 (top, flow)
+     - 0
+     - +0.087 (part), +0.098 (top)
+     - 54 (top)
+     - 0
+     -
+     - ``recovery.rst``
+   * - topgr, topgr2
+     - 2026-12-20
+     - d8bf16d
+     - sos_top
+     - global route and detailed route of four and five variants at the channel's south mouth; the first round's layer and blockage change kept (338 to 64 tracks), none of the second round's
+     - +0.045 to +0.247 (flow)
+     -
+     - +0.058 to +0.112
+     - 47 to 1,139
+     - 0
+     -
+     - ``recovery.rst``
+   * - z10
+     - 2026-12-20
+     - e53ae41
+     - both
+     - final reports with the top's clock gates: top 22,302 cells, a load bus path 0.685 ns late on weak repair buffers
+     - -0.685 (top, flow)
+     - -0.902
+     - +0.085
+     - 30
+     - 0
+     -
+     - ``recovery.rst``
+   * - z14
+     - 2026-12-20
+     - 68b8987
+     - both
+     - final reports, sign-off slack of the top: hold pads without the smallest buffer, top 21,723 and partition 21,432 cells
+     - +0.230 (top, sign-off)
+     - 0
+     - +0.073 (top, sign-off)
+     - 31
+     - 0
+     - 493,466 (top)
+     - ``recovery.rst``
