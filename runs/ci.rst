@@ -246,3 +246,23 @@ Both runs used the tools and packages that are installed on this machine, so
 a missing install step in ``.ci/run`` would not show. The environment that was
 passed on is the one that the tools were seen to need here, not a copy of the
 landing's own.
+
+Release 1.2 candidate
+---------------------
+
+CI ran once more through ``.ci/run`` in a fresh clone of commit 5a00bc3, with
+an empty ``HOME`` and ``SIGNOFF_THREADS=4``, beside a release build of the
+same commit, and passed every step in 1,058 s (17.6 minutes)::
+
+    PASS  mutants      2 of 2 items passed, 1054 s    (sos_top)
+    PASS  mutants      2 of 2 items passed, 996 s     (sos_part)
+    ci: 16 passed, 0 failed
+
+The top's mutants caught 28 of 30 and 17 of 20 with its clock gates in the
+RTL, and the partition's 29 of 30 and 19 of 20. The top's survivors 8, 16,
+93 and 94 and the partition's 9 and 92 are those that ``make formal`` proves
+redundant, under the numbers of this draw; 103 (the sequencer's
+``~config_first`` stuck at 1) stays open. The twelve top runs took 48 s in the
+top's run and 54 s in the partition's under the load of the release build.
+The later commits up to the release change the partition's final report,
+the records and the documents, none of which CI reads.

@@ -569,3 +569,15 @@ is in the file named in the last column.
      - 0
      - 493,466 (top)
      - ``recovery.rst``
+   * - ci-1.2
+     - 2026-12-21
+     - 5a00bc3
+     - both
+     - ``make ci`` through ``.ci/run`` in a fresh clone: 16 of 16 steps passed in 17.6 minutes, mutants 28 of 30 (top) and 29 of 30 (partition)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ci.rst``
