@@ -290,3 +290,52 @@ clusters, not the whole top. The planted mutants of 1.1 are refuted by helper
 assertions on the copies' registers (``quotient``, and ``best_cf`` with
 ``found``), which fail before any port differs. They show that the 1.1 proofs
 can fail, but not which port would differ first.
+
+Release 1.2
+-----------
+
+The clock gates of release 1.2 moved the RTL's lines, so each level's draw
+is new. The release run of a1bbd76 and CI of 5a00bc3, whose RTL is the same,
+drew these survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - survivor
+     - mutant
+     - fate
+   * - top 8
+     - ``sos_cf.sv:91``, the case match of ``CHECK`` stuck at 0
+     - proved by ``cf_step``
+   * - top 16
+     - ``sos_lane.sv:452``, ``u_part0.u_lane0.last_channel`` stuck at 1
+     - proved by ``lane_last_channel``
+   * - top 93
+     - ``sos_combine.sv:256``, ``write_last`` left out of ``busy``
+     - proved by ``combine_write_last``
+   * - top 94
+     - ``sos_combine.sv:90``, ``part_valid`` never reset
+     - proved by ``combine_part_valid``
+   * - top 103
+     - ``sos_seq.sv:221``, ``~config_first`` stuck at 1 in ``channel_send``
+     - open, as release 1.1's 107
+   * - partition 1
+     - ``sos_part.sv:182``, ``psum_s1[14]`` stuck at 0 in its load
+     - open, not analysed. The partial-sum registers are release 1.1's
+       code, and no run of the locked bench tells this mutant apart.
+   * - partition 9
+     - ``sos_lane.sv:78``, ``issue_channel`` never reset
+     - proved by ``lane_issue_reset``
+   * - partition 14
+     - ``sos_lane.sv:454``, lane 1's ``sum_valid`` stuck at 1
+     - open. Lane 1's partial sums then load every cycle, and every reader
+       takes them only with ``psum_valid``, which lane 0 gives, so no port
+       differs; no proof was written.
+   * - partition 92
+     - ``sos_lane.sv:110``, ``stage_valid[7]`` stuck at 1 in
+       ``transmit_take``
+     - proved by ``lane_transmit_take``
+
+Each level's catch rate stays above its bar: the partition caught 27 of 30
+and 19 of 20 in the release run, the top 28 of 30 and 17 of 20 in CI.

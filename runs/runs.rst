@@ -581,3 +581,27 @@ is in the file named in the last column.
      -
      -
      - ``ci.rst``
+   * - release-1.2
+     - 2026-12-21
+     - a1bbd76
+     - both
+     - ``make signoff SIGNOFF_THREADS=8`` and ``make handoff`` in a fresh clone: sos_part SIGNOFF PASS with the release bars, sos_top FAIL on one net's capacitance and slew, own checks PASS; 52.6 min
+     - +0.470 (part), +0.153 (top), +0.154 (flat)
+     - 0
+     - +0.087 (part), +0.069 (top), +0.086 (flat)
+     - 43 (top)
+     - 0
+     - 366,875 (part), 489,814 (top)
+     - ``release_1_2.rst``
+   * - drc-extra-1.2
+     - 2026-12-21
+     - 54c34a3 (run z16)
+     - sos_part
+     - DRC with the kit's extra rules (862 rules) on the partition that the release builds byte for byte, 2,385 s
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``release_1_2.rst``
