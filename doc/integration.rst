@@ -101,7 +101,8 @@ Clock insertion
 
 The insertion below runs from the block's clock pins to every flop and SRAM
 clock pin, flat through the four partitions, on the sign-off parasitics of
-both levels of release 1.1's layout (1.1). A sink's arrival is the mean of its
+both levels of release 1.2's layout (release run of commit a1bbd76, whose
+gated partitions and top move it from release 1.1's). A sink's arrival is the mean of its
 early and late arrival under the 5% derate, with the pin driven by
 ``sg13g2_buf_4``. Clock gates are not counted as sinks.
 
@@ -117,32 +118,30 @@ early and late arrival under the 5% derate, with the pin driven by
    * - ``clk``
      - slow
      - 17,047
-     - 2.443
-     - 3.002
-     - 0.558
+     - 2.436
+     - 2.899
+     - 0.463
    * - ``clk``
      - fast
      - 17,047
-     - 1.076
-     - 1.362
-     - 0.286
+     - 1.055
+     - 1.278
+     - 0.223
    * - ``reg_clk``
      - slow
      - 75
-     - 0.705
-     - 0.719
-     - 0.014
+     - 1.133
+     - 1.152
+     - 0.019
    * - ``reg_clk``
      - fast
      - 75
-     - 0.287
-     - 0.314
-     - 0.027
+     - 0.456
+     - 0.492
+     - 0.036
 
-At the slow corner the least ``clk`` insertion is at an SRAM of ``u_part2``
-and the most at a register of the mask's working copy, which the ECO hung on
-a new leaf of ``SCALE``'s working-copy clock, and at the fast corner the least
-is at the score map ``u_num_map``. The SRAMs are clocked ahead of the flops
+The least and most arrivals of each corner are named in the flat clock
+check's log (``make check-clock``). The SRAMs are clocked ahead of the flops
 around them on purpose (design plan, section "Clock tree"). In release 1.0
 the most was 2.966 ns at a flop of the top's divider, with the flops alone
 spreading from 2.690 ns, and 1.341 ns at the fast corner.
