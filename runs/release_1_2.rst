@@ -51,6 +51,18 @@ tracks over its adjusted capacity.
 The kit's extra DRC rules, which the release bars leave out, ran once on the
 same partition layout (run z16's build): 862 rules, no marker, 2,385 s.
 
+Hand-off
+--------
+
+``make handoff`` took 195 s and passed with 22 files; no withdrawn shape is in
+any of them, and the timing models agree with the layout within +7.7 and
+-21.4 ps at each port group's worst path::
+
+    handoff: sos_part fast clock insertion 0.437 to 0.609 ns at 3049 register clock pins
+    handoff: sos_top fast clock insertion 0.462 to 1.252 ns at 4930 register clock pins
+    model_timing: PASS (40 pairs within +20 and -50 ps)
+    handoff: PASS (22 files)
+
 Before and after
 ----------------
 
