@@ -16,6 +16,17 @@ module lane_miter (
   input logic        sample_bank,
   input logic [8:0]  sample_address,
   input logic [63:0] load_data
+`ifdef CHANNEL_SEND
+  ,
+  input logic        extra,
+  input logic [15:0] pixel_x_b,
+  input logic [31:0] pixel_depth_square_b,
+  input logic [16:0] pixel_transmit_b,
+  input logic [17:0] pixel_scale_b,
+  input logic [2:0]  channel_index_b,
+  input logic [15:0] channel_position_b,
+  input logic [15:0] channel_weight_b
+`endif
 );
 
   localparam int LAST = 20;
@@ -50,6 +61,24 @@ module lane_miter (
     .sum_clamped        (clamped[0])
   );
 
+`ifdef CHANNEL_SEND
+  // both copies are the original lane, and the second one takes the command
+  // stream of the sequencer mutant: one more write of channel 0 where extra
+  // is high, and other values on the fields while their strobe is low
+  sos_lane u_mutant (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (1'b0),
+    .pixel_start        (pixel_start),
+    .pixel_x            (pixel_x_b),
+    .pixel_depth_square (pixel_depth_square_b),
+    .pixel_transmit     (pixel_transmit_b),
+    .pixel_scale        (pixel_scale_b),
+    .channel_write      (channel_write | extra),
+    .channel_index      (channel_index_b),
+    .channel_position   (channel_position_b),
+    .channel_weight     (channel_weight_b),
+`else
   sos_lane_mutant u_mutant (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -63,6 +92,7 @@ module lane_miter (
     .channel_index      (channel_index),
     .channel_position   (channel_position),
     .channel_weight     (channel_weight),
+`endif
     .base_write         (base_write),
     .base_upper         (base_upper),
     .sample_write       (sample_write),
@@ -143,11 +173,60 @@ module lane_miter (
     end
   end
 
+`ifdef CHANNEL_SEND
+  // The extra write of channel 0 comes while the lane is empty, and a true
+  // write of channel 0 follows it before the next pixel command. Until then
+  // the two copies may hold different values for channel 0.
+  logic pending = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (extra) begin
+      pending <= 1'b1;
+    end else if (channel_write && channel_index == 3'd0) begin
+      pending <= 1'b0;
+    end
+  end
+
+  always @* begin
+    if (pixel_start) begin
+      assume (pixel_x_b == pixel_x);
+      assume (pixel_depth_square_b == pixel_depth_square);
+      assume (pixel_transmit_b == pixel_transmit);
+      assume (pixel_scale_b == pixel_scale);
+    end
+    if (channel_write) begin
+      assume (channel_index_b == channel_index);
+      assume (channel_position_b == channel_position);
+      assume (channel_weight_b == channel_weight);
+    end
+    if (extra) begin
+      assume (!channel_write && channel_index_b == 3'd0);
+      assume (!pixel_start && !u_original.issue_active && u_original.stage_valid == '0);
+    end
+    if (pending) begin
+      assume (!pixel_start);
+    end
+  end
+
+  `HOLDS(!pending || (!u_original.issue_active && u_original.stage_valid == '0))
+
+  for (genvar c = 0; c < 8; c++) begin : g_channel
+    if (c == 0) begin : g_first
+      always @* if (!pending) assert (u_original.g_channel[c].position_q == u_mutant.g_channel[c].position_q);
+      always @* if (!pending) assert (u_original.g_channel[c].weight_q == u_mutant.g_channel[c].weight_q);
+    end else begin : g_other
+      `SAME(g_channel[c].u_gate.u_cell.enable)
+      `SAME(g_channel[c].position_q)
+      `SAME(g_channel[c].weight_q)
+    end
+  end
+`else
   for (genvar c = 0; c < 8; c++) begin : g_channel
     `SAME(g_channel[c].u_gate.u_cell.enable)
     `SAME(g_channel[c].position_q)
     `SAME(g_channel[c].weight_q)
   end
+`endif
 
   // delay pipeline, compared where its slot holds a channel
   `SAME_IF(stage_valid[1], offset_q)

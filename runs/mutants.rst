@@ -319,7 +319,8 @@ drew these survivors:
      - proved by ``combine_part_valid``
    * - top 103
      - ``sos_seq.sv:221``, ``~config_first`` stuck at 1 in ``channel_send``
-     - open, as release 1.1's 107
+     - proved by ``seq_channel_send`` in four tasks (below), and the
+       same mutant as release 1.1's 107
    * - partition 1
      - ``sos_part.sv:182``, ``psum_s1[14]`` stuck at 0 in its load
      - open, not analysed. The partial-sum registers are release 1.1's
@@ -339,3 +340,92 @@ drew these survivors:
 
 Each level's catch rate stays above its bar: the partition caught 27 of 30
 and 19 of 20 in the release run, the top 28 of 30 and 17 of 20 in CI.
+
+Sequencer survivor 103
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant sends one more channel command in the cycle after
+``config_first``. It names channel 0 and carries the position left over from
+the previous burst, and the true command for channel 0 follows one cycle
+later. Partition 0 loads it into the position and weight of channel 0 in
+lane 0, and the other partitions drop it on their ``part_id``. The two
+designs then hold different values there until the true command arrives, or,
+if a core reset drops that command, until the next descriptor's burst. The
+proof ``seq_channel_send`` shows that no lane reads those registers in that
+time. Its tasks pass on each other's conditions as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 16 8
+
+   * - task
+     - shows
+     - engine
+     - seconds
+   * - ``sequencer``
+     - Two sequencers, the original and the mutant, give the same ports from
+       the same free inputs, except that in the cycle after ``config_first``
+       the mutant gives a channel command for channel 0 where the original
+       gives none.
+     - ABC ``scorr``, ``pdr``
+     - 6
+   * - ``idle``
+     - The sequencer, both row ports, the four partitions and the combine,
+       wired as in the top with every input and the core reset free, have
+       every lane empty and no pixel command starting when the extra command
+       would reach the partitions (three cycles after ``config_first``).
+       From then until partition 0 takes a command for channel 0, no pixel
+       command starts in partition 0.
+     - k-induction, yices
+     - 8
+   * - ``partition``
+     - Two partitions, one fed with the original's commands and one with the
+       mutant's, have equal ports once the second one's lane outputs are
+       joined to the first one's. Their lane inputs differ only in one more
+       write of channel 0 in lane 0 of partition 0, in a cycle without a
+       pixel command, and in fields whose strobe is low.
+     - k-induction, yices
+     - 2
+   * - ``lane``
+     - Two original lanes with such inputs give the same ports in every
+       cycle, under the conditions that the ``idle`` task proves. This task
+       also covers every lane that gets no extra write, which the
+       ``partition`` task joins.
+     - k-induction, yices
+     - 13
+
+The ``idle`` task rests on a count. The pixel commands issued in the region
+(the sequencer's ``pixel`` and ``speed``) equal those returned
+(``returned``) plus those in flight, counted in the sequencer's command
+register, the row port, the partition's command register, the lane (the
+issuing pixel, each stage that holds channel 7, and ``sum_valid``),
+``psum_valid``, the row port's three valid stages and the combine's input
+stage. The eight channels of a pixel hold consecutive stages, and in
+``COMPUTE`` each command in flight sits at a fixed phase of the sequencer's
+``timer``, so pixel commands stay eight cycles apart. Every lane, partition
+and row port is shown to run in step with lane 0 of partition 0. The count is
+0 in ``IDLE`` and ``LOAD``, so every lane is then empty.
+Three further invariants tie the channel commands in the sequencer, the row
+port and the partition to the sequencer's ``channel`` count.
+
+The ``idle`` and ``partition`` tasks keep only the logic that their
+assertions read, so the data paths drop out without a cut. The
+``partition`` task cuts the first partition's lane outputs free, which the
+``lane`` task justifies. The ``lane`` task is ``lane_miter.sv`` with
+``CHANNEL_SEND`` and uses the same cut multiplying and root stages and the
+same shared SRAM read data as ``lane_depth_take``. The row port's command
+registers only delay the stream by one cycle, and the tasks take that from
+the RTL without a proof.
+
+The planted mutant ``formal/seq_channel_send_planted.mutant`` sets
+``config_busy`` to 1 in ``channel_send``, so a channel command goes out in
+every cycle but ``config_first`` and takes the place of every pixel command.
+``make formal`` runs it through the ``sequencer`` task, which fails at step 1
+on ``cmd_valid``. With the ``idle`` assumption of the lane task left out, the
+``lane`` task failed at step 3, and with a sequencer that leaves ``DRAIN``
+without waiting for ``returned``, the ``idle`` task's induction failed on the
+count. These two checks were run by hand and are not part of ``make formal``.
+
+``make formal`` on main ran its 16 tasks and three planted mutants in 210 s,
+and every task ended PASS. The new tasks and their
+planted mutant took 34 s of it.

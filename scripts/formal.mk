@@ -16,7 +16,8 @@ FORMAL_TASKS := cf_step:survivor \
                 lane_depth_take:survivor \
                 lane_transmit_take:survivor \
                 lane_issue_reset:survivor \
-                lane_last_channel:lane lane_last_channel:row lane_last_channel:regs
+                lane_last_channel:lane lane_last_channel:row lane_last_channel:regs \
+                seq_channel_send:sequencer seq_channel_send:idle seq_channel_send:partition seq_channel_send:lane
 
 define formal_run
 	@mkdir -p $(FORMAL)/sources; failed=0; \
@@ -38,9 +39,10 @@ define formal_run
 	else echo "$(2): FAIL"; exit 1; fi
 endef
 
-# planted mutants of the coherence-factor unit, with the cf_step task that
-# must refute each
-FORMAL_PLANTED := formal_cf_quotient:planted formal_cf_mask:planted_mask
+# planted mutants, each with the proof and task that must refute it
+FORMAL_PLANTED := tests/cases/formal_cf_quotient.mutant:cf_step:planted \
+                  tests/cases/formal_cf_mask.mutant:cf_step:planted_mask \
+                  formal/seq_channel_send_planted.mutant:seq_channel_send:planted
 
 .PHONY: formal formal-planted
 
@@ -50,11 +52,12 @@ formal: formal-planted
 formal-planted:
 	@mkdir -p $(FORMAL)/sources; failed=0; \
 	for item in $(FORMAL_PLANTED); do \
-	    name=$${item%%:*}; task=$${item#*:}; \
-	    $(PYTHON_EXE) formal/mutate.py tests/cases/$$name.mutant $(FORMAL)/sources/$$name.sv > /dev/null || exit 1; \
+	    spec=$${item%%:*}; rest=$${item#*:}; proof=$${rest%%:*}; task=$${rest#*:}; \
+	    name=$$(basename $$spec .mutant); \
+	    $(PYTHON_EXE) formal/mutate.py $$spec $(FORMAL)/sources/$$name.sv > /dev/null || exit 1; \
 	    log=$(FORMAL)/$$name.log; \
 	    rm -rf $(FORMAL)/$$name; \
-	    (cd formal && timeout $(FORMAL_TIMEOUT) $(SBY) -d $(FORMAL_WORK)/$$name -f cf_step.sby $$task) > $$log 2>&1; \
+	    (cd formal && timeout $(FORMAL_TIMEOUT) $(SBY) -d $(FORMAL_WORK)/$$name -f $$proof.sby $$task) > $$log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 2 ] && grep -q "DONE (FAIL, rc=2)" $$log; then \
 	        echo "formal-planted: $$name refuted, $$(grep -o "failed assertion.*" $$log | head -1)"; \
