@@ -322,17 +322,17 @@ drew these survivors:
      - proved by ``seq_channel_send`` in four tasks (below), and the
        same mutant as release 1.1's 107
    * - partition 1
-     - ``sos_part.sv:182``, ``psum_s1[14]`` stuck at 0 in its load
-     - open, not analysed. The partial-sum registers are release 1.1's
-       code, and no run of the locked bench tells this mutant apart.
+     - ``sos_part.sv:182``, ``psum_s1[14]`` stuck at 0 at the hold input of
+       its load, so the bit clears in the cycle after each load
+     - not redundant, and caught by the partition's own bench (below)
    * - partition 9
      - ``sos_lane.sv:78``, ``issue_channel`` never reset
      - proved by ``lane_issue_reset``
    * - partition 14
-     - ``sos_lane.sv:454``, lane 1's ``sum_valid`` stuck at 1
-     - open. Lane 1's partial sums then load every cycle, and every reader
-       takes them only with ``psum_valid``, which lane 0 gives, so no port
-       differs; no proof was written.
+     - ``sos_lane.sv:454``, lane 1's ``sum_valid`` stuck at 1, so
+       ``psum_s1``, ``psum_q1`` and ``psum_clamp1`` follow lane 1's running
+       sums in every cycle
+     - not redundant, and caught by the partition's own bench (below)
    * - partition 92
      - ``sos_lane.sv:110``, ``stage_valid[7]`` stuck at 1 in
        ``transmit_take``
@@ -429,3 +429,47 @@ count. These two checks were run by hand and are not part of ``make formal``.
 ``make formal`` on main ran its 16 tasks and three planted mutants in 210 s,
 and every task ended PASS. The new tasks and their
 planted mutant took 34 s of it.
+
+Partition survivors 1 and 14
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both mutants change the partition's sums between ``psum_valid`` cycles, and
+the interface requires the sums of both lanes to hold from one ``psum_valid``
+cycle to the next. They are therefore not redundant, and no proof is
+written. The partition's own bench checks the sums in every cycle and catches
+both. Each mutant was built by hand in a copy of ``rtl/`` under
+``build/formal18``, with line 182 of ``sos_part.sv`` edited. For survivor 1 a
+clear of ``psum_s1[14]`` stands ahead of the load. For survivor 14 the load
+condition is 1, because that condition is the only reader of lane 1's
+``sum_valid`` once assertions are left out, as the mutant check leaves them.
+Both copies and the original ran every run of ``tb/run_bench.sh`` with
+``BENCH_RTL`` set to the copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - RTL
+     - top's bench, 12 runs
+     - partition's bench, 2 runs
+     - first failure (``+seed=1``)
+   * - original
+     - pass
+     - pass
+     -
+   * - survivor 1
+     - pass
+     - both fail
+     - 22,741.75 ns, sums changed outside ``psum_valid``
+   * - survivor 14
+     - pass
+     - both fail
+     - 22,469.75 ns, sums changed outside ``psum_valid``
+
+The sign-off configuration runs the partition's bench as its extra bench,
+which counts in CI but not in a release run, so a release draw tests the
+partition's mutants with the top's bench alone. The top reads the sums only
+through the row ports and the combine, which use them only with
+``psum_valid``, and none of the top's twelve runs showed either mutant. Both
+will stay survivors of a release draw that picks them. Neither was proved
+redundant at the top's ports.
