@@ -17,11 +17,14 @@ foreach blockage [$block getBlockages] {
 }
 
 # score map halos
+# the maps stand on the core's south edge, and their halos stop at the die
+set die [$block getDieArea]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
     set box [$inst getBBox]
-    odb::dbBlockage_create $block [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
-      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]
+    odb::dbBlockage_create $block [expr {max([$box xMin] - $halo_x, [$die xMin])}] \
+      [expr {max([$box yMin] - $halo_y, [$die yMin])}] \
+      [expr {min([$box xMax] + $halo_x, [$die xMax])}] [expr {min([$box yMax] + $halo_y, [$die yMax])}]
   }
 }
 
