@@ -500,12 +500,76 @@ trunk of ``sg13g2_buf_16`` stages, at most 400 um apart, up the central
 channel to a hub halfway between the lower and upper partitions' clock pins,
 and from the hub equal branches run down and up to both ends of the channel.
 At each end one buffer drives the pair of partition clock pins and one the
-band's register tap; the south end also drives the score maps. The tree
-builder grows the gated clocks' trees first and the band trees below the taps
-after them, so the band trees allow for the gates, and a balancing step adds
-delay ahead of the early taps until every group's latest sink meets the
-latest of all. The partitions' pins are served earlier than the bands by the
-partitions' own insertion.
+band's register tap. The south end also drives one tap for each score map,
+so that the two maps have matched branches of one cell and a wire of about
+640 um each. The tree builder grows the gated clocks' trees first and the
+band trees below the taps after them, so the band trees allow for the gates.
+The partitions' pins are served earlier than the bands by the partitions'
+own insertion.
+
+The groups that the trunk feeds are then lined up on the clock budget below,
+each on its own aim and never on another group's arrival, so that a change
+in one group's sinks moves no other group. A group is a band's registers
+(the gated ones included), a pair of partitions, or one score map. Delay
+stages (``sg13g2_buf_4``, 0.13 to 0.15 ns each) go ahead of a group's tap
+while its mean arrival is early on its aim by half a stage or more, and the
+sizes of the tap driver and the last stage then trim the rest to within
+about 20 ps. This is done on the placement estimate after the tree is
+built, and again on the extracted wires of the routed layout before the
+last timing repair. There the tap drivers keep their size, since a new size
+would reroute the long tap nets, and a stage is added only for three
+quarters of a stage or more, since a new stage lands up to 70 um away in the
+full band and its wires add about 0.05 ns.
+
+Clock budget
+~~~~~~~~~~~~
+
+The budget is set at the slow corner, from the block's clock pin, on
+extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - item
+     - ns
+     - basis
+   * - planned mean arrival of the registers in each band and each pair of
+       partitions
+     - 2.93
+     - about 0.1 ns above the latest group's own routed arrival without
+       stages (a pair of partitions, 2.82 ns in release 1.2), so that every
+       group can reach it from below
+   * - score maps' lead on their band
+     - 0.30
+     - the SRAMs' clock lead (section "Memories and the banked memory map")
+   * - aim on the placement estimate, against the routed aim
+     - bands -0.05, partitions +0.06, score maps +0.08
+     - routing made the band trees 0.01 to 0.08 ns slower than estimated
+       and the trunk's partition and map taps 0.06 to 0.14 ns faster
+       (release 1.2 and the first builds of this budget)
+   * - a partition's register mean before the late insertion of its view
+     - 0.07
+     - the partition's registers span 1.31 to 1.42 ns, mean 1.36 ns,
+       routed (release 1.2)
+   * - a group's latest sink after its mean, at most
+     - 0.20
+     - the skew budget below
+   * - alignment of a group's mean on its aim
+     - about 0.02, at most 0.065 placed and about 0.1 routed
+     - the trim by sizes, or half a stage where no size helps
+
+The earliest sinks are SRAMs: the score maps 0.30 ns before the aim and a
+partition's SRAMs 0.32 to 0.36 ns before the mean of its registers. The
+latest are registers at most 0.20 ns after the aim. With an alignment error
+of up to 0.065 ns on either side, skew is therefore at most 0.36 + 0.20 +
+0.13 = 0.69 ns against the 0.7 ns limit, and about 0.45 ns with release
+1.2's group spreads (latest sinks 0.03 to 0.12 ns after the mean).
+Insertion is at most about 2.93 + 0.20 + 0.065 = 3.2 ns against 5.1 ns.
+The build stops where a group's latest sink trails its mean by more than
+0.20 ns, and warns where a group arrives more than 0.1 ns after its aim,
+since the budget then no longer holds for it. The fast corner is not lined
+up: its arrivals follow the slow corner's in proportion.
 
 Inside a partition the tree is built of inverters (clusters of eight, within
 the cells' fanout limit of 8), which gave 1.12 to 1.26 ns of insertion at the

@@ -37,13 +37,37 @@ proc take_out_fillers {block} {
 }
 
 # nets whose pins were added, removed, resized or moved lose their wires and
-# are routed again, then the fillers go back
-proc route_changes {block before fillers} {
+# are routed again, then the fillers go back. With pin_nets_only, a cell that
+# stands as it was but has a pin on another net touches only the nets that
+# changed, so that a stage put ahead of a clock tap leaves the tap's own
+# routed net as it is.
+proc route_changes {block before fillers {pin_nets_only 0}} {
   set after [snapshot $block]
   set touched {}
   dict for {name cell} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $cell} {
+    if {![dict exists $before $name]} {
       foreach net [lindex $cell 3] {
+        dict set touched $net 1
+      }
+      continue
+    }
+    set old [dict get $before $name]
+    if {$old eq $cell} {
+      continue
+    }
+    if {!$pin_nets_only || [lrange $old 0 2] ne [lrange $cell 0 2]} {
+      foreach net [lindex $cell 3] {
+        dict set touched $net 1
+      }
+      continue
+    }
+    foreach net [lindex $cell 3] {
+      if {$net ni [lindex $old 3]} {
+        dict set touched $net 1
+      }
+    }
+    foreach net [lindex $old 3] {
+      if {$net ni [lindex $cell 3]} {
         dict set touched $net 1
       }
     }

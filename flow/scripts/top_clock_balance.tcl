@@ -2,9 +2,8 @@
 # roughly, and the bands not at all against the partitions, whose registers
 # lie behind trees of their own. A clock gate whose registers stray from its
 # band is first moved along the band's tree. Then delay stages go ahead of the
-# early taps until the latest sink of every group that the trunk feeds arrives
-# with the latest of all, which keeps the whole within the partitions' own
-# spread of insertion.
+# early taps until the mean of every group that the trunk feeds arrives at
+# its planned insertion on the placement estimate.
 source [file join [file dirname [info script]] top_clock_groups.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -85,7 +84,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
 # placement estimate gets a repeater halfway to the middle of its loads,
 # since routed tap nets came out half as heavy again.
 set load_limit 0.3
-foreach name {clk_south clk_north clk_maps_south clk_parts_south clk_parts_north} {
+foreach name {clk_south clk_north clk_map_den_south clk_map_num_south clk_parts_south clk_parts_north} {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     continue
@@ -112,4 +111,4 @@ foreach name {clk_south clk_north clk_maps_south clk_parts_south clk_parts_north
 }
 estimate_parasitics -placement
 
-line_up {estimate_parasitics -placement}
+line_up {estimate_parasitics -placement} placed

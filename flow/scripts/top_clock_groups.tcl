@@ -98,65 +98,118 @@ proc band_arrivals {} {
   return $bands
 }
 
-# latest arrival in each group that the trunk feeds: a band's registers, its
-# partitions with the latest insertion of their views, and its score maps,
-# whose mean is to lead their band's mean by SRAM_CLOCK_LEAD, since the two
-# maps' arrivals can lie 0.2 ns apart
-proc group_arrivals {} {
+# Each group that the trunk feeds, as {earliest mean latest} in ns: a band's
+# registers, the gated ones included, a pair of partitions and each score map
+# on its own tap. A partition's sinks run from its view's early insertion,
+# its SRAMs, to the late one, its last register, and the mean of its
+# registers lies PART_CLOCK_MEAN_LEAD before the late one.
+proc group_statistics {} {
   set block [ord::get_db_block]
   set groups [dict create]
   dict for {tap times} [band_arrivals] {
-    set latest [tcl::mathfunc::max {*}$times]
-    dict set groups $tap $latest
-    dict set spread $tap [expr {$latest - [mean $times]}]
+    dict set groups $tap [list [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
   }
   foreach side {south north} {
-    foreach iterm [net_sinks [$block findNet clk_parts_$side]] {
+    set net [$block findNet clk_parts_$side]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set early_times {}
+    set middle_times {}
+    set late_times {}
+    foreach iterm [net_sinks $net] {
       set inst [$iterm getInst]
-      if {[[$inst getMaster] getType] eq "BLOCK"} {
-        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        lassign [partition_latency [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
-          [lindex $::env(CORNERS) 0] [get_property $pin slew_max_rise]] early late
-        set time [expr {[get_property $pin arrival_max_rise] + $late}]
-        if {![dict exists $groups clk_parts_$side] || $time > [dict get $groups clk_parts_$side]} {
-          dict set groups clk_parts_$side $time
-        }
+      if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
       }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      lassign [partition_latency [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+        [lindex $::env(CORNERS) 0] [get_property $pin slew_max_rise]] early late
+      set arrival [get_property $pin arrival_max_rise]
+      lappend early_times [expr {$arrival + $early}]
+      lappend middle_times [expr {$arrival + $late - $::env(PART_CLOCK_MEAN_LEAD)}]
+      lappend late_times [expr {$arrival + $late}]
     }
-    set net [$block findNet clk_maps_$side]
-    if {$net ne "NULL"} {
-      set times {}
-      foreach iterm [net_sinks $net] {
-        lappend times [pin_arrival [$iterm getInst] [[$iterm getMTerm] getName]]
-      }
-      dict set groups clk_maps_$side [expr {[mean $times] + $::env(SRAM_CLOCK_LEAD) \
-        + [dict get $spread clk_$side]}]
+    dict set groups clk_parts_$side [list [tcl::mathfunc::min {*}$early_times] [mean $middle_times] \
+      [tcl::mathfunc::max {*}$late_times]]
+  }
+  foreach net [$block getNets] {
+    if {![string match clk_map_*_south [$net getName]]} {
+      continue
     }
+    set times {}
+    foreach iterm [net_sinks $net] {
+      lappend times [pin_arrival [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+    dict set groups [$net getName] [list [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
   }
   return $groups
 }
 
-# Stages go ahead of every group that is early on the latest group as first
-# measured, one a round, until it is within half a stage of that aim. A group
-# then still early by more than a quarter stage gets the weaker tap driver
-# that brings it nearest, as long as its edge stays within 0.15 ns. The given
-# command brings the parasitics up to date after each change.
-proc line_up {refresh} {
+# planned mean arrival of a group at the given stage, placed or routed: the
+# registers' at CLOCK_TARGET and the score maps' SRAM_CLOCK_LEAD ahead of
+# it, on extracted wires. On the placement estimate each kind of group is
+# aimed off by the shift that routing gives it (CLOCK_ROUTED_SHIFT).
+proc group_kind {group} {
+  if {[string match clk_map_* $group]} {
+    return map
+  }
+  if {[string match clk_parts_* $group]} {
+    return parts
+  }
+  return band
+}
+
+proc group_aim {group stage} {
+  set aim $::env(CLOCK_TARGET)
+  if {[group_kind $group] eq "map"} {
+    set aim [expr {$aim - $::env(SRAM_CLOCK_LEAD)}]
+  }
+  if {$stage eq "placed"} {
+    set aim [expr {$aim - [dict get $::env(CLOCK_ROUTED_SHIFT) [group_kind $group]]}]
+  }
+  return $aim
+}
+
+proc group_means {} {
+  set means [dict create]
+  dict for {group figures} [group_statistics] {
+    dict set means $group [lindex $figures 1]
+  }
+  return $means
+}
+
+# Every group is lined up on a fixed aim, the planned insertion, and never on
+# another group's arrival, so that a small change in one group's sinks moves
+# no other group. Stages go ahead of a group's tap while its mean is early by
+# half a stage or more (a stage adds 0.13 to 0.15 ns). A group then off its
+# aim by more than 20 ps gets the sizes of tap driver and last stage that
+# bring it nearest, as long as their edges stay within 0.15 ns. On a routed
+# layout the tap drivers keep their size, since a new size reroutes the long
+# tap nets after their delay was measured, and a stage goes in only for
+# three quarters of a stage, since it lands up to 70 um away in the full
+# band and its wires, which are not yet measured, add about 0.05 ns. A group
+# whose latest sink trails its mean by more than CLOCK_GROUP_SPREAD stops the
+# flow, since the aim then no longer bounds it. The given command brings the
+# parasitics up to date after each change.
+proc line_up {refresh stage} {
+  set resize_taps [expr {$stage eq "placed"}]
+  set reach [expr {$stage eq "placed" ? 0.5 : 0.75}]
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set stage_master sg13g2_buf_4
   set steps [dict create]
-  set aim [tcl::mathfunc::max {*}[dict values [group_arrivals]]]
   for {set round 0} {$round < 24} {incr round} {
     set added 0
-    dict for {driver time} [group_arrivals] {
-      set step [expr {[dict exists $steps $driver] ? [dict get $steps $driver] : 0.1}]
-      if {$aim - $time < $step / 2.0} {
+    dict for {driver time} [group_means] {
+      set step [expr {[dict exists $steps $driver] ? [dict get $steps $driver] : 0.13}]
+      set aim [group_aim $driver $stage]
+      if {$aim - $time < $reach * $step} {
         continue
       }
       set inst [driver_of [$block findNet $driver]]
       set before [pin_arrival $inst X]
       lassign [$inst getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
       insert_buffer -buffer_cell $stage_master -load_pins [get_pins [$inst getName]/A] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name ${driver}_stage -net_name ${driver}_staged
@@ -171,36 +224,75 @@ proc line_up {refresh} {
     }
   }
 
-  set weaker {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+  set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
   set slew_limit 0.15
-  set groups [group_arrivals]
-  set aim [tcl::mathfunc::max {*}[dict values $groups]]
-  dict for {driver time} $groups {
-    set step [expr {[dict exists $steps $driver] ? [dict get $steps $driver] : 0.1}]
-    if {$aim - $time < 0.25 * $step} {
+  set tolerance 0.02
+  dict for {driver time} [group_means] {
+    set aim [group_aim $driver $stage]
+    if {abs($aim - $time) <= $tolerance} {
       continue
     }
-    set inst [driver_of [$block findNet $driver]]
-    set best [[$inst getMaster] getName]
+    set tap [driver_of [$block findNet $driver]]
+    set cells [expr {$resize_taps ? [list $tap] : {}}]
+    set feed [driver_of [[$tap findITerm A] getNet]]
+    if {$feed ne "" && [string match ${driver}_stage* [$feed getName]]} {
+      lappend cells $feed
+    }
+    if {[llength $cells] == 0} {
+      continue
+    }
+    set best [lmap cell $cells {[$cell getMaster] getName}]
     set best_gap [expr {abs($aim - $time)}]
-    foreach master $weaker {
-      replace_cell [$inst getName] $master
+    set choices {{}}
+    foreach cell $cells {
+      set longer {}
+      foreach choice $choices {
+        foreach master $sizes {
+          lappend longer [concat $choice $master]
+        }
+      }
+      set choices $longer
+    }
+    foreach choice $choices {
+      foreach cell $cells master $choice {
+        replace_cell [$cell getName] $master
+      }
       eval $refresh
-      set gap [expr {abs($aim - [dict get [group_arrivals] $driver])}]
-      set slew [get_property [get_pins [$inst getName]/X] slew_max_rise]
-      if {$gap < $best_gap && $slew <= $slew_limit} {
-        set best $master
+      set gap [expr {abs($aim - [dict get [group_means] $driver])}]
+      set slew 0.0
+      foreach cell $cells {
+        set slew [expr {max($slew, [get_property [get_pins [$cell getName]/X] slew_max_rise])}]
+      }
+      if {$gap < $best_gap - 0.001 && $slew <= $slew_limit} {
+        set best $choice
         set best_gap $gap
       }
     }
-    replace_cell [$inst getName] $best
+    foreach cell $cells master $best {
+      replace_cell [$cell getName] $master
+    }
     eval $refresh
-    utl::info FLW 133 [format "%s driven by %s, %.3f ns from the aim" $driver $best $best_gap]
+    utl::info FLW 133 [format "%s: %s, %.3f ns from its aim" $driver [join $best " after "] $best_gap]
   }
 
-  set report {}
-  dict for {driver time} [group_arrivals] {
-    lappend report [format "%s %.3f" $driver $time]
+  set spread_limit $::env(CLOCK_GROUP_SPREAD)
+  set spread_misses 0
+  dict for {driver figures} [group_statistics] {
+    lassign $figures earliest time latest
+    set offset [expr {$time - [group_aim $driver $stage]}]
+    utl::info FLW 131 [format "%s: mean %.3f ns, %+.3f ns off its aim, sinks %.3f to %.3f ns" \
+      $driver $time $offset $earliest $latest]
+    if {$offset > 0.1} {
+      utl::warn FLW 135 [format "%s arrives %.3f ns after its aim of %.3f ns" \
+        $driver $offset [group_aim $driver $stage]]
+    }
+    if {$latest - $time > $spread_limit} {
+      utl::warn FLW 136 [format "%s: latest sink %.3f ns after the mean, more than %.3f ns" \
+        $driver [expr {$latest - $time}] $spread_limit]
+      incr spread_misses
+    }
   }
-  utl::info FLW 131 "after $round round(s), latest arrival in ns: [join $report {, }]"
+  if {$spread_misses > 0} {
+    utl::error FLW 137 "$spread_misses clock group(s) spread wider than CLOCK_GROUP_SPREAD"
+  }
 }

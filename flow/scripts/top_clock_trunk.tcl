@@ -2,7 +2,8 @@
 # the partition array. Equal chains run from the hub down and up to the ends
 # of the channel, where one buffer drives each pair of partition clock pins
 # and others start the taps of the band beside them: its registers and clock
-# gates and, in the south band, the score maps. The tree builder then grows
+# gates and, in the south band, one tap for each score map, so that the two
+# maps' branches match and each can be lined up alone. The tree builder then grows
 # the gated clocks' trees and the band trees below the taps, and
 # top_clock_balance.tcl lines the taps up with the partitions once the trees
 # stand.
@@ -180,8 +181,13 @@ foreach iterm $partition_pins {
   lassign [$iterm getAvgXY] ok x y
   dict lappend sinks [expr {$y < $hub_y ? "south" : "north"}],parts $iterm
 }
+set map_kinds {}
 foreach iterm $map_pins {
-  dict lappend sinks south,maps $iterm
+  if {![regexp {^u_([a-z]+)_map} [[$iterm getInst] getName] -> kind]} {
+    utl::error FLW 115 "score map [[$iterm getInst] getName] has no kind in its name"
+  }
+  dict lappend sinks south,map_$kind $iterm
+  lappend map_kinds map_$kind
 }
 foreach iterm $register_pins {
   set inst [$iterm getInst]
@@ -192,11 +198,11 @@ foreach iterm $register_pins {
 set taps {}
 foreach side {south north} {
   lassign [dict get $end $side] feed y direction
-  foreach kind {parts registers maps} {
+  foreach kind [concat parts registers [lsort $map_kinds]] {
     if {![dict exists $sinks $side,$kind]} {
       continue
     }
-    set name [dict get {parts clk_parts_ registers clk_ maps clk_maps_} $kind]$side
+    set name [expr {$kind eq "registers" ? "clk_$side" : "clk_${kind}_$side"}]
     set tap [add_stage $name $channel_x $y $direction $feed]
     foreach iterm [dict get $sinks $side,$kind] {
       $iterm connect $tap

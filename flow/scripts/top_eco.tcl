@@ -81,10 +81,10 @@ proc eco_round {line_up_clock} {
   # clock groups on extracted wires
   # The band trees come out slower and the trunk faster once routed than
   # their placement estimates, so the groups that the trunk feeds are lined
-  # up again here, on the extracted wires of the nets that stand.
+  # up again here on the extracted wires, at the routed aim.
   if {$line_up_clock} {
     split_wide_clock_nets
-    line_up {}
+    line_up {} routed
   }
 
   open_channel
@@ -93,7 +93,7 @@ proc eco_round {line_up_clock} {
     -skip_pin_swap -verbose
   close_channel
   detailed_placement
-  route_changes $block $before $fillers
+  route_changes $block $before $fillers 1
   read_stage_parasitics routed
 }
 

@@ -90,7 +90,18 @@ export CTS_CAP_DERATE = 0.85
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_post_cts.tcl
+# Every group that the trunk feeds is lined up on the planned mean insertion
+# at the slow corner on extracted wires, and first on the placement estimate,
+# off by the shift that routing gives each kind of group: the band trees come
+# out slower once routed, the partitions' and score maps' taps faster. The
+# score maps lead their band by SRAM_CLOCK_LEAD. A partition's registers
+# average 0.07 ns before the latest insertion of its view, and no group's
+# latest sink may trail its mean by more than CLOCK_GROUP_SPREAD.
+export CLOCK_TARGET = 2.93
+export CLOCK_ROUTED_SHIFT = band 0.05 parts -0.06 map -0.08
 export SRAM_CLOCK_LEAD = 0.3
+export PART_CLOCK_MEAN_LEAD = 0.07
+export CLOCK_GROUP_SPREAD = 0.2
 export HOLD_SLACK_MARGIN = 0.1
 # hold pads on global routes take no cell of the smallest buffer
 export HOLD_DONT_USE = sg13g2_buf_1
