@@ -324,7 +324,8 @@ drew these survivors:
    * - partition 1
      - ``sos_part.sv:182``, ``psum_s1[14]`` stuck at 0 at the hold input of
        its load, so the bit clears in the cycle after each load
-     - not redundant, and caught by the partition's own bench (below)
+     - caught by the partition's own bench, and proved redundant at the
+       block's ports by ``part_sum_hold`` in two tasks (below)
    * - partition 9
      - ``sos_lane.sv:78``, ``issue_channel`` never reset
      - proved by ``lane_issue_reset``
@@ -435,9 +436,9 @@ Partition survivors 1 and 14
 
 Both mutants change the partition's sums between ``psum_valid`` cycles, and
 the interface requires the sums of both lanes to hold from one ``psum_valid``
-cycle to the next. They are therefore not redundant, and no proof is
-written. The partition's own bench checks the sums in every cycle and catches
-both. Each mutant was built by hand in a copy of ``rtl/`` under
+cycle to the next. They are therefore not redundant at the partition's
+ports, and the partition's own bench, which checks the sums in every cycle,
+catches both. Each mutant was built by hand in a copy of ``rtl/`` under
 ``build/formal18``, with line 182 of ``sos_part.sv`` edited. For survivor 1 a
 clear of ``psum_s1[14]`` stands ahead of the load. For survivor 14 the load
 condition is 1, because that condition is the only reader of lane 1's
@@ -471,5 +472,65 @@ which counts in CI but not in a release run, so a release draw tests the
 partition's mutants with the top's bench alone. The top reads the sums only
 through the row ports and the combine, which use them only with
 ``psum_valid``, and none of the top's twelve runs showed either mutant. Both
-will stay survivors of a release draw that picks them. Neither was proved
-redundant at the top's ports.
+will stay survivors of a release draw that picks them, because the command
+does not read the proofs.
+
+Survivor 1 is redundant at the block's ports, which the proof
+``part_sum_hold`` shows in two tasks. Survivor 14 is not proved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 16 8
+
+   * - task
+     - shows
+     - engine
+     - seconds
+   * - ``partition``
+     - An original partition and the mutant, from the same inputs, give the
+       same ``psum_valid`` and ``scan_out`` in every cycle, and the same six
+       sums in every cycle in which ``psum_valid`` is high.
+     - ABC ``scorr``, ``pdr``
+     - 3
+   * - ``row``
+     - Two copies of both row ports and the combine give the same ports when
+       each partition's sums agree between the copies wherever that
+       partition's ``psum_valid`` is high, and are free elsewhere. The score
+       maps' write data may differ only while ``map_write`` is low, and
+       ``clamp_count`` only while ``clamp_valid`` is low.
+     - k-induction, yices
+     - 24
+
+The ``row`` task takes the sums of all four partitions in the form that the
+``partition`` task proves, so it holds with the mutant in partition 0 alone,
+where the bench places the partition's design (``dut.u_part0``), as well as
+in all four. In the top the partitions drive only the row ports and
+``scan_out``. Of the combine's ports that may differ, the score maps take
+write data only with ``map_write``, and the register port takes
+``clamp_count`` only with ``clamp_valid``, which the task ``regs`` of
+``lane_last_channel`` proves. The sequencer reads only ``tag_pop`` and
+``busy``, which agree in every cycle, so both versions of the top give their
+partitions the same loads and commands, and the ``partition`` task applies in
+every cycle.
+
+The ``partition`` task cuts the original's lane sums free and gives the
+mutant's lanes the same sums and ``sum_valid``. Both copies' lanes are the
+original and take their inputs from the partitions' input registers, which
+the task compares. The lane control is kept, because the load of
+``psum_s1`` in the cycle before ``psum_valid`` needs lane 1's ``sum_valid``
+to rise with lane 0's. The ``row`` task takes the core reset as a free input
+instead of from the synchronizer, and cuts the second combine's square
+products free, tied to the first one's where the magnitude was equal at the
+loading edge, as in ``lane_last_channel``. Helper assertions compare the row
+and combine registers in the cycles where their stage holds sums.
+
+The planted mutant ``formal/part_sum_hold_planted.mutant`` clears
+``psum_s1[14]`` in the loaded sum itself, so the top takes a wrong sum with
+``psum_valid``. ``make formal`` runs it through the ``partition`` task, which
+fails at step 65, the first ``psum_valid`` cycle from a start of zeros (two
+steps to a clock cycle). By hand, the ``row`` task with the same change in
+partition 0's sums while ``psum_valid`` is high, without its helper
+assertions and as a bounded run, failed at step 17 on ``num_write`` while
+``map_write`` was high, so the change reaches the score maps. A stricter
+``partition`` task that compares ``psum_s1`` in every cycle fails for the
+survivor at step 67, so the proof rests on ``psum_valid``.

@@ -17,7 +17,8 @@ FORMAL_TASKS := cf_step:survivor \
                 lane_transmit_take:survivor \
                 lane_issue_reset:survivor \
                 lane_last_channel:lane lane_last_channel:row lane_last_channel:regs \
-                seq_channel_send:sequencer seq_channel_send:idle seq_channel_send:partition seq_channel_send:lane
+                seq_channel_send:sequencer seq_channel_send:idle seq_channel_send:partition seq_channel_send:lane \
+                part_sum_hold:partition part_sum_hold:row
 
 define formal_run
 	@mkdir -p $(FORMAL)/sources; failed=0; \
@@ -42,7 +43,8 @@ endef
 # planted mutants, each with the proof and task that must refute it
 FORMAL_PLANTED := tests/cases/formal_cf_quotient.mutant:cf_step:planted \
                   tests/cases/formal_cf_mask.mutant:cf_step:planted_mask \
-                  formal/seq_channel_send_planted.mutant:seq_channel_send:planted
+                  formal/seq_channel_send_planted.mutant:seq_channel_send:planted \
+                  formal/part_sum_hold_planted.mutant:part_sum_hold:planted
 
 .PHONY: formal formal-planted
 
