@@ -99,3 +99,11 @@ module psum_part_miter (
   `SAME_INPUT(cmd_data_q)
 
 endmodule
+
+`ifdef SUM_VALID
+// the mutant lane in lane 1 of the second copy only
+config psum_sum_valid_config;
+  design psum_part_miter;
+  instance psum_part_miter.u_mutant.u_lane1 use sos_lane_mutant;
+endconfig
+`endif

@@ -333,7 +333,9 @@ drew these survivors:
      - ``sos_lane.sv:454``, lane 1's ``sum_valid`` stuck at 1, so
        ``psum_s1``, ``psum_q1`` and ``psum_clamp1`` follow lane 1's running
        sums in every cycle
-     - not redundant, and caught by the partition's own bench (below)
+     - caught by the partition's own bench, and proved redundant at the
+       block's ports by ``lane_sum_valid`` in two tasks and the ``row`` task
+       of ``part_sum_hold`` (below)
    * - partition 92
      - ``sos_lane.sv:110``, ``stage_valid[7]`` stuck at 1 in
        ``transmit_take``
@@ -475,8 +477,9 @@ through the row ports and the combine, which use them only with
 will stay survivors of a release draw that picks them, because the command
 does not read the proofs.
 
-Survivor 1 is redundant at the block's ports, which the proof
-``part_sum_hold`` shows in two tasks. Survivor 14 is not proved.
+Both are redundant at the block's ports, which the proofs ``part_sum_hold``
+(survivor 1) and ``lane_sum_valid`` (survivor 14) show. The ``row`` task of
+``part_sum_hold`` serves both.
 
 .. list-table::
    :header-rows: 1
@@ -486,22 +489,32 @@ Survivor 1 is redundant at the block's ports, which the proof
      - shows
      - engine
      - seconds
-   * - ``partition``
+   * - ``part_sum_hold`` ``partition``
      - An original partition and the mutant, from the same inputs, give the
        same ``psum_valid`` and ``scan_out`` in every cycle, and the same six
        sums in every cycle in which ``psum_valid`` is high.
      - ABC ``scorr``, ``pdr``
      - 3
-   * - ``row``
+   * - ``lane_sum_valid`` ``lane``
+     - The mutant lane gives the original's three sums in every cycle from
+       the same inputs.
+     - ABC ``scorr``, ``pdr``
+     - 20
+   * - ``lane_sum_valid`` ``partition``
+     - As the ``partition`` task of ``part_sum_hold``, with the mutant lane
+       as lane 1 of the second partition.
+     - ABC ``scorr``, ``pdr``
+     - 4
+   * - ``part_sum_hold`` ``row``
      - Two copies of both row ports and the combine give the same ports when
        each partition's sums agree between the copies wherever that
        partition's ``psum_valid`` is high, and are free elsewhere. The score
        maps' write data may differ only while ``map_write`` is low, and
        ``clamp_count`` only while ``clamp_valid`` is low.
      - k-induction, yices
-     - 24
+     - 26
 
-The ``row`` task takes the sums of all four partitions in the form that the
+The ``row`` task takes the sums of all four partitions in the form that each
 ``partition`` task proves, so it holds with the mutant in partition 0 alone,
 where the bench places the partition's design (``dut.u_part0``), as well as
 in all four. In the top the partitions drive only the row ports and
@@ -510,19 +523,23 @@ write data only with ``map_write``, and the register port takes
 ``clamp_count`` only with ``clamp_valid``, which the task ``regs`` of
 ``lane_last_channel`` proves. The sequencer reads only ``tag_pop`` and
 ``busy``, which agree in every cycle, so both versions of the top give their
-partitions the same loads and commands, and the ``partition`` task applies in
+partitions the same loads and commands, and the ``partition`` tasks apply in
 every cycle.
 
-The ``partition`` task cuts the original's lane sums free and gives the
-mutant's lanes the same sums and ``sum_valid``. Both copies' lanes are the
-original and take their inputs from the partitions' input registers, which
-the task compares. The lane control is kept, because the load of
-``psum_s1`` in the cycle before ``psum_valid`` needs lane 1's ``sum_valid``
-to rise with lane 0's. The ``row`` task takes the core reset as a free input
-instead of from the synchronizer, and cuts the second combine's square
-products free, tied to the first one's where the magnitude was equal at the
-loading edge, as in ``lane_last_channel``. Helper assertions compare the row
-and combine registers in the cycles where their stage holds sums.
+Each ``partition`` task cuts the original's lane sums free and gives the
+mutant's lanes the same sums. Both copies take their lane inputs from the
+partitions' input registers, which the tasks compare. For survivor 1 the
+lanes of both copies are the original, so the mutant's lanes also get the
+original's ``sum_valid``. For survivor 14 the mutant's lane 1 keeps its own
+``sum_valid``, and the ``lane`` task shows that its sums are the original's,
+with the read data of its macros joined to the original's as in the other
+lane tasks. The lane control is kept, because the load of ``psum_s1`` in the
+cycle before ``psum_valid`` needs lane 1's ``sum_valid`` to rise with lane
+0's. The ``row`` task takes the core reset as a free input instead of from
+the synchronizer, and cuts the second combine's square products free, tied
+to the first one's where the magnitude was equal at the loading edge, as in
+``lane_last_channel``. Helper assertions compare the row and combine
+registers in the cycles where their stage holds sums.
 
 The planted mutant ``formal/part_sum_hold_planted.mutant`` clears
 ``psum_s1[14]`` in the loaded sum itself, so the top takes a wrong sum with
@@ -534,3 +551,21 @@ assertions and as a bounded run, failed at step 17 on ``num_write`` while
 ``map_write`` was high, so the change reaches the score maps. A stricter
 ``partition`` task that compares ``psum_s1`` in every cycle fails for the
 survivor at step 67, so the proof rests on ``psum_valid``.
+
+Line 454 of ``sos_lane.sv`` is the ``always_ff`` of ``sum_valid``, where the
+command reports the register. ``formal/lane_sum_valid.mutant`` therefore
+renames the register and drives the lane's ``sum_valid`` with 1, which the
+partition reads in reset as well. Read instead as a reset value of 1, the
+mutant also passes the ``partition`` task (by hand). The planted mutant
+``formal/lane_sum_valid_planted.mutant`` holds lane 1's ``sum_valid`` at 0,
+so its sums never load, and ``make formal`` runs it through the
+``partition`` task, which fails at step 65. The stricter task fails for
+survivor 14 at step 5, and the ``lane`` task fails at step 21 (by hand) for a
+lane that adds into its sums in every cycle.
+
+``make formal`` on main ran its 20 tasks and five planted mutants in 298 s,
+and every task ended PASS. The six new runs took 63 s of it. The tasks are
+joined by the argument above and not checked as one model of the top. Like
+the other proofs they start from zeros and hold the partitions in functional
+mode (``scan_en`` and ``test_mode`` at 0). The row ports and the combine have
+no scan inputs.
