@@ -16,7 +16,12 @@ the review of release 1.2's clock gates in the partition (commit 7458a25),
 which worked cases through the gated RTL, the partition's layout and the
 1.1 top against the requirements and the plan. Findings T1 and T2 come
 from the same review of the top's clock gates (commit e53ae41), which found
-no fault in their function, their reset or their clock domains.
+no fault in their function, their reset or their clock domains. Findings C1
+to C6 come from the review of release 1.2.1's clock line-up on fixed aims
+(commit dd66cb6), which measured a build of it and worked partition views
+shifted by 20 and 100 ps, the fast corner, the routed pass and the budget
+through it. It found that a shift of one partition's view moves only that
+partition's group, and that the two score maps arrive within 0.03 ns.
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +294,70 @@ no fault in their function, their reset or their clock domains.
      - None needed in the RTL. The tree and hold of ``reg_clk`` are judged
        on the layout.
      - sign-off hold and the flat clock check in the release run
+   * - C1
+     - Once routed, the south band's tap net carries 0.326 pF, and the
+       routed pass gives its repeater a twin. The line-up found a band's
+       registers only below a net named after the tap, so 1,081 of the
+       band's 4,081 registers hung from the twin belonged to no group, and
+       a stage put ahead of the repeater would have delayed the other 3,000
+       alone (0.125 ns apart in a trial on a copy of the layout).
+     - serious
+     - A tap is known by its net or by its first driver, so the twin's
+       registers count with the band, and stages go ahead of the tap's
+       first driver, which both branches share.
+     - top build k7: the south band counts all 4,081 registers after the
+       twin is made (``runs/top_clock.rst``)
+   * - C2
+     - Both line-ups measured before the repairs, legalization and
+       rerouting that follow them, and nothing checked the groups after the
+       last change. The rerouted trunk came out 0.055 ns slower, three
+       groups ended 0.11 to 0.14 ns off their aims, and the score maps led
+       the band aim by 0.16 and 0.19 ns instead of 0.30.
+     - serious
+     - The groups are held to the budget after the placement pass and
+       after the last routed round, and the build stops on a miss. Each
+       routed round lines the groups up again. The check counts each
+       group's offset after the offset that all groups share, since a
+       shift of the whole trunk moves no sink against another.
+     - top builds k7 and k7z: every group within 0.06 ns of the shared
+       offset (``runs/top_clock.rst``)
+   * - C3
+     - The budget's skew sum used half a stage of alignment where the
+       routed pass allows more (0.76 ns at 0.1 ns of alignment), the basis
+       of the planned insertion named a placed arrival, the routing shifts
+       did not match the measured ones (bands +0.086 against +0.05), and
+       the south band, at 2.94 ns routed without a stage, had no room
+       under the 2.93 ns aim.
+     - minor
+     - The aim is 3.00 ns, the shifts are refitted for each band and kind
+       of group, and the budget bounds each group's alignment (0.06 ns),
+       latest sink (0.20 ns) and earliest sink (0.38 ns). With the
+       partitions 0.12 ns after the bands, which spares hold cells on the
+       returning sums, skew sums to at most 0.62 ns. The plan's figures and references are corrected.
+     - ``doc/plan.rst``, section "Clock budget"; top builds k7 and k7z
+   * - C4
+     - A pair of partitions cannot miss the spread stop, since its mean is
+       set from its latest sink, and no group's earliest sink was checked.
+       A view whose late insertion rises by 0.1 ns takes skew to about
+       0.59 ns without a stop.
+     - minor
+     - Every group's earliest sink is held within 0.38 ns of its mean,
+       which bounds a partition's SRAM lead. The flat clock check holds the
+       skew limit itself.
+     - top builds k7 and k7z
+   * - C5
+     - The view's insertion inside a partition carries no derate, but is
+       added to a pin arrival under the 5% late derate, so the flow placed
+       the partitions about 0.06 ns earlier against the bands than flat
+       timing does.
+     - minor
+     - The line-up and the flow's clock report take the view's insertion
+       under the constraints' late derate (``PART_VIEW_DERATE``).
+     - top builds k7 and k7z; flat clock check in the release run
+   * - C6
+     - The clock table of the integration notes gives release 1.2's
+       insertion, which this change moves.
+     - note
+     - The table gives the release run's figures.
+     - ``doc/integration.rst``
+

@@ -500,32 +500,37 @@ trunk of ``sg13g2_buf_16`` stages, at most 400 um apart, up the central
 channel to a hub halfway between the lower and upper partitions' clock pins,
 and from the hub equal branches run down and up to both ends of the channel.
 At each end one buffer drives the pair of partition clock pins and one the
-band's register tap. The south end also drives one tap for each score map,
-so that the two maps have matched branches of one cell and a wire of about
-640 um each. The tree builder grows the gated clocks' trees first and the
-band trees below the taps after them, so the band trees allow for the gates.
-The partitions' pins are served earlier than the bands by the partitions'
-own insertion.
+band's register tap. Each score map has a tap of its own, fed from the south
+end and standing halfway to the map's clock pin just above the map, so that
+the two maps have matched branches of 760 to 900 um and their delay stages
+stay out of the channel's mouth. The tree builder grows the gated clocks'
+trees first and the band trees below the taps after them, so the band trees
+allow for the gates. The partitions' pins are served earlier than the bands
+by the partitions' own insertion.
 
 The groups that the trunk feeds are then lined up on the clock budget below,
 each on its own aim and never on another group's arrival, so that a change
 in one group's sinks moves no other group. A group is a band's registers
-(the gated ones included), a pair of partitions, or one score map. Delay
-stages (``sg13g2_buf_4``, 0.13 to 0.15 ns each) go ahead of a group's tap
-while its mean arrival is early on its aim by half a stage or more, and the
-sizes of the tap driver and the last stage then trim the rest to within
-about 20 ps. This is done on the placement estimate after the tree is
-built, and again on the extracted wires of the routed layout before the
-last timing repair. There the tap drivers keep their size, since a new size
-would reroute the long tap nets, and a stage is added only for three
-quarters of a stage or more, since a new stage lands up to 70 um away in the
-full band and its wires add about 0.05 ns.
+(the gated ones, and those below a repeater's twin on the tap net,
+included), a pair of partitions, or one score map. Delay stages
+(``sg13g2_buf_4``, 0.13 to 0.15 ns each) go ahead of a group's first tap
+driver while its mean arrival is early on its aim by half a stage or more,
+and the sizes of the tap driver and the last stage then trim the rest to
+within about 20 ps. This is done on the placement estimate after the tree
+is built, and again on the extracted wires of the routed layout before the
+last timing repair, in each round of that repair. There no cell is
+resized, since a new size moves the cell or reroutes a long tap net after
+its delay was measured, and a stage is added only for three quarters of a
+stage or more, since a new stage lands up to 70 um away in the full band
+and its wires add about 0.05 ns. After the placement pass and after the last routed round every
+group is held to the budget, and the build stops on a miss.
 
 Clock budget
 ~~~~~~~~~~~~
 
 The budget is set at the slow corner, from the block's clock pin, on
-extracted wires.
+extracted wires, with the constraints' 5% late derate on every cell and
+wire, the partitions' inside included.
 
 .. list-table::
    :header-rows: 1
@@ -534,42 +539,53 @@ extracted wires.
    * - item
      - ns
      - basis
-   * - planned mean arrival of the registers in each band and each pair of
-       partitions
-     - 2.93
-     - about 0.1 ns above the latest group's own routed arrival without
-       stages (a pair of partitions, 2.82 ns in release 1.2), so that every
-       group can reach it from below
-   * - score maps' lead on their band
+   * - planned mean arrival of the registers in each band
+     - 3.00
+     - above the latest group's own routed arrival without stages (the
+       south band, 2.94 ns in the first build of this budget), so that
+       every group can reach it from below
+   * - score maps' lead on the bands
      - 0.30
-     - the SRAMs' clock lead (section "Memories and the banked memory map")
+     - the SRAM clock lead of this section, which helps the read path and
+       the hold at the SRAM inputs
+   * - partitions' lag on the bands
+     - 0.12
+     - the sums return from the partitions to the row ports' registers
+       with hold to pad: with the partitions' mean on the bands' the top
+       took 412 more hold cells than release 1.2 (run k6), whose partitions
+       stood 0.16 ns after the south band
    * - aim on the placement estimate, against the routed aim
-     - bands -0.05, partitions +0.06, score maps +0.08
-     - routing made the band trees 0.01 to 0.08 ns slower than estimated
-       and the trunk's partition and map taps 0.06 to 0.14 ns faster
-       (release 1.2 and the first builds of this budget)
+     - south band -0.09, north band -0.05, partitions +0.04, score maps
+       -0.04
+     - the shift from the placement line-up to the routed layout in the
+       first builds of this budget: south band +0.08 to +0.09, north band
+       +0.05, partitions -0.03 to -0.05, score maps +0.03 to +0.05
    * - a partition's register mean before the late insertion of its view
      - 0.07
      - the partition's registers span 1.31 to 1.42 ns, mean 1.36 ns,
        routed (release 1.2)
-   * - a group's latest sink after its mean, at most
-     - 0.20
-     - the skew budget below
-   * - alignment of a group's mean on its aim
-     - about 0.02, at most 0.065 placed and about 0.1 routed
-     - the trim by sizes, or half a stage where no size helps
+   * - a group's mean against its aim, after the offset that all groups
+       share
+     - at most 0.06
+     - the skew budget below; a shift of the whole trunk moves no sink
+       against another
+   * - a group's latest sink after its mean
+     - at most 0.20
+     - bands 0.04 to 0.17, partitions 0.07
+   * - a group's earliest sink before its mean
+     - at most 0.38
+     - a partition's SRAMs, 0.35 under the derate; bands 0.05 to 0.13
 
-The earliest sinks are SRAMs: the score maps 0.30 ns before the aim and a
-partition's SRAMs 0.32 to 0.36 ns before the mean of its registers. The
-latest are registers at most 0.20 ns after the aim. With an alignment error
-of up to 0.065 ns on either side, skew is therefore at most 0.36 + 0.20 +
-0.13 = 0.69 ns against the 0.7 ns limit, and about 0.45 ns with release
-1.2's group spreads (latest sinks 0.03 to 0.12 ns after the mean).
-Insertion is at most about 2.93 + 0.20 + 0.065 = 3.2 ns against 5.1 ns.
-The build stops where a group's latest sink trails its mean by more than
-0.20 ns, and warns where a group arrives more than 0.1 ns after its aim,
-since the budget then no longer holds for it. The fast corner is not lined
-up: its arrivals follow the slow corner's in proportion.
+The earliest sinks are SRAMs: the score maps 0.30 ns before the aim, and a
+partition's at most 0.38 ns before its registers' mean, which is 0.26 ns
+before the aim. The latest are registers, those of a band at most 0.20 ns
+after its mean, and those of a partition 0.07 ns after its mean, which is
+0.19 ns after the aim. With each mean at most 0.06 ns off the shared offset,
+skew is at most 0.30 + 0.20 + 2 x 0.06 = 0.62 ns against the 0.7 ns limit.
+Insertion is about 3.0 + 0.2 plus the shared offset, against 5.1 ns.
+The flat clock check holds both limits on the finished layout. The fast
+corner is not lined up: its arrivals follow the slow corner's at 0.43 to
+0.46 of their value.
 
 Inside a partition the tree is built of inverters (clusters of eight, within
 the cells' fanout limit of 8), which gave 1.12 to 1.26 ns of insertion at the
@@ -579,8 +595,9 @@ ahead of its lane registers (0.34 to 0.42 ns after routing), which helps both
 the read path and the hold at the macro inputs.
 
 Measured flat through the partitions on the sign-off parasitics of both
-levels (``runs/make_signoff.rst``), the insertion from the block pin is at
-most 2.967 ns against the 5.1 ns limit, and the skew 0.546 ns against 0.7 ns.
+levels, release 1.0's insertion from the block pin was at most 2.967 ns
+against the 5.1 ns limit, and its skew 0.546 ns against 0.7 ns
+(``runs/make_signoff.rst``). Each release's figures are in its record.
 ``reg_clk`` has a tree of its own for its 75 registers.
 
 Power grid

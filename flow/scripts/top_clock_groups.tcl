@@ -25,14 +25,31 @@ proc driver_of {net} {
   return ""
 }
 
-# the tap net or clock gate above a clock net, through the tree's buffers
-# and inverters, and the number of inverters on the way
+# the first driver of a group's tap, which the trunk names after the group;
+# repeaters and their twins on the tap net hang below it
+proc tap_driver {group} {
+  set inst [[ord::get_db_block] findInst ${group}_driver]
+  if {$inst eq "NULL"} {
+    utl::error FLW 138 "clock group $group has no tap driver ${group}_driver"
+  }
+  return $inst
+}
+
+# the tap or clock gate above a clock net, through the tree's buffers and
+# inverters, and the number of inverters on the way. A tap is known by its
+# net's name or by its first driver, so that the loads of a repeater's twin
+# below the tap count with the tap.
 proc clock_origin {net} {
   set inverters 0
   while {[$net getName] ni $::clock_taps} {
     set driver [driver_of $net]
     if {$driver eq ""} {
       return [list "" $inverters]
+    }
+    foreach tap $::clock_taps {
+      if {[$driver getName] eq "${tap}_driver"} {
+        return [list $tap $inverters]
+      }
     }
     set master [[$driver getMaster] getName]
     if {[regexp {^sg13g2_s?lgcp_} $master]} {
@@ -102,7 +119,9 @@ proc band_arrivals {} {
 # registers, the gated ones included, a pair of partitions and each score map
 # on its own tap. A partition's sinks run from its view's early insertion,
 # its SRAMs, to the late one, its last register, and the mean of its
-# registers lies PART_CLOCK_MEAN_LEAD before the late one.
+# registers lies PART_CLOCK_MEAN_LEAD before the late one. The view's
+# insertion takes the constraints' late derate (PART_VIEW_DERATE), which the
+# arrivals at the top already carry, so that both stand as in flat timing.
 proc group_statistics {} {
   set block [ord::get_db_block]
   set groups [dict create]
@@ -125,6 +144,8 @@ proc group_statistics {} {
       set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
       lassign [partition_latency [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
         [lindex $::env(CORNERS) 0] [get_property $pin slew_max_rise]] early late
+      set early [expr {$early * $::env(PART_VIEW_DERATE)}]
+      set late [expr {$late * $::env(PART_VIEW_DERATE)}]
       set arrival [get_property $pin arrival_max_rise]
       lappend early_times [expr {$arrival + $early}]
       lappend middle_times [expr {$arrival + $late - $::env(PART_CLOCK_MEAN_LEAD)}]
@@ -147,9 +168,10 @@ proc group_statistics {} {
 }
 
 # planned mean arrival of a group at the given stage, placed or routed: the
-# registers' at CLOCK_TARGET and the score maps' SRAM_CLOCK_LEAD ahead of
-# it, on extracted wires. On the placement estimate each kind of group is
-# aimed off by the shift that routing gives it (CLOCK_ROUTED_SHIFT).
+# bands' registers at CLOCK_TARGET, the partitions' PART_CLOCK_LAG after it
+# and the score maps SRAM_CLOCK_LEAD ahead of it, on extracted wires. On the placement estimate each group, or each kind
+# of group, is aimed off by the shift that routing gives it
+# (CLOCK_ROUTED_SHIFT).
 proc group_kind {group} {
   if {[string match clk_map_* $group]} {
     return map
@@ -165,8 +187,13 @@ proc group_aim {group stage} {
   if {[group_kind $group] eq "map"} {
     set aim [expr {$aim - $::env(SRAM_CLOCK_LEAD)}]
   }
+  if {[group_kind $group] eq "parts"} {
+    set aim [expr {$aim + $::env(PART_CLOCK_LAG)}]
+  }
   if {$stage eq "placed"} {
-    set aim [expr {$aim - [dict get $::env(CLOCK_ROUTED_SHIFT) [group_kind $group]]}]
+    set shifts $::env(CLOCK_ROUTED_SHIFT)
+    set key [expr {[dict exists $shifts $group] ? $group : [group_kind $group]}]
+    set aim [expr {$aim - [dict get $shifts $key]}]
   }
   return $aim
 }
@@ -185,15 +212,13 @@ proc group_means {} {
 # half a stage or more (a stage adds 0.13 to 0.15 ns). A group then off its
 # aim by more than 20 ps gets the sizes of tap driver and last stage that
 # bring it nearest, as long as their edges stay within 0.15 ns. On a routed
-# layout the tap drivers keep their size, since a new size reroutes the long
-# tap nets after their delay was measured, and a stage goes in only for
-# three quarters of a stage, since it lands up to 70 um away in the full
-# band and its wires, which are not yet measured, add about 0.05 ns. A group
-# whose latest sink trails its mean by more than CLOCK_GROUP_SPREAD stops the
-# flow, since the aim then no longer bounds it. The given command brings the
-# parasitics up to date after each change.
+# layout no cell is resized, since a new size moves the cell or reroutes a
+# tap net after its delay was measured (a stage resized there came out
+# 0.08 ns later than measured), and a stage goes in only for three quarters
+# of a stage, since it lands up to 70 um away in the full band and its
+# wires, which are not yet measured, add about 0.05 ns. The
+# given command brings the parasitics up to date after each change.
 proc line_up {refresh stage} {
-  set resize_taps [expr {$stage eq "placed"}]
   set reach [expr {$stage eq "placed" ? 0.5 : 0.75}]
   set block [ord::get_db_block]
   set stage_master sg13g2_buf_4
@@ -206,7 +231,7 @@ proc line_up {refresh stage} {
       if {$aim - $time < $reach * $step} {
         continue
       }
-      set inst [driver_of [$block findNet $driver]]
+      set inst [tap_driver $driver]
       set before [pin_arrival $inst X]
       lassign [$inst getLocation] x y
       set dbu [$block getDbUnitsPerMicron]
@@ -232,14 +257,14 @@ proc line_up {refresh stage} {
     if {abs($aim - $time) <= $tolerance} {
       continue
     }
-    set tap [driver_of [$block findNet $driver]]
-    set cells [expr {$resize_taps ? [list $tap] : {}}]
+    if {$stage ne "placed"} {
+      break
+    }
+    set tap [tap_driver $driver]
+    set cells [list $tap]
     set feed [driver_of [[$tap findITerm A] getNet]]
     if {$feed ne "" && [string match ${driver}_stage* [$feed getName]]} {
       lappend cells $feed
-    }
-    if {[llength $cells] == 0} {
-      continue
     }
     set best [lmap cell $cells {[$cell getMaster] getName}]
     set best_gap [expr {abs($aim - $time)}]
@@ -275,24 +300,45 @@ proc line_up {refresh stage} {
     utl::info FLW 133 [format "%s: %s, %.3f ns from its aim" $driver [join $best " after "] $best_gap]
   }
 
-  set spread_limit $::env(CLOCK_GROUP_SPREAD)
-  set spread_misses 0
-  dict for {driver figures} [group_statistics] {
+  check_groups $stage 0
+}
+
+# Every group against the budget, after a line-up and after the steps that
+# follow it. Each group's mean must stand within CLOCK_GROUP_TOLERANCE of its
+# aim, counted after the offset that all groups share, since a shift of the
+# whole trunk moves no sink against another, and its sinks within
+# CLOCK_GROUP_SPREAD after and CLOCK_GROUP_LEAD before its mean. A group that
+# misses stops the flow, unless told only to count the misses.
+proc check_groups {stage {stop 1}} {
+  set groups [group_statistics]
+  set offsets {}
+  dict for {group figures} $groups {
+    lappend offsets [expr {[lindex $figures 1] - [group_aim $group $stage]}]
+  }
+  set shared [mean $offsets]
+  set misses 0
+  dict for {group figures} $groups {
     lassign $figures earliest time latest
-    set offset [expr {$time - [group_aim $driver $stage]}]
-    utl::info FLW 131 [format "%s: mean %.3f ns, %+.3f ns off its aim, sinks %.3f to %.3f ns" \
-      $driver $time $offset $earliest $latest]
-    if {$offset > 0.1} {
-      utl::warn FLW 135 [format "%s arrives %.3f ns after its aim of %.3f ns" \
-        $driver $offset [group_aim $driver $stage]]
+    set offset [expr {$time - [group_aim $group $stage]}]
+    utl::info FLW 131 [format "%s, %s: mean %.3f ns, %+.3f ns off its aim, sinks %.3f to %.3f ns" \
+      $stage $group $time $offset $earliest $latest]
+    if {abs($offset - $shared) > $::env(CLOCK_GROUP_TOLERANCE)} {
+      utl::warn FLW 135 [format "%s stands %+.3f ns off the groups' shared offset of %+.3f ns" \
+        $group [expr {$offset - $shared}] $shared]
+      incr misses
     }
-    if {$latest - $time > $spread_limit} {
-      utl::warn FLW 136 [format "%s: latest sink %.3f ns after the mean, more than %.3f ns" \
-        $driver [expr {$latest - $time}] $spread_limit]
-      incr spread_misses
+    if {$latest - $time > $::env(CLOCK_GROUP_SPREAD)} {
+      utl::warn FLW 136 [format "%s: latest sink %.3f ns after the mean" $group [expr {$latest - $time}]]
+      incr misses
+    }
+    if {$time - $earliest > $::env(CLOCK_GROUP_LEAD)} {
+      utl::warn FLW 139 [format "%s: earliest sink %.3f ns before the mean" $group [expr {$time - $earliest}]]
+      incr misses
     }
   }
-  if {$spread_misses > 0} {
-    utl::error FLW 137 "$spread_misses clock group(s) spread wider than CLOCK_GROUP_SPREAD"
+  utl::info FLW 140 [format "%s: the groups share an offset of %+.3f ns from their aims" $stage $shared]
+  if {$misses > 0 && $stop} {
+    utl::error FLW 137 "$misses clock group figure(s) outside the clock budget"
   }
+  return $misses
 }

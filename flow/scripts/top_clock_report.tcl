@@ -1,7 +1,7 @@
 # One corner a session (CORNERS), so that arrivals are that corner's, and the
 # flow's constraints in place of the stage's, which name the slow library. A
 # partition's sinks are its clock pin's arrival plus the insertion that its
-# timing view gives.
+# timing view gives, under the constraints' late derate as in flat timing.
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] top_clock_views.tcl]
 source [file join [file dirname [info script]] top_parasitics.tcl]
@@ -47,6 +47,8 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     dict lappend groups "score maps" $arrival $arrival
   } elseif {[$master getType] eq "BLOCK"} {
     lassign [partition_latency [$master getName] [get_name $pin] $corner [get_property $pin slew_max_rise]] early late
+    set early [expr {$early * $::env(PART_VIEW_DERATE)}]
+    set late [expr {$late * $::env(PART_VIEW_DERATE)}]
     dict lappend groups "partition [string map {u_part {}} $name]" [expr {$arrival + $early}] [expr {$arrival + $late}]
     puts [format "%-12s clock pin %6.3f ns, insertion inside %5.3f to %5.3f ns" $name $arrival $early $late]
   } else {

@@ -2,8 +2,9 @@
 # the partition array. Equal chains run from the hub down and up to the ends
 # of the channel, where one buffer drives each pair of partition clock pins
 # and others start the taps of the band beside them: its registers and clock
-# gates and, in the south band, one tap for each score map, so that the two
-# maps' branches match and each can be lined up alone. The tree builder then grows
+# gates. In the south band each score map has a tap of its own halfway to its
+# clock pin, so that the two maps' branches match and each can be lined up
+# alone. The tree builder then grows
 # the gated clocks' trees and the band trees below the taps, and
 # top_clock_balance.tcl lines the taps up with the partitions once the trees
 # stand.
@@ -203,7 +204,14 @@ foreach side {south north} {
       continue
     }
     set name [expr {$kind eq "registers" ? "clk_$side" : "clk_${kind}_$side"}]
-    set tap [add_stage $name $channel_x $y $direction $feed]
+    if {[string match map_* $kind]} {
+      # A score map's tap stands halfway to its clock pin, just above the
+      # map, so that its delay stages stay out of the channel's crowded mouth.
+      lassign [[lindex [dict get $sinks $side,$kind] 0] getAvgXY] ok pin_x pin_y
+      set tap [add_stage $name [expr {($channel_x + $pin_x) / 2}] $pin_y 1 $feed]
+    } else {
+      set tap [add_stage $name $channel_x $y $direction $feed]
+    }
     foreach iterm [dict get $sinks $side,$kind] {
       $iterm connect $tap
     }

@@ -109,10 +109,14 @@ proc limit_misses {} {
   return $misses
 }
 
+# A second round follows while a limit, a slack or a clock group is missed.
+# Rerouting the touched nets moves the clock groups again, so that round
+# lines them up once more, and the groups are then held to the budget.
 eco_round 1
 report_slack "after the first round"
-if {[limit_misses] > 0 || [worst_slack -max] < 0 || [worst_slack -min] < 0} {
-  eco_round 0
+if {[limit_misses] > 0 || [worst_slack -max] < 0 || [worst_slack -min] < 0 || [check_groups routed 0] > 0} {
+  eco_round 1
 }
 read_stage_parasitics routed
 report_slack "after the ECO"
+check_groups routed

@@ -14,3 +14,7 @@ open_channel
 repair_timing_helper -setup
 close_channel
 detailed_placement
+
+# the clock groups after the repair and legalization above
+estimate_parasitics -placement
+check_groups placed

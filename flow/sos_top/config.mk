@@ -90,18 +90,25 @@ export CTS_CAP_DERATE = 0.85
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_post_cts.tcl
-# Every group that the trunk feeds is lined up on the planned mean insertion
+# Every group that the trunk feeds is lined up on its planned mean insertion
 # at the slow corner on extracted wires, and first on the placement estimate,
-# off by the shift that routing gives each kind of group: the band trees come
-# out slower once routed, the partitions' and score maps' taps faster. The
-# score maps lead their band by SRAM_CLOCK_LEAD. A partition's registers
-# average 0.07 ns before the latest insertion of its view, and no group's
-# latest sink may trail its mean by more than CLOCK_GROUP_SPREAD.
-export CLOCK_TARGET = 2.93
-export CLOCK_ROUTED_SHIFT = band 0.05 parts -0.06 map -0.08
+# off by the shift that routing gives each band and each kind of group. The
+# score maps lead the bands by SRAM_CLOCK_LEAD and the partitions trail them
+# by PART_CLOCK_LAG, which spares hold cells on the sums that return from the
+# partitions. A partition's registers average 0.07 ns before the latest
+# insertion of its view, which takes the constraints' late derate. The groups
+# are held to the clock budget of the plan: their means within
+# CLOCK_GROUP_TOLERANCE of their aims, their sinks within CLOCK_GROUP_SPREAD
+# after and CLOCK_GROUP_LEAD before their means.
+export CLOCK_TARGET = 3.00
+export CLOCK_ROUTED_SHIFT = clk_south 0.09 clk_north 0.05 parts -0.04 map 0.04
 export SRAM_CLOCK_LEAD = 0.3
+export PART_CLOCK_LAG = 0.12
 export PART_CLOCK_MEAN_LEAD = 0.07
+export PART_VIEW_DERATE = 1.05
+export CLOCK_GROUP_TOLERANCE = 0.06
 export CLOCK_GROUP_SPREAD = 0.2
+export CLOCK_GROUP_LEAD = 0.38
 export HOLD_SLACK_MARGIN = 0.1
 # hold pads on global routes take no cell of the smallest buffer
 export HOLD_DONT_USE = sg13g2_buf_1
