@@ -77,6 +77,19 @@ $(eval $(call restart_points,sos_top,$(TOP_SYNTH),$(TOP_SDC),$(TOP_RESULTS),part
 finish_level = $(1) $(2)/6_report.log $(3)/6_final.v $(3)/6_final.sdc && \
     { [ -f $(3)/6_final.gds ] && [ $(3)/6_final.gds -nt $(3)/6_final.def ] || $(1) do-gds; }
 
+# Electrical limits on the final extracted wires, one corner a session, with
+# every miss printed. The planted test passes its own faults and log name.
+ELECTRICAL_SCRIPTS := flow/scripts/electrical.tcl flow/scripts/limits.tcl
+
+electrical_check = { failed=0; \
+    for corner in slow fast; do \
+        $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/electrical.tcl REPORT_STAGE=6_final PARASITICS_SCRIPT=$(3) \
+            RUN_LOG_NAME_STEM=$(4)_$$corner CORNERS=$$corner $(5) > /dev/null 2>&1 || failed=1; \
+        grep -h "^MISS\|^FAIL\|^PASS\|^REPORT" $(2)/$(4)_$$corner.log; \
+        grep -q "^PASS electrical" $(2)/$(4)_$$corner.log || failed=1; \
+    done; \
+    [ $$failed -eq 0 ]; }
+
 # partition
 PART_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
             $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
@@ -112,7 +125,11 @@ $(STAMPS)/sos_part-eco: FORCE
 part-final: part-route $(STAMPS)/sos_part-eco
 	@if [ $(STAMPS)/sos_part-eco -nt $(PART_LOGS)/6_report.log ]; then rm -fv $(PART_LOGS)/6_report.log; fi
 	$(call finish_level,$(PART_FLOW),$(PART_LOGS),$(PART_RESULTS))
-	@$(MAKE) --no-print-directory $(PART_LOGS)/6_final_report.log
+	@$(MAKE) --no-print-directory $(PART_LOGS)/6_final_report.log $(PART_LOGS)/6_final_electrical.log
+
+$(PART_LOGS)/6_final_electrical.log: $(PART_RESULTS)/6_final.odb $(ELECTRICAL_SCRIPTS) flow/scripts/part_parasitics.tcl
+	@$(call electrical_check,$(PART_FLOW),$(PART_LOGS),part_parasitics.tcl,6_final_electrical,) > $@.part; \
+	    status=$$?; cat $@.part; [ $$status -eq 0 ] && mv $@.part $@
 
 # stage reports, one corner a session
 $(PART_LOGS)/%_report.log: $(PART_RESULTS)/%.odb
@@ -234,7 +251,7 @@ top-check: top-place
 
 TOP_LOGS := $(abspath $(BUILD))/sos_top/logs/$(FLOW_PLATFORM)/sos_top/base
 
-.PHONY: top-cts top-route top-final top-routed-picture top-congestion-picture
+.PHONY: top-cts top-route top-final top-routed-picture top-congestion-picture top-check-electrical-planted
 
 top-cts: top-place
 	$(TOP_FLOW) cts
@@ -251,7 +268,30 @@ $(STAMPS)/sos_top-eco: FORCE
 top-final: top-route $(STAMPS)/sos_top-eco
 	@if [ $(STAMPS)/sos_top-eco -nt $(TOP_LOGS)/6_report.log ]; then rm -fv $(TOP_LOGS)/6_report.log; fi
 	$(call finish_level,$(TOP_FLOW),$(TOP_LOGS),$(TOP_RESULTS))
-	@$(MAKE) --no-print-directory $(TOP_LOGS)/6_final_report.log $(TOP_LOGS)/6_final_clock.log
+	@$(MAKE) --no-print-directory $(TOP_LOGS)/6_final_report.log $(TOP_LOGS)/6_final_clock.log \
+	    $(TOP_LOGS)/6_final_electrical.log
+
+$(TOP_LOGS)/6_final_electrical.log: $(TOP_RESULTS)/6_final.odb $(ELECTRICAL_SCRIPTS) flow/scripts/top_parasitics.tcl
+	@$(call electrical_check,$(TOP_FLOW),$(TOP_LOGS),top_parasitics.tcl,6_final_electrical,) > $@.part; \
+	    status=$$?; cat $@.part; [ $$status -eq 0 ] && mv $@.part $@
+
+# Two planted faults on the routed top must each stop the check: a result pin
+# loaded with 0.5 pF and a score map read data net with six large buffers on
+# it. The check needs the routed top, so it stays out of CI.
+top-check-electrical-planted:
+	@test -f $(TOP_RESULTS)/6_final.odb || \
+	    { echo "top-check-electrical-planted: no routed top, which make top-final builds"; exit 1; }
+	@mkdir -p $(BUILD)/layout
+	@if $(call electrical_check,$(TOP_FLOW),$(TOP_LOGS),top_parasitics.tcl,6_final_electrical_planted,\
+	        ELECTRICAL_PLANT=$(CURDIR)/tests/cases/electrical_overload.tcl) > $(BUILD)/layout/electrical_planted.log 2>&1; then \
+	    cat $(BUILD)/layout/electrical_planted.log; echo "top-check-electrical-planted: the planted overloads passed"; exit 1; \
+	elif ! grep -q "^MISS 6_final slow capacitance net res_data\[0\] " $(BUILD)/layout/electrical_planted.log || \
+	        ! grep -q "^MISS 6_final slow sram_load net .* pin u_num_map.u_macro/A_DOUT\[0\] " $(BUILD)/layout/electrical_planted.log; then \
+	    cat $(BUILD)/layout/electrical_planted.log; echo "top-check-electrical-planted: failed for another reason"; exit 1; \
+	else \
+	    grep "^MISS 6_final slow .*res_data\[0\]\|^MISS 6_final slow sram_load" $(BUILD)/layout/electrical_planted.log; \
+	    echo "top-check-electrical-planted: the planted overloads are caught"; \
+	fi
 
 # stage reports, one corner a session
 $(TOP_LOGS)/%_report.log: $(TOP_RESULTS)/%.odb flow/scripts/top_report.tcl flow/scripts/top_parasitics.tcl
