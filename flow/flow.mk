@@ -262,8 +262,8 @@ top-route: top-cts
 
 # the eco runs inside the final report, which an edit of it starts again
 $(STAMPS)/sos_top-eco: FORCE
-	@$(STAMP) $@ $(addprefix flow/scripts/,top_eco.tcl eco_common.tcl top_parasitics.tcl top_clock_groups.tcl \
-	    top_clock_views.tcl top_channel.tcl)
+	@$(STAMP) $@ $(addprefix flow/scripts/,top_eco.tcl eco_common.tcl limits.tcl top_parasitics.tcl \
+	    top_clock_groups.tcl top_clock_views.tcl top_channel.tcl)
 
 top-final: top-route $(STAMPS)/sos_top-eco
 	@if [ $(STAMPS)/sos_top-eco -nt $(TOP_LOGS)/6_report.log ]; then rm -fv $(TOP_LOGS)/6_report.log; fi

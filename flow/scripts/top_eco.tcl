@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] top_parasitics.tcl]
 source [file join [file dirname [info script]] top_channel.tcl]
 source [file join [file dirname [info script]] top_clock_groups.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] limits.tcl]
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
@@ -67,9 +68,62 @@ proc split_wide_clock_nets {} {
   }
 }
 
-# One round repairs on the extracted wires, routes the touched nets again and
-# extracts anew. Rerouted nets can come out over a limit once more, so a
-# second round follows while any limit or slack is missed.
+# detoured nets
+# Every signal net with more than twice its span plus 200 um of wire is routed
+# again on its own, since the router, routing many nets at once, can take a
+# short net far round a crowded patch (2,351 um of wire between two buffers
+# 297 um apart, 415 fF against the 300 fF limit).
+proc reroute_detours {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set detours {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] ne "SIGNAL" || $wire eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set length [$wire getLength]
+    if {$length > 2 * $span + 200 * $dbu} {
+      lappend detours $net
+      utl::info FLW 171 [format "%s: %.0f um of wire over a span of %.0f um" [$net getName] \
+        [expr {double($length) / $dbu}] [expr {double($span) / $dbu}]]
+    }
+  }
+  if {[llength $detours] == 0} {
+    return
+  }
+
+  set fillers [take_out_fillers $block]
+  set before [snapshot $block]
+  global_route -start_incremental
+  foreach net $detours {
+    odb::dbWire_destroy [$net getWire]
+  }
+  route_changes $block $before $fillers
+  read_stage_parasitics routed
+}
+
+# One round repairs on the extracted wires, routes the touched nets again,
+# routes any detour again and extracts anew.
 proc eco_round {line_up_clock} {
   set block [ord::get_db_block]
 
@@ -95,24 +149,27 @@ proc eco_round {line_up_clock} {
   detailed_placement
   route_changes $block $before $fillers
   read_stage_parasitics routed
+  reroute_detours
 }
 
-# the score maps' read data pins keep the Liberty's limit, which sign-off
-# replaces by the design's, so they are left out of the count
-proc limit_misses {} {
-  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
-      incr misses -64
-    }
+# Each round is judged on extracted wires at the limits themselves, since the
+# nets that it makes were planned on estimates. Another round follows while a
+# limit is missed or slack is under the ECO's margins, up to ECO_ROUNDS.
+proc open_misses {when} {
+  report_slack $when
+  set misses [limit_misses]
+  foreach miss $misses {
+    utl::info FLW 172 "$when: [format_miss $miss]"
   }
-  return $misses
+  return [expr {[llength $misses] > 0 || [worst_slack -max] < $::env(ECO_SETUP_MARGIN)
+    || [worst_slack -min] < $::env(ECO_HOLD_MARGIN)}]
 }
 
 eco_round 1
-report_slack "after the first round"
-if {[limit_misses] > 0 || [worst_slack -max] < 0 || [worst_slack -min] < 0} {
+set round 1
+while {[open_misses "after round $round"] && $round < $::env(ECO_ROUNDS)} {
   eco_round 0
+  incr round
 }
 read_stage_parasitics routed
 report_slack "after the ECO"

@@ -112,6 +112,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_eco.tcl
 export ECO_HOLD_MARGIN = 0.05
 export ECO_SETUP_MARGIN = 0.05
+# rounds of repair on the routed layout, at most
+export ECO_ROUNDS = 4
 
 # finishing
 # decap cells break rule M1.b once routed, so only fillers are placed
