@@ -59,7 +59,7 @@ output_ns = [0.0, 9.0]
 # score map read data pins, held to the SDC's design limit
 [[timing.macro_pin]]
 name = ["u_num_map.u_macro/A_DOUT*", "u_den_map.u_macro/A_DOUT*"]
-reason = "The SRAM Liberty states the read data load limit as 6.4e-14 in picofarads, which no wire can meet, where 64 fF is meant."
+reason = "The SRAM Liberty states the read data load limit as 6.4e-14 in picofarads, which no wire can meet. The score maps' read data nets carry at most 6.5 fF at the slow corner on the routed, extracted top (run elec-1), against the 64 fF that is meant."
 
 # inputs that the interface leaves unused
 [[allow]]
