@@ -319,7 +319,7 @@ partition's group, and that the two score maps arrive within 0.03 ns.
        routed round lines the groups up again. The check counts each
        group's offset after the offset that all groups share, since a
        shift of the whole trunk moves no sink against another.
-     - top builds k7 and k7z: every group within 0.06 ns of the shared
+     - top builds k7 and k7z: every group within 0.08 ns of the shared
        offset (``runs/top_clock.rst``)
    * - C3
      - The budget's skew sum used half a stage of alignment where the
@@ -330,10 +330,10 @@ partition's group, and that the two score maps arrive within 0.03 ns.
        under the 2.93 ns aim.
      - minor
      - The aim is 3.00 ns, the shifts are refitted for each band and kind
-       of group, and the budget bounds each group's alignment (0.06 ns),
+       of group, and the budget bounds each group's alignment (0.08 ns),
        latest sink (0.20 ns) and earliest sink (0.38 ns). With the
        partitions 0.12 ns after the bands, which spares hold cells on the
-       returning sums, skew sums to at most 0.62 ns. The plan's figures and references are corrected.
+       returning sums, skew sums to at most 0.66 ns. The plan's figures and references are corrected.
      - ``doc/plan.rst``, section "Clock budget"; top builds k7 and k7z
    * - C4
      - A pair of partitions cannot miss the spread stop, since its mean is

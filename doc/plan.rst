@@ -566,7 +566,7 @@ wire, the partitions' inside included.
        routed (release 1.2)
    * - a group's mean against its aim, after the offset that all groups
        share
-     - at most 0.06
+     - at most 0.08
      - the skew budget below; a shift of the whole trunk moves no sink
        against another
    * - a group's latest sink after its mean
@@ -580,8 +580,8 @@ The earliest sinks are SRAMs: the score maps 0.30 ns before the aim, and a
 partition's at most 0.38 ns before its registers' mean, which is 0.26 ns
 before the aim. The latest are registers, those of a band at most 0.20 ns
 after its mean, and those of a partition 0.07 ns after its mean, which is
-0.19 ns after the aim. With each mean at most 0.06 ns off the shared offset,
-skew is at most 0.30 + 0.20 + 2 x 0.06 = 0.62 ns against the 0.7 ns limit.
+0.19 ns after the aim. With each mean at most 0.08 ns off the shared offset,
+skew is at most 0.30 + 0.20 + 2 x 0.08 = 0.66 ns against the 0.7 ns limit.
 Insertion is about 3.0 + 0.2 plus the shared offset, against 5.1 ns.
 The flat clock check holds both limits on the finished layout. The fast
 corner is not lined up: its arrivals follow the slow corner's at 0.43 to

@@ -12,11 +12,12 @@ set reach [expr {500.0 * $dbu}]
 
 # gated branches
 # The tree builder allows for the trees behind the clock gates only roughly.
-# A gate whose registers miss the median register of its band by more than a
-# tenth of a nanosecond takes the net of the band's tree, within reach, below
-# the fanout limit and behind an even number of inverters, whose arrival makes
-# up for it best.
-set miss_limit 0.1
+# A gate whose registers miss the median register of its band by more than
+# 50 ps takes the net of the band's tree, within reach, below the fanout limit
+# and behind an even number of inverters, whose arrival makes up for it best.
+# At 0.1 ns the register gates of u_regs stayed early on the sequencer's copy
+# gate, whose copies then took 326 hold ends at the fast corner.
+set miss_limit 0.05
 estimate_parasitics -placement
 for {set pass 0} {$pass < 2} {incr pass} {
   set arrivals [register_arrivals]
