@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] top_clock_groups.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set fanout_limit $::env(CTS_CLUSTER_SIZE)
-set reach [expr {500.0 * $dbu}]
+set reach [expr {150.0 * $dbu}]
 
 # gated branches
 # The tree builder allows for the trees behind the clock gates only roughly.
@@ -16,7 +16,11 @@ set reach [expr {500.0 * $dbu}]
 # 50 ps takes the net of the band's tree, within reach, below the fanout limit
 # and behind an even number of inverters, whose arrival makes up for it best.
 # At 0.1 ns the register gates of u_regs stayed early on the sequencer's copy
-# gate, whose copies then took 326 hold ends at the fast corner.
+# gate, whose copies then took 326 hold ends at the fast corner. A net takes
+# one moved gate a pass, since its arrival shifts with each load: four gates
+# moved onto one leaf came out 0.3 to 0.4 ns late. The net must lie within
+# 150 um, since the wire to a farther one, which the choice does not count,
+# made gates up to 0.4 ns late.
 set miss_limit 0.05
 estimate_parasitics -placement
 for {set pass 0} {$pass < 2} {incr pass} {
@@ -37,6 +41,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     }
   }
   set moved 0
+  set taken {}
   dict for {origin times} $arrivals {
     set gate [$block findInst $origin]
     if {$gate eq "NULL" || ![regexp {^sg13g2_s?lgcp_} [[$gate getMaster] getName]]} {
@@ -58,7 +63,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     lassign [$gate getLocation] gate_x gate_y
     foreach candidate $candidates {
       lassign $candidate net net_tap arrival x y
-      if {$net_tap eq $tap && abs($x - $gate_x) + abs($y - $gate_y) <= $reach \
+      if {$net_tap eq $tap && $net ni $taken && abs($x - $gate_x) + abs($y - $gate_y) <= $reach \
             && abs($arrival - $aim) < $best_error && [llength [$net getITerms]] <= $fanout_limit} {
         set best $net
         set best_error [expr {abs($arrival - $aim)}]
@@ -67,6 +72,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     if {$best ne [$clock_pin getNet]} {
       $clock_pin disconnect
       $clock_pin connect $best
+      lappend taken $best
       incr moved
       utl::info FLW 130 [format "%s moved to %s, its registers %+.3f ns off the band" \
         [$gate getName] [$best getName] $miss]

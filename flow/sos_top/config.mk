@@ -109,7 +109,11 @@ export PART_VIEW_DERATE = 1.05
 export CLOCK_GROUP_TOLERANCE = 0.08
 export CLOCK_GROUP_SPREAD = 0.2
 export CLOCK_GROUP_LEAD = 0.38
-export HOLD_SLACK_MARGIN = 0.1
+# Hold is padded on global routes to 0.07 ns. The sequencer's working copies
+# take their data straight from the register block's flops with about
+# 0.07 ns of hold, and a 0.1 ns margin padded 336 of them (1,590 hold cells,
+# run k13). The routed-layout repair then holds 0.05 ns on extracted wires.
+export HOLD_SLACK_MARGIN = 0.07
 # hold pads on global routes take no cell of the smallest buffer
 export HOLD_DONT_USE = sg13g2_buf_1
 # the long band nets come out slower once routed than their estimates, so the
