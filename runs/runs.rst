@@ -605,3 +605,147 @@ is in the file named in the last column.
      - 0
      -
      - ``release_1_2.rst``
+   * - elec-0
+     - 2026-12-21
+     - dda76f7 (release 1.2's layout, byte for byte)
+     - sos_top
+     - final electrical report FAIL: slow 2 slew, 1 capacitance; fast 1 capacitance, all on load_slew10994's net (415.5 fF)
+     - +0.034
+     - 0
+     - +0.070
+     - 43
+     - 0
+     - 489,814
+     - ``top_electrical.rst``
+   * - elec-1
+     - 2026-12-21
+     - e0ff7cd
+     - sos_top
+     - final electrical report PASS at slow and fast; ``signoff --only electrical``: 18 limit items and port buffers pass
+     - +0.057
+     - 0
+     - +0.071
+     - 43
+     - 0
+     - 489,772
+     - ``top_electrical.rst``
+   * - o1
+     - 2026-12-21
+     - 793ab16 with trial scripts (not kept)
+     - sos_top
+     - global route; turn repeaters at the channel's south mouth
+     -
+     -
+     -
+     - 129
+     -
+     -
+     - ``top_overflow.rst``
+   * - o23
+     - 2026-12-21
+     - 793ab16 with trial scripts (not kept)
+     - sos_top
+     - final report; band-to-band chains over the partitions on TopMetal1, 6 load misses apart from the score maps
+     - +0.149
+     - 0
+     - +0.065
+     - 10
+     - 0
+     -
+     - ``top_overflow.rst``
+   * - o3
+     - 2026-12-21
+     - b89a32e (not kept)
+     - sos_top
+     - final report on release 1.2's clock tree; band repeaters kept out of the channel, 21,880 placed cells
+     - +0.050
+     - 0
+     - +0.083
+     - 28 (Metal2 23, Metal3 4, Metal5 1)
+     - 0
+     - 493,248
+     - ``top_overflow.rst``
+   * - o3k
+     - 2026-12-21
+     - 018b935 (not kept)
+     - sos_top
+     - o3 on release 1.2.1's clock line-up: global route, then stopped by the clock budget (south band's latest sink 0.255 ns after its mean)
+     -
+     -
+     -
+     - 275
+     -
+     -
+     - ``top_overflow.rst``
+   * - k4
+     - 2026-12-21
+     - dd66cb6
+     - sos_top
+     - final report; fixed clock aims, a tap for each score map: flat insertion 3.113 ns, skew 0.490 ns, maps 0.035 ns apart; one setup miss on a repair chain
+     - -0.555
+     - -0.555
+     - +0.088
+     - 105
+     - 0
+     -
+     - ``top_clock.rst``
+   * - k6
+     - 2026-12-21
+     - 508f159 without the partitions' lag
+     - sos_top
+     - final report; review findings C1 to C5: skew 0.566 ns, 21,810 placed cells, 412 hold cells more than release 1.2
+     - +0.117
+     - 0
+     - +0.091
+     - 41
+     - 0
+     -
+     - ``top_clock.rst``
+   * - k10
+     - 2026-12-21
+     - 4730447
+     - sos_top
+     - final report; partitions 0.12 ns after the bands, electrical stop and repair rounds: skew 0.556 ns, 21,951 placed cells (goal 21,900)
+     - +0.118
+     - 0
+     - +0.087
+     - 43
+     - 0
+     -
+     - ``top_clock.rst``
+   * - k11z
+     - 2026-12-21
+     - 813def2 on run z14's partition views
+     - sos_top
+     - clock tree; gate moves at 50 ps scrambled the south band (sinks 0.78 ns apart), stopped by the clock budget
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``top_clock.rst``
+   * - k14
+     - 2026-12-21
+     - 4f16922
+     - sos_top
+     - final report; flat insertion 3.208 ns, skew 0.542 ns, 21,793 placed cells; ``signoff --only slack,electrical`` PASS: setup +0.139, hold +0.069 ns
+     - +0.052
+     - 0
+     - +0.070
+     - 46
+     - 0
+     - 499,640
+     - ``top_clock.rst``
+   * - k14z
+     - 2026-12-21
+     - 4f16922 on run z14's partition views
+     - sos_top
+     - final report; flat insertion 3.237 ns, skew 0.577 ns, 21,640 placed cells
+     - +0.332
+     - 0
+     - +0.100
+     - 56
+     - 0
+     -
+     - ``top_clock.rst``

@@ -14,19 +14,19 @@ sos_part,synth_cells,18202
 sos_part,timed_endpoints,13153
 sos_part,wire_length_um,1.09769e+06
 sos_top,bench_region_cycles,67622
-sos_top,cell_area_um2,489814
+sos_top,cell_area_um2,499640
 sos_top,core_area_um2,9.71378e+06
 sos_top,die_area_um2,9.76714e+06
 sos_top,excepted_endpoints,9840
 sos_top,exceptions,16
-sos_top,hold_slack_ns,0.069498
+sos_top,hold_slack_ns,0.069114
 sos_top,max_delays_ns,8.5
 sos_top,period_ns,8.5
 sos_top,power_mw,136.347
-sos_top,setup_slack_ns,0.152784
+sos_top,setup_slack_ns,0.138496
 sos_top,synth_cells,13972
 sos_top,timed_endpoints,24788
-sos_top,wire_length_um,3.35269e+06
+sos_top,wire_length_um,3.34027e+06
 sos_top_eco,bench_region_cycles,67622
 sos_top_eco,cell_area_um2,502407
 sos_top_eco,core_area_um2,9.71378e+06
