@@ -305,7 +305,7 @@ partition's group, and that the two score maps arrive within 0.03 ns.
      - A tap is known by its net or by its first driver, so the twin's
        registers count with the band, and stages go ahead of the tap's
        first driver, which both branches share.
-     - top build k7: the south band counts all 4,081 registers after the
+     - top build k14: the south band counts all 4,081 registers after the
        twin is made (``runs/top_clock.rst``)
    * - C2
      - Both line-ups measured before the repairs, legalization and
@@ -319,7 +319,7 @@ partition's group, and that the two score maps arrive within 0.03 ns.
        routed round lines the groups up again. The check counts each
        group's offset after the offset that all groups share, since a
        shift of the whole trunk moves no sink against another.
-     - top builds k7 and k7z: every group within 0.08 ns of the shared
+     - top builds k14 and k14z: every group within 0.08 ns of the shared
        offset (``runs/top_clock.rst``)
    * - C3
      - The budget's skew sum used half a stage of alignment where the
@@ -334,7 +334,7 @@ partition's group, and that the two score maps arrive within 0.03 ns.
        latest sink (0.20 ns) and earliest sink (0.38 ns). With the
        partitions 0.12 ns after the bands, which spares hold cells on the
        returning sums, skew sums to at most 0.66 ns. The plan's figures and references are corrected.
-     - ``doc/plan.rst``, section "Clock budget"; top builds k7 and k7z
+     - ``doc/plan.rst``, section "Clock budget"; top builds k14 and k14z
    * - C4
      - A pair of partitions cannot miss the spread stop, since its mean is
        set from its latest sink, and no group's earliest sink was checked.
@@ -344,7 +344,7 @@ partition's group, and that the two score maps arrive within 0.03 ns.
      - Every group's earliest sink is held within 0.38 ns of its mean,
        which bounds a partition's SRAM lead. The flat clock check holds the
        skew limit itself.
-     - top builds k7 and k7z
+     - top builds k14 and k14z
    * - C5
      - The view's insertion inside a partition carries no derate, but is
        added to a pin arrival under the 5% late derate, so the flow placed
@@ -353,7 +353,7 @@ partition's group, and that the two score maps arrive within 0.03 ns.
      - minor
      - The line-up and the flow's clock report take the view's insertion
        under the constraints' late derate (``PART_VIEW_DERATE``).
-     - top builds k7 and k7z; flat clock check in the release run
+     - top builds k14 and k14z; flat clock check in the release run
    * - C6
      - The clock table of the integration notes gives release 1.2's
        insertion, which this change moves.

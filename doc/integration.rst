@@ -9,9 +9,12 @@ an ECO on 1.0's routed top. Figures marked 1.1 are of the release run of
 release 1.1 (``runs/release_1_1.rst``); the others are of release 1.0's
 layout of commit 13a123a (sign-off run clean-4), unless they name the layout
 of 2c14e4a, whose partitions equal the released ones and whose top differs in
-its routing. Release 1.2, under way on the main line, implements release
-1.1's function in a full layout of the block, so ``make handoff`` on the main
-line writes views of that layout, to which these figures do not apply.
+its routing. Release 1.2 (commit a1bbd76) implements release 1.1's function
+in a full layout of the block, and release 1.2.1 (commit 8327919) is release
+1.2 with the top's clock lined up anew, so ``make handoff`` at 8327919 writes
+views of that layout. The clock insertion below is release 1.2.1's; it moves
+the chip's balance against release 1.2 by 0.085 ns at the earliest sink and
+0.135 ns at the latest (slow corner).
 
 Release 1.1
 -----------
@@ -101,8 +104,8 @@ Clock insertion
 
 The insertion below runs from the block's clock pins to every flop and SRAM
 clock pin, flat through the four partitions, on the sign-off parasitics of
-both levels of release 1.2's layout (release run of commit a1bbd76, whose
-gated partitions and top move it from release 1.1's). A sink's arrival is the mean of its
+both levels of release 1.2.1's layout (release run of commit 8327919,
+whose top is lined up on the fixed aims of the design plan's clock budget). A sink's arrival is the mean of its
 early and late arrival under the 5% derate, with the pin driven by
 ``sg13g2_buf_4``. Clock gates are not counted as sinks.
 
@@ -118,27 +121,27 @@ early and late arrival under the 5% derate, with the pin driven by
    * - ``clk``
      - slow
      - 17,047
-     - 2.436
-     - 2.899
-     - 0.463
+     - 2.521
+     - 3.034
+     - 0.513
    * - ``clk``
      - fast
      - 17,047
-     - 1.055
-     - 1.278
-     - 0.223
+     - 1.088
+     - 1.339
+     - 0.251
    * - ``reg_clk``
      - slow
      - 75
-     - 1.133
-     - 1.152
-     - 0.019
+     - 1.118
+     - 1.145
+     - 0.027
    * - ``reg_clk``
      - fast
      - 75
-     - 0.456
-     - 0.492
-     - 0.036
+     - 0.451
+     - 0.493
+     - 0.042
 
 The least and most arrivals of each corner are named in the flat clock
 check's log (``make check-clock``). The SRAMs are clocked ahead of the flops

@@ -759,3 +759,17 @@ partition's power at about 28 mW. Repair buffers on the top's long band and
 channel nets, fanout buffers under the cells' limit of eight loads and the
 SRAM read data's repeaters (256 a partition, set by the SRAM's 64 fF load
 limit) limit the cell counts.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 keeps release 1.2's RTL, function, partition, outline, pins
+and pin order, and changes the top's layout flow in three ways. The clock
+groups that the trunk feeds are lined up on the fixed aims of the clock
+budget (section "Clock tree"), so that the top's clock no longer hangs on
+small changes in the partition's views. The routed-layout repair reroutes
+any net that the router took far round a crowded patch and repeats while a
+limit is missed, since one such net of release 1.2 drove 392.5 fF against
+the cells' 300 fF. The final stage of both levels stops on any slew,
+capacitance or fanout miss at the limits that the sign-off configuration
+and the constraints state, with the SRAM read data pins held to 64 fF.

@@ -749,3 +749,15 @@ is in the file named in the last column.
      - 0
      -
      - ``top_clock.rst``
+   * - release-1.2.1
+     - 2026-12-21
+     - 8327919
+     - both
+     - ``make signoff SIGNOFF_THREADS=8`` and ``make handoff`` in a fresh clone: SIGNOFF PASS for sos_part and sos_top with the release bars, own checks PASS; 44.8 min; hand-off PASS, 22 files
+     - +0.470 (part), +0.139 (top), +0.113 (flat)
+     - 0
+     - +0.087 (part), +0.069 (top), +0.068 (flat)
+     - 46 (top)
+     - 0
+     - 366,875 (part), 499,640 (top)
+     - ``release_1_2_1.rst``
