@@ -144,7 +144,7 @@ edits as the command's change describes, under ``build/mutants/formal``. A
 miter drives both copies from the same inputs and asserts equal ports in every
 cycle, from a start of zeros in registers and arrays as the command's own
 proofs use, with every input and the reset free. Both copies are held in
-functional mode (``scan_en`` and ``test_mode`` at 0). Helper assertions that
+functional mode (``scan_en`` and ``test_mode`` at 0). Auxiliary assertions that
 compare the copies' registers, and a few invariants of the original, are
 proved with the ports and make the proofs inductive. ``make formal`` ran the
 nine tasks in 84 s (k-induction with yices, or ABC's ``scorr`` and ``pdr``),
@@ -220,7 +220,7 @@ stands beside the patched RTL in ``build/eco/rtl``, and its mutant files
 name that RTL with the lines of 1.1, which ``formal/mutate.py`` checks
 before it edits. The miters connect the new ports (``start_mask`` of
 ``u_cf``, ``speed_mask`` and ``choice_mask`` of ``u_seq``) and assert that
-both copies give the same ``choice_mask``. Helper assertions compare
+both copies give the same ``choice_mask``. Auxiliary assertions compare
 ``mask_work`` and the enable of the choice gate in ``u_seq``, without which
 the k-induction of ``combine_write_last`` ends UNKNOWN at the
 ``choice_mask`` assertion, and ``found`` in ``u_cf``, which ``cf_step``
@@ -286,7 +286,7 @@ Not done
 
 Survivors 17 and 107 (the same numbers in both releases) are neither caught
 nor proved. The proofs start from zeros, not from any state, and cover module
-clusters, not the whole top. The planted mutants of 1.1 are refuted by helper
+clusters, not the whole top. The planted mutants of 1.1 are refuted by auxiliary
 assertions on the copies' registers (``quotient``, and ``best_cf`` with
 ``found``), which fail before any port differs. They show that the 1.1 proofs
 can fail, but not which port would differ first.
@@ -538,7 +538,7 @@ cycle before ``psum_valid`` needs lane 1's ``sum_valid`` to rise with lane
 0's. The ``row`` task takes the core reset as a free input instead of from
 the synchronizer, and cuts the second combine's square products free, tied
 to the first one's where the magnitude was equal at the loading edge, as in
-``lane_last_channel``. Helper assertions compare the row and combine
+``lane_last_channel``. Auxiliary assertions compare the row and combine
 registers in the cycles where their stage holds sums.
 
 The planted mutant ``formal/part_sum_hold_planted.mutant`` clears
@@ -546,7 +546,7 @@ The planted mutant ``formal/part_sum_hold_planted.mutant`` clears
 ``psum_valid``. ``make formal`` runs it through the ``partition`` task, which
 fails at step 65, the first ``psum_valid`` cycle from a start of zeros (two
 steps to a clock cycle). By hand, the ``row`` task with the same change in
-partition 0's sums while ``psum_valid`` is high, without its helper
+partition 0's sums while ``psum_valid`` is high, without its auxiliary
 assertions and as a bounded run, failed at step 17 on ``num_write`` while
 ``map_write`` was high, so the change reaches the score maps. A stricter
 ``partition`` task that compares ``psum_s1`` in every cycle fails for the
