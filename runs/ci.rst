@@ -266,3 +266,19 @@ redundant, under the numbers of this draw; 103 (the sequencer's
 top's run and 54 s in the partition's under the load of the release build.
 The later commits up to the release change the partition's final report,
 the records and the documents, none of which CI reads.
+
+Release 1.2.1
+-------------
+
+CI ran as ``make ci`` in a fresh clone of commit f2f67ef, which records
+release 1.2.1, with an empty ``HOME``, after the release run, and passed
+every step in 1,117 s (18.6 minutes)::
+
+    PASS  mutants      2 of 2 items passed, 1116 s
+    PASS  mutants      2 of 2 items passed, 1073 s
+    ci: 16 passed, 0 failed
+
+``make formal`` in that run proves every survivor of both levels' draws
+redundant, the top's 103 and the partition's 1 and 14 among them
+(``mutants.rst``). CI does not build past global placement, so the top's
+new clock line-up and electrical stop are not in it.
