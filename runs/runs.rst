@@ -655,7 +655,7 @@ is in the file named in the last column.
      - ``top_overflow.rst``
    * - o3
      - 2026-12-21
-     - b89a32e (not kept)
+     - 793ab16 with the trial change ``band_repeater`` of ``top_channel.tcl`` (not kept)
      - sos_top
      - final report on release 1.2's clock tree; band repeaters kept out of the channel, 21,880 placed cells
      - +0.050
@@ -667,7 +667,7 @@ is in the file named in the last column.
      - ``top_overflow.rst``
    * - o3k
      - 2026-12-21
-     - 018b935 (not kept)
+     - 4730447 with the same trial change (not kept)
      - sos_top
      - o3 on release 1.2.1's clock line-up: global route, then stopped by the clock budget (south band's latest sink 0.255 ns after its mean)
      -

@@ -14,8 +14,8 @@ what detailed routing can take::
     Metal3          476482        161807           33.96%             1 /  0 /  3
     Metal5          590245        174510           29.57%             1 /  0 /  4
 
-The runs below were built with ``make part-views top-route`` in the route
-build folder of their own from a1bbd76's scripts and
+The runs below were built with ``make part-views top-route`` in a
+build folder of their own from a1bbd76's scripts, with trial changes, and
 judged at the top's global route (``5_1_grt.log``, ``congestion.rpt`` and the
 route guides). The partition's views stayed byte for byte release 1.2's in
 every run. Run o0 reproduces the release figure exactly.
@@ -103,9 +103,10 @@ puts at 0.23 pF, so such a net needs a repeater halfway. The channel is the
 only place with rows at that height, and nets that repair buffered there ran
 the channel again.
 
-**3. Band repeaters kept out of the channel (run o3, best, not kept).** The channel's
-region now leaves out a buffer or inverter whose nets have all their other
-pins in the bands (``band_repeater`` in ``flow/scripts/top_channel.tcl``).
+**3. Band repeaters kept out of the channel (run o3, best, not kept).** A
+trial change of ``flow/scripts/top_channel.tcl`` made the channel's region
+leave out a buffer or inverter whose nets have all their other pins in the
+bands.
 Such repeaters are legalized in the band, and the nets along the band pass
 under the mouth. The crossings at the partitions' edge fell from 258 to 205,
 the repeaters held in the channel from 511 to 498, and the route ended 28
@@ -177,8 +178,8 @@ Not kept
 --------
 
 Run o3 was judged on release 1.2's clock tree. Built again on the clock
-line-up of release 1.2.1 (run o3k, commit 018b935, the change of
-``band_repeater`` merged onto 4730447), the same change ended the global
+line-up of release 1.2.1 (run o3k, the change on commit 4730447), the
+same change ended the global
 route 275 tracks over, against 43 without it on the same commit (run k10),
 and its south band's latest register trailed the band's mean by 0.255 ns, so
 that the build stopped at the clock budget. The band repeaters that it keeps
