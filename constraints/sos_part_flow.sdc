@@ -1,5 +1,5 @@
 # clocks
-create_clock -name clk -period 8.5 [get_ports clk]
+create_clock -name clk -period 8.0 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -30,18 +30,18 @@ set core [at_mean_arrival clk]
 
 # load words and commands from the row port
 set row_in [get_ports {part_id[*] ld_valid ld_base ld_addr[*] ld_data[*] cmd_valid cmd_data[*]}]
-set_input_delay {*}$core -max 4.25 $row_in
+set_input_delay {*}$core -max 4.0 $row_in
 set_input_delay {*}$core -min 0.0 $row_in
 
 # partial sums to the row port
 set row_out [get_ports {psum_valid psum_s0[*] psum_q0[*] psum_s1[*] psum_q1[*] psum_clamp0[*] psum_clamp1[*]}]
-set_output_delay {*}$core -max 4.25 $row_out
+set_output_delay {*}$core -max 4.0 $row_out
 set_output_delay {*}$core -min 0.0 $row_out
 
 # reset
 # the top's synchronized reset is synchronized again inside, and in test mode
 # it reaches the flops straight, so the pin is bounded instead of timed
-set_max_delay -ignore_clock_latency 8.5 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 8.0 -from [get_ports rst_n]
 # the same reset pin has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
 
@@ -49,11 +49,11 @@ set_false_path -hold -from [get_ports rst_n]
 # both are static in either mode, and get the row inputs' budget so that the
 # scan enable's buffer tree stays within half the period
 set test_in [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max 4.25 $test_in
+set_input_delay {*}$core -max 4.0 $test_in
 set_input_delay {*}$core -min 0.0 $test_in
 
 # scan chains
-set_input_delay {*}$core -max 4.25 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 4.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 4.25 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 4.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]

@@ -31,18 +31,18 @@ set core [at_mean_arrival clk]
 
 # load words and commands from the row port
 set row_in [get_ports {part_id[*] ld_valid ld_base ld_addr[*] ld_data[*] cmd_valid cmd_data[*]}]
-set_input_delay {*}$core -max 4.25 $row_in
+set_input_delay {*}$core -max 4.0 $row_in
 set_input_delay {*}$core -min 0.0 $row_in
 
 # partial sums to the row port
 set row_out [get_ports {psum_valid psum_s0[*] psum_q0[*] psum_s1[*] psum_q1[*] psum_clamp0[*] psum_clamp1[*]}]
-set_output_delay {*}$core -max 4.25 $row_out
+set_output_delay {*}$core -max 4.0 $row_out
 set_output_delay {*}$core -min 0.0 $row_out
 
 # reset
 # test mode takes the tester's reset straight through the top to the flops,
 # so the pin is bounded instead of timed to the clock
-set_max_delay -ignore_clock_latency 8.5 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 8.0 -from [get_ports rst_n]
 # the same reset pin has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
 

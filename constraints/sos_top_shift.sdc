@@ -32,23 +32,23 @@ set register_port [at_mean_arrival reg_clk]
 
 # channel data load
 set load_in [get_ports {load_valid load_data[*]}]
-set_input_delay {*}$core -max 3.4 $load_in
+set_input_delay {*}$core -max 3.2 $load_in
 set_input_delay {*}$core -min 0.0 $load_in
-set_output_delay {*}$core -max 3.4 [get_ports load_ready]
+set_output_delay {*}$core -max 3.2 [get_ports load_ready]
 set_output_delay {*}$core -min 0.0 [get_ports load_ready]
 
 # region descriptor
 set desc_in [get_ports {desc_valid desc_data[*]}]
-set_input_delay {*}$core -max 3.8 $desc_in
+set_input_delay {*}$core -max 3.6 $desc_in
 set_input_delay {*}$core -min 0.0 $desc_in
-set_output_delay {*}$core -max 3.8 [get_ports desc_ready]
+set_output_delay {*}$core -max 3.6 [get_ports desc_ready]
 set_output_delay {*}$core -min 0.0 [get_ports desc_ready]
 
 # result
-set_input_delay {*}$core -max 4.25 [get_ports res_ready]
+set_input_delay {*}$core -max 4.0 [get_ports res_ready]
 set_input_delay {*}$core -min 0.0 [get_ports res_ready]
 set res_out [get_ports {res_valid res_data[*]}]
-set_output_delay {*}$core -max 4.25 $res_out
+set_output_delay {*}$core -max 4.0 $res_out
 set_output_delay {*}$core -min 0.0 $res_out
 
 # register port
@@ -62,7 +62,7 @@ set_output_delay {*}$register_port -min 0.0 $cfg_out
 # resets
 # the tester drives both resets without regard to the clocks, and test mode
 # takes them straight to the flops, so their pins are bounded instead of timed
-set_max_delay -ignore_clock_latency 8.5 -from [get_ports {rst_n reg_rst_n}]
+set_max_delay -ignore_clock_latency 8.0 -from [get_ports {rst_n reg_rst_n}]
 # the same reset pins have no hold requirement
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
@@ -85,9 +85,9 @@ set_output_delay {*}$register_port -min 0.0 [get_ports {scan_out[23]}]
 # core and register port crossing
 # the tester clocks clk and reg_clk apart, as in functional mode, so every
 # path between them is bounded to one core period of functional mode
-set_max_delay -ignore_clock_latency 8.5 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk] -to [get_clocks reg_clk]
 # the same bound from the register port to the core
-set_max_delay -ignore_clock_latency 8.5 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 8.0 -from [get_clocks reg_clk] -to [get_clocks clk]
 # no hold check between the asynchronous clocks, from the core
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # no hold check between the asynchronous clocks, to the core

@@ -11,7 +11,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.5, "target_ns": 8.5}
+    {"port": "clk", "period_ns": 8.0, "target_ns": 8.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {

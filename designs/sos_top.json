@@ -19,7 +19,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.5, "target_ns": 8.5},
+    {"port": "clk", "period_ns": 8.0, "target_ns": 8.0},
     {"port": "reg_clk", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

@@ -28,8 +28,8 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 }
 
 # the core clock is held to the limits, the register port's clock is reported
-set insertion_limit 5.1
-set skew_limit 0.7
+set insertion_limit 4.8
+set skew_limit 0.66
 set failed 0
 foreach clock [lsort [dict keys $arrivals]] {
   set sinks [lsort -real -index 0 [dict get $arrivals $clock]]

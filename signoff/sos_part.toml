@@ -20,25 +20,25 @@ against = "mean"
 
 [[timing.port]]
 name = "part_id*"
-input_ns = [0.0, 4.25]
+input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "ld_*"
-input_ns = [0.0, 4.25]
+input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "cmd_*"
-input_ns = [0.0, 4.25]
+input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "psum_*"
-output_ns = [0.0, 4.25]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 4.25]
-output_ns = [0.0, 4.25]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "scan_*"

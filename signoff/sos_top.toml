@@ -29,26 +29,26 @@ load_ff = 15
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 4.25]
-output_ns = [0.0, 4.25]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "load_*"
 modes = ["shift"]
-input_ns = [0.0, 3.4]
-output_ns = [0.0, 3.4]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
 
 [[timing.port]]
 name = "desc_*"
 modes = ["shift"]
-input_ns = [0.0, 3.8]
-output_ns = [0.0, 3.8]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
 
 [[timing.port]]
 name = "res_*"
 modes = ["shift"]
-input_ns = [0.0, 4.25]
-output_ns = [0.0, 4.25]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "cfg_*"

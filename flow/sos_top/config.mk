@@ -119,7 +119,7 @@ export HOLD_DONT_USE = sg13g2_buf_1
 # the long band nets come out slower once routed than their estimates, so the
 # repairs before routing keep 0.1 ns of setup in hand
 export SETUP_SLACK_MARGIN = 0.1
-export CLOCK_LIMITS = 5.1 0.7
+export CLOCK_LIMITS = 4.8 0.66
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
