@@ -75,7 +75,10 @@ export CTS_BUF_LIST = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_macros.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
-export SRAM_CLOCK_LEAD = 0.3
+# The SRAMs are clocked 0.4 ns ahead of their lane registers. Their read data
+# binds the period: at 0.3 ns the 125 MHz grade kept 0.107 ns of setup on
+# DOUT, at 0.4 ns 0.274 ns, with 0.077 ns of hold at the fast corner.
+export SRAM_CLOCK_LEAD = 0.4
 export HOLD_SLACK_MARGIN = 0.1
 # setup to spare after the tree's repair goes to smaller cells
 export POWER_RECOVERY = 100
