@@ -93,11 +93,14 @@ TopMetal2.
 Clocks
 ------
 
-``clk`` runs at 117.6 MHz (8.5 ns) and shares its tree with the channel
-memory and the beamformer. The block's insertion delay from its ``clk`` pin to
-every flop and SRAM is at most 5.1 ns at the slow corner, with a skew of at
-most 0.7 ns, and the chip balances its other sinks against the measured
-insertion below. ``reg_clk`` runs at 50 MHz and is asynchronous to ``clk``.
+``clk`` runs at 125 MHz (8.0 ns) in release 1.3, the block's 125 MHz grade,
+and at 117.6 MHz (8.5 ns) in releases up to 1.2.1. Both grades have the same
+outline, pins and pin order, so a chip can take either. ``clk`` shares its
+tree with the channel memory and the beamformer. The block's insertion delay
+from its ``clk`` pin to every flop and SRAM is at most 4.8 ns at the slow
+corner, with a skew of at most 0.66 ns (5.1 and 0.7 ns for the 117.6 MHz
+grade), and the chip balances its other sinks against the measured insertion
+below. ``reg_clk`` runs at 50 MHz and is asynchronous to ``clk``.
 
 Clock insertion
 ---------------
@@ -181,21 +184,27 @@ Budgets count from the mean clock arrival at the block's registers.
 
    * - ports
      - clock
-     - outside delay, in and out
+     - outside delay, in and out, 125 MHz grade
+     - 117.6 MHz grade
    * - ``load_*``
      - ``clk``
-     - 3.4 ns (the channel memory is an adjacent neighbour)
+     - 3.2 ns (the channel memory is an adjacent neighbour)
+     - 3.4 ns
    * - ``desc_*``
      - ``clk``
+     - 3.6 ns
      - 3.8 ns
    * - ``res_*``
      - ``clk``
+     - 4.0 ns
      - 4.25 ns
    * - ``cfg_*``
      - ``reg_clk``
      - 9 ns
+     - 9 ns
    * - ``scan_*``
      - shift clocks
+     - 16 ns
      - 16 ns
 
 Drivers are taken as ``sg13g2_buf_4`` and loads as 15 fF.
@@ -293,7 +302,7 @@ block's pins is not part of that budget.
 The power below is that of the final netlists on their extracted parasitics
 of the released layout, with the activity that the sign-off power check
 records on the final netlist in the testbench's sustained workload run
-(``+test=workload``, two regions back to back at 8.5 ns). The activity covers
+(``+test=workload``, two regions back to back at 8.0 ns, 125 MHz). The activity covers
 every pin of both levels, and glitches are not counted. Each level is
 computed separately, the partition with the activity of ``u_part0``, and the
 block is the top's own logic with four copies of the partition.
@@ -488,7 +497,7 @@ write the word at the address held in the chain, which destroys the memory
 contents. The capture registers at the SRAM outputs take the data of the last
 read, which a single capture pulse cannot set. Pattern generation must
 therefore treat the SRAM outputs as unknown. Capture is not a separate timing
-mode. Its paths are the functional ones, which ``func`` times at 8.5 ns, and
+mode. Its paths are the functional ones, which ``func`` times at 8.0 ns, and
 the reset pins' direct paths are timed in ``shift``. Only the shift simulation
 was run, with no pattern generation and no capture simulation.
 

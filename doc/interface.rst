@@ -27,7 +27,7 @@ Ports of sos_top
      - in
      - 1
      -
-     - core clock, 117.6 MHz
+     - core clock, 125 MHz (117.6 MHz up to release 1.2.1)
    * - ``rst_n``
      - in
      - 1
@@ -110,6 +110,46 @@ Ports of sos_top
      - scan chains: bits 15:0 are the partitions' (chain ``i`` of
        ``u_partj`` at bit ``4j+i``), bits 22:16 the top's core chains and
        bit 23 the top's ``reg_clk`` chain
+
+Port timing
+-----------
+
+Budgets are the outside delays in functional mode, counted from the mean
+clock arrival at the block's registers, for inputs and outputs alike. The
+drivers are ``sg13g2_buf_4`` and the loads 15 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - 125 MHz grade (release 1.3)
+     - 117.6 MHz grade (up to release 1.2.1)
+   * - ``load_*``
+     - ``clk``
+     - 3.2 ns
+     - 3.4 ns
+   * - ``desc_*``
+     - ``clk``
+     - 3.6 ns
+     - 3.8 ns
+   * - ``res_*``
+     - ``clk``
+     - 4.0 ns
+     - 4.25 ns
+   * - ``cfg_*``
+     - ``reg_clk`` (20 ns)
+     - 9 ns
+     - 9 ns
+   * - ``rst_n``, ``reg_rst_n``
+     - asynchronous
+     - bounded to 8.0 ns
+     - bounded to 8.5 ns
+
+In scan shift both clocks run at 40 ns and the scan ports carry 16 ns each
+way. The clock tree reaches every flop and SRAM within 4.8 ns of the ``clk``
+pin at the slow corner, with a skew of at most 0.66 ns (5.1 and 0.7 ns for
+the 117.6 MHz grade).
 
 Region descriptor
 -----------------

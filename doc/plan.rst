@@ -6,8 +6,9 @@ beamformer. For each region of 16 lines by 32 depth pixels it beamforms every
 pixel at 16 trial sound speeds (1,450 to 1,600 m/s in steps of 10 m/s), scores
 each speed by its coherence factor and sends the best speed to the main
 beamformer's delay generator. It is built for IHP SG13G2 with the 512x64
-single-port SRAM (``RM_IHPSG13_1P_512x64_c2_bm_bist``) at 117.6 MHz (8.5 ns),
-as one top level (``sos_top``) holding four identical hardened partitions
+single-port SRAM (``RM_IHPSG13_1P_512x64_c2_bm_bist``) at 125 MHz (8.0 ns),
+the speed grade of release 1.3 (releases up to 1.2.1 run at 117.6 MHz,
+8.5 ns), as one top level (``sos_top``) holding four identical hardened partitions
 (``sos_part``) of two lanes each. The ports and registers are specified in
 ``interface.rst``. Release 1.1 adds a speed mask, which removes trial speeds
 from the best-speed choice.
@@ -318,7 +319,7 @@ Clocks, resets and modes
      - domain
    * - ``clk``
      - ``clk``
-     - 8.5 ns
+     - 8.0 ns
      - 40 ns
      - everything but the register port's handshake side
    * - ``reg_clk``
@@ -362,9 +363,9 @@ Every signal pin of ``sos_part`` except the clock, the reset and the test pins
 is registered inside the partition, and its other end is a register of the row
 port in the band that the port edge faces. A path across the partition edge is
 therefore one register-to-register path within one core period. Of the
-8.5 ns, 0.25 ns is setup uncertainty, and the rest is split at its middle, as
-at the block's result port, so each side keeps 4.0 ns. The partition's pins
-carry 4.25 ns of outside delay, counted from the mean clock arrival at its
+8.0 ns, 0.25 ns is setup uncertainty, and the rest is split at its middle, as
+at the block's result port, so each side keeps 3.75 ns. The partition's pins
+carry 4.0 ns of outside delay, counted from the mean clock arrival at its
 registers like the block's own budgets. The strap ``part_id`` is static and
 takes the same budget.
 
@@ -377,24 +378,24 @@ takes the same budget.
      - ``shift``
    * - ``part_id``, ``ld_*``, ``cmd_*``
      - in
-     - 4.25 ns
-     - 4.25 ns
+     - 4.0 ns
+     - 4.0 ns
    * - ``psum_*``
      - out
-     - 4.25 ns
-     - 4.25 ns
+     - 4.0 ns
+     - 4.0 ns
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 4.25 ns
+     - 4.0 ns
      - 18 ns
    * - ``rst_n``
      - in
-     - bounded to 8.5 ns
-     - bounded to 8.5 ns
+     - bounded to 8.0 ns
+     - bounded to 8.0 ns
 
 The top's half holds the band register's clock-to-output delay (about 0.45 ns
 at the slow corner), up to 1,000 um of buffered wire to the pin (about
-1.2 ns), the clock skew across the edge (at most 0.7 ns) and the 5% derate,
+1.2 ns), the clock skew across the edge (at most 0.66 ns) and the 5% derate,
 about 2.5 ns in all. The partition's half holds an input buffer and the wire
 to a register in its port band, or a register and its output buffer, about
 1 ns. The scan pins of a partition are wired straight to the block's scan
@@ -566,23 +567,29 @@ wire, the partitions' inside included.
        routed (release 1.2)
    * - a group's mean against its aim, after the offset that all groups
        share
-     - at most 0.08
+     - at most 0.05
      - the skew budget below; a shift of the whole trunk moves no sink
-       against another
+       against another. Routed groups came within 0.048 ns (release
+       1.2.1) and 0.038 ns (run t80b, ``runs/speed_grade.rst``)
    * - a group's latest sink after its mean
      - at most 0.20
      - bands 0.04 to 0.17, partitions 0.07
    * - a group's earliest sink before its mean
-     - at most 0.38
-     - a partition's SRAMs, 0.35 under the derate; bands 0.05 to 0.13
+     - at most 0.48
+     - a partition's SRAMs, 0.474 under the derate with their 0.4 ns lead;
+       bands 0.05 to 0.14
 
 The earliest sinks are SRAMs: the score maps 0.30 ns before the aim, and a
-partition's at most 0.38 ns before its registers' mean, which is 0.26 ns
+partition's at most 0.48 ns before its registers' mean, which is 0.36 ns
 before the aim. The latest are registers, those of a band at most 0.20 ns
 after its mean, and those of a partition 0.07 ns after its mean, which is
-0.19 ns after the aim. With each mean at most 0.08 ns off the shared offset,
-skew is at most 0.30 + 0.20 + 2 x 0.08 = 0.66 ns against the 0.7 ns limit.
-Insertion is about 3.0 + 0.2 plus the shared offset, against 5.1 ns.
+0.19 ns after the aim. With each mean at most 0.05 ns off the shared offset,
+skew is at most 0.36 + 0.20 + 2 x 0.05 = 0.66 ns, the limit of the 125 MHz
+grade (the specification's 0.7 ns scaled by 8.0/8.5). Insertion is about
+3.0 + 0.2 plus the shared offset, against 4.8 ns (5.1 ns scaled alike).
+Up to release 1.2.1 the partitions' SRAMs led by 0.3 ns, the earliest sink
+lay at most 0.38 ns before its group's mean and the means within 0.08 ns,
+for the same 0.66 ns against the 0.7 ns limit of 117.6 MHz.
 The flat clock check holds both limits on the finished layout. The fast
 corner is not lined up: its arrivals follow the slow corner's at 0.43 to
 0.46 of their value.
@@ -590,13 +597,17 @@ corner is not lined up: its arrivals follow the slow corner's at 0.43 to
 Inside a partition the tree is built of inverters (clusters of eight, within
 the cells' fanout limit of 8), which gave 1.12 to 1.26 ns of insertion at the
 slow corner against 1.55 to 1.65 ns with buffers. Each SRAM gets a clock cell
-of its own beside the tree, chosen so that the macro is clocked about 0.3 ns
-ahead of its lane registers (0.34 to 0.42 ns after routing), which helps both
-the read path and the hold at the macro inputs.
+of its own beside the tree, chosen so that the macro is clocked about 0.4 ns
+ahead of its lane registers (0.39 to 0.43 ns after the tree in run p80b),
+which helps both the read path and the hold at the macro inputs. The read
+data sets the partition's period: at 8.0 ns a lead of 0.3 ns, that of
+releases up to 1.2.1, left it 0.107 ns of setup, and 0.4 ns leaves 0.274 ns
+(``runs/speed_grade.rst``).
 
 Measured flat through the partitions on the sign-off parasitics of both
 levels, release 1.0's insertion from the block pin was at most 2.967 ns
-against the 5.1 ns limit, and its skew 0.546 ns against 0.7 ns
+against the 5.1 ns limit of its 117.6 MHz grade, and its skew 0.546 ns
+against 0.7 ns
 (``runs/make_signoff.rst``). Each release's figures are in its record.
 ``reg_clk`` has a tree of its own for its 75 registers.
 
@@ -773,3 +784,91 @@ limit is missed, since one such net of release 1.2 drove 392.5 fF against
 the cells' 300 fF. The final stage of both levels stops on any slew,
 capacitance or fanout miss at the limits that the sign-off configuration
 and the constraints state, with the SRAM read data pins held to 64 fF.
+
+Release 1.3
+-----------
+
+Release 1.3 is the block's 125 MHz grade, a drop-in for release 1.2.1 with
+the same function, read latency, region rate, outline, pins and pin order. A
+part that meets 8.0 ns also meets 8.5 ns. Its constraints and limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2.1
+     - release 1.3
+   * - ``clk`` in ``func``
+     - 8.5 ns
+     - 8.0 ns
+   * - channel data, descriptor, result budgets
+     - 3.4, 3.8, 4.25 ns
+     - 3.2, 3.6, 4.0 ns
+   * - crossings and asynchronous inputs
+     - bounded to 8.5 ns
+     - bounded to 8.0 ns
+   * - partition row and scan budgets in ``func``
+     - 4.25 ns
+     - 4.0 ns
+   * - clock insertion, flat skew
+     - 5.1, 0.7 ns
+     - 4.8, 0.66 ns
+   * - placed cells per level
+     - 21,900
+     - 22,550
+   * - power of a partition, of the block
+     - 31.4, 148 mW
+     - 33.4, 157 mW
+
+``reg_clk`` (20 ns, 9 ns budgets), scan shift (40 ns), the uncertainties and
+the 5% derate are unchanged. The external budgets are release 1.2.1's scaled
+by 8.0/8.5 and rounded up, and the power limits are release 1.2's energy per
+region at the faster clock.
+
+Timed at 8.0 ns, release 1.2.1's routed layouts missed setup by 0.361 ns
+flat, and by 0.030 ns in the partition alone. The misses fall into the
+classes of ``runs/speed_grade.rst``, and each class is mended at its cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst at 8.0 ns
+     - cause
+     - fix
+   * - lanes' logic
+     - -0.031 ns
+     - cells sized for 8.5 ns, and the partition's spare setup given to
+       smaller cells
+     - synthesis and repair at 8.0 ns; the lanes then keep +0.596 ns, so
+       no stage moves and no RTL changes
+   * - SRAM read data
+     - -0.022 ns
+     - DOUT 6.42 to 6.56 ns after the macro's clock, derated, with a
+       0.3 ns lead
+     - SRAM clock lead of 0.4 ns in the partition's clock plan
+   * - register port crossing (``held_addr`` to ``read_hold``)
+     - -0.361 ns
+     - weak gates in the read multiplexer, sized for the 8.5 ns bound
+     - repair at the 8.0 ns bound; the path keeps +0.149 ns
+   * - band to partition (``ld_data_east`` to ``u_part1``)
+     - -0.353 ns
+     - ``buf_1`` repeaters from the capacitance repair
+     - repair at 8.0 ns
+   * - row ports' pre-add and the combine
+     - -0.320 ns
+     - ripple adders with weak last gates, met at 8.5 ns with 0.19 ns
+     - synthesis and repair at 8.0 ns
+   * - scan input in ``func``, data port
+     - -0.137 ns
+     - wire to the upper partition and to the north band
+     - repair at 8.0 ns
+
+No constraint was loosened and no timing exception was added. The central
+channel does not limit timing at 8.0 ns, so its band-to-band nets stay where
+they are. With a 0.4 ns SRAM lead a partition's earliest sinks lie 0.474 ns
+before its registers' mean, so the top's clock budget takes 0.48 ns for a
+group's earliest sink and holds each group's mean within 0.05 ns of the
+shared offset (section "Clock budget"). The RTL is that of releases 1.2
+and 1.2.1, last changed at commit e53ae41, so 1.3 has no RTL change and no
+new RTL freeze, and the locked testbench runs unchanged at 8.0 ns.
