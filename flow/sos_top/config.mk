@@ -106,9 +106,9 @@ export SRAM_CLOCK_LEAD = 0.3
 export PART_CLOCK_LAG = 0.12
 export PART_CLOCK_MEAN_LEAD = 0.07
 export PART_VIEW_DERATE = 1.05
-export CLOCK_GROUP_TOLERANCE = 0.05
+export CLOCK_GROUP_TOLERANCE = 0.08
 export CLOCK_GROUP_SPREAD = 0.2
-export CLOCK_GROUP_LEAD = 0.48
+export CLOCK_GROUP_LEAD = 0.42
 # Hold is padded on global routes to 0.07 ns. The sequencer's working copies
 # take their data straight from the register block's flops with about
 # 0.07 ns of hold, and a 0.1 ns margin padded 336 of them (1,590 hold cells,
