@@ -95,7 +95,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_post_cts.tcl
 # off by the shift that routing gives each band and each kind of group. The
 # score maps lead the bands by SRAM_CLOCK_LEAD and the partitions trail them
 # by PART_CLOCK_LAG, which spares hold cells on the sums that return from the
-# partitions. A partition's registers average 0.07 ns before the latest
+# partitions. Within the south band the sequencer's working copies lead the
+# programmed registers that they load straight from by COPY_CLOCK_LEAD, which
+# spares their hold cells: the two branches hold some 1.3 ns of clock path
+# that they do not share at the fast corner, and the 5% derate on it took
+# their hold. A partition's registers average 0.07 ns before the latest
 # insertion of its view, which takes the constraints' late derate. The groups
 # are held to the clock budget of the plan: their means within
 # CLOCK_GROUP_TOLERANCE of their aims, their sinks within CLOCK_GROUP_SPREAD
@@ -103,16 +107,16 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_post_cts.tcl
 export CLOCK_TARGET = 3.00
 export CLOCK_ROUTED_SHIFT = clk_south 0.09 clk_north 0.05 parts -0.04 map 0.04
 export SRAM_CLOCK_LEAD = 0.3
+export COPY_CLOCK_LEAD = 0.15
 export PART_CLOCK_LAG = 0.12
 export PART_CLOCK_MEAN_LEAD = 0.07
 export PART_VIEW_DERATE = 1.05
 export CLOCK_GROUP_TOLERANCE = 0.08
 export CLOCK_GROUP_SPREAD = 0.2
 export CLOCK_GROUP_LEAD = 0.38
-# Hold is padded on global routes to 0.07 ns. The sequencer's working copies
-# take their data straight from the register block's flops with about
-# 0.07 ns of hold, and a 0.1 ns margin padded 336 of them (1,590 hold cells,
-# run k13). The routed-layout repair then holds 0.05 ns on extracted wires.
+# Hold is padded on global routes to 0.07 ns, and the routed-layout repair
+# then holds 0.05 ns on extracted wires. A 0.1 ns margin had padded 336 of the
+# working copies (1,590 hold cells, run k13), before they led their sources.
 export HOLD_SLACK_MARGIN = 0.07
 # hold pads on global routes take no cell of the smallest buffer
 export HOLD_DONT_USE = sg13g2_buf_1
