@@ -28,10 +28,18 @@ set_max_capacitance 0.3 [current_design]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# load words and commands from the row port
-set row_in [get_ports {part_id[*] ld_valid ld_base ld_addr[*] ld_data[*] cmd_valid cmd_data[*]}]
+# commands from the row port
+set row_in [get_ports {part_id[*] cmd_valid cmd_data[*]}]
 set_input_delay {*}$core -max 4.0 $row_in
 set_input_delay {*}$core -min 0.0 $row_in
+
+# load words from the row port
+# The band's load slices reach the partitions' pins over up to 2 mm of wire,
+# so these pins carry 6.3 ns and leave the partition 1.45 ns for its input
+# buffer, the wire across its port band and its gated port register.
+set load_in [get_ports {ld_valid ld_base ld_addr[*] ld_data[*]}]
+set_input_delay {*}$core -max 6.3 $load_in
+set_input_delay {*}$core -min 0.0 $load_in
 
 # partial sums to the row port
 set row_out [get_ports {psum_valid psum_s0[*] psum_q0[*] psum_s1[*] psum_q1[*] psum_clamp0[*] psum_clamp1[*]}]
@@ -46,9 +54,10 @@ set_max_delay -ignore_clock_latency 8.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # scan chains
-# the chains carry no data in functional mode, so their pins get half the
-# period, as the row and result ports do
-set_input_delay {*}$core -max 4.0 [get_ports {scan_in[*]}]
+# The chains carry no data in functional mode. Their pins get the block's
+# half period plus 2 ns for the top's wire to the block's scan pins, as in
+# shift.
+set_input_delay {*}$core -max 6.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 4.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 6.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]

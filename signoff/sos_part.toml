@@ -10,8 +10,9 @@ gds = "build/sos_part/results/ihp-sg13g2/sos_part/base/6_final.gds"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # port budgets of the partition: its row ports split the core period with the
-# registers of the bands, and its scan pins carry the block's shift budget
-# plus the top's wire to the partition, and in functional mode half the period
+# registers of the bands, its load pins leave the top the wire from the band's
+# load slices, and its scan pins carry the block's budget plus the top's wire
+# to the partition
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
@@ -24,7 +25,7 @@ input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "ld_*"
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 6.3]
 
 [[timing.port]]
 name = "cmd_*"
@@ -37,8 +38,8 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = "scan_*"

@@ -75,11 +75,12 @@ export CTS_BUF_LIST = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_macros.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
-# The SRAMs are clocked 0.35 ns ahead of their lane registers. Their read
-# data binds the period: at 0.3 ns the 125 MHz grade kept 0.107 ns of setup
-# on DOUT, at 0.4 ns 0.274 ns, but a 0.4 ns lead put the SRAMs 0.474 ns ahead
-# of the registers' mean, more than the top's clock budget leaves.
-export SRAM_CLOCK_LEAD = 0.35
+# The SRAMs are clocked 0.3 ns ahead of their lane registers. Their read data
+# binds the period, with 0.107 ns of setup at 8.0 ns. A lead of 0.35 ns gave
+# 0.148 ns and 0.4 ns 0.274 ns, but the SRAMs then lead the top's score maps
+# as the block's earliest sinks, and the top's clock budget has no room left
+# for them under the 0.66 ns skew limit.
+export SRAM_CLOCK_LEAD = 0.3
 export HOLD_SLACK_MARGIN = 0.1
 # setup to spare after the tree's repair goes to smaller cells
 export POWER_RECOVERY = 100
@@ -96,11 +97,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # eco
 # The last hold misses are mended on extracted wires before the final report,
-# with a margin for what the two extractions still differ by and for the
-# partition's hold inside the top, which flat timing reads a few picoseconds
-# worse than the partition alone.
+# with a margin for what the two extractions still differ by.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/part_eco.tcl
-export ECO_HOLD_MARGIN = 0.065
+export ECO_HOLD_MARGIN = 0.05
 export ECO_SETUP_MARGIN = 0
 export ANTENNA_MARGIN = 20
 
