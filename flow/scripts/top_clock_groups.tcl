@@ -307,8 +307,10 @@ proc line_up {refresh stage} {
 # follow it. Each group's mean must stand within CLOCK_GROUP_TOLERANCE of its
 # aim, counted after the offset that all groups share, since a shift of the
 # whole trunk moves no sink against another, and its sinks within
-# CLOCK_GROUP_SPREAD after and CLOCK_GROUP_LEAD before its mean. A group that
-# misses stops the flow, unless told only to count the misses.
+# CLOCK_GROUP_SPREAD after its mean and, before it, CLOCK_GROUP_LEAD for a
+# pair of partitions, whose SRAMs lead their registers, and
+# CLOCK_GROUP_LEAD_BAND for a band or a score map. A group that misses stops
+# the flow, unless told only to count the misses.
 proc check_groups {stage {stop 1}} {
   set groups [group_statistics]
   set offsets {}
@@ -331,7 +333,11 @@ proc check_groups {stage {stop 1}} {
       utl::warn FLW 136 [format "%s: latest sink %.3f ns after the mean" $group [expr {$latest - $time}]]
       incr misses
     }
-    if {$time - $earliest > $::env(CLOCK_GROUP_LEAD)} {
+    set lead_limit $::env(CLOCK_GROUP_LEAD_BAND)
+    if {[string match clk_parts_* $group]} {
+      set lead_limit $::env(CLOCK_GROUP_LEAD)
+    }
+    if {$time - $earliest > $lead_limit} {
       utl::warn FLW 139 [format "%s: earliest sink %.3f ns before the mean" $group [expr {$time - $earliest}]]
       incr misses
     }
