@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=${BENCH_RTL:-$root/rtl}
 build=${BENCH_BUILD:-$root/build/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-period_ns=8.5
+period_ns=8.0
 
 # runs of the top's bench, then of the partition's own bench
 runs=(
