@@ -46,6 +46,9 @@ export PLACE_DENSITY = 0.70
 # nets keep 12% below the load limit, since the slow corner's wires carry 12%
 # more capacitance than the flow's extraction
 export CAP_MARGIN = 12
+# slews keep 5% below their limits, since an SRAM address pin came out at
+# 0.597 ns against its 0.595 ns limit once routed (run p80h)
+export SLEW_MARGIN = 5
 # Timing-driven placement stays off. On, it took the scan outputs' port
 # buffers that the chain stitching needs. With those restored it gained 41 ps
 # of setup here (+0.610 against +0.569 ns), where 0.5 ns is to spare, and the
@@ -75,12 +78,12 @@ export CTS_BUF_LIST = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_macros.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
-# The SRAMs are clocked 0.3 ns ahead of their lane registers. Their read data
-# binds the period, with 0.107 ns of setup at 8.0 ns. A lead of 0.35 ns gave
-# 0.148 ns and 0.4 ns 0.274 ns, but the SRAMs then lead the top's score maps
-# as the block's earliest sinks, and the top's clock budget has no room left
-# for them under the 0.66 ns skew limit.
-export SRAM_CLOCK_LEAD = 0.3
+# The SRAMs are clocked 0.35 ns ahead of their lane registers. Their read
+# data binds the period: at 8.0 ns a 0.3 ns lead left it 0.031 to 0.155 ns of
+# setup from one build to the next (runs p80, p80h, p80j), 0.35 ns 0.148 ns.
+# A larger lead makes the partitions' SRAMs the block's earliest sinks, ahead
+# of the score maps, which the top's clock budget has no room for.
+export SRAM_CLOCK_LEAD = 0.35
 export HOLD_SLACK_MARGIN = 0.1
 # setup to spare after the tree's repair goes to smaller cells
 export POWER_RECOVERY = 100
@@ -97,9 +100,10 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # eco
 # The last hold misses are mended on extracted wires before the final report,
-# with a margin for what the two extractions still differ by.
+# with a margin for what the two extractions still differ by. At 0.05 ns the
+# SRAM inputs kept 0.054 ns of hold at sign-off (run p80d).
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/part_eco.tcl
-export ECO_HOLD_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.065
 export ECO_SETUP_MARGIN = 0
 export ANTENNA_MARGIN = 20
 

@@ -99,7 +99,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_post_cts.tcl
 # programmed registers that they load straight from by COPY_CLOCK_LEAD, which
 # spares their hold cells: the two branches hold some 1.3 ns of clock path
 # that they do not share at the fast corner, and the 5% derate on it took
-# their hold. A partition's registers average 0.09 ns before the latest
+# their hold. A partition's registers average 0.10 ns before the latest
 # insertion of its view, which takes the constraints' late derate (0.07 ns in
 # release 1.2's partition). The groups are held to the clock budget of the
 # plan: their means within CLOCK_GROUP_TOLERANCE of their aims, their sinks
@@ -110,12 +110,12 @@ export CLOCK_TARGET = 3.00
 export CLOCK_ROUTED_SHIFT = clk_south 0.09 clk_north 0.05 parts -0.04 map 0.04
 export SRAM_CLOCK_LEAD = 0.3
 export COPY_CLOCK_LEAD = 0.15
-export PART_CLOCK_LAG = 0.10
-export PART_CLOCK_MEAN_LEAD = 0.09
+export PART_CLOCK_LAG = 0.09
+export PART_CLOCK_MEAN_LEAD = 0.10
 export PART_VIEW_DERATE = 1.05
 export CLOCK_GROUP_TOLERANCE = 0.075
 export CLOCK_GROUP_SPREAD = 0.2
-export CLOCK_GROUP_LEAD = 0.41
+export CLOCK_GROUP_LEAD = 0.40
 export CLOCK_GROUP_LEAD_BAND = 0.30
 # Hold is padded on global routes to 0.07 ns, and the routed-layout repair
 # then holds 0.05 ns on extracted wires. A 0.1 ns margin had padded 336 of the
