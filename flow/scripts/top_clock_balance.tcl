@@ -110,6 +110,29 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
 }
 
+# unloaded tree buffers
+# A gate that moves off a leaf it alone loaded leaves the leaf's buffer
+# driving nothing, and the extraction then has no wire for that net.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? "X" : "Y"}]]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    utl::info FLW 144 "[$inst getName] drives nothing and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set removed 1
+  }
+}
+estimate_parasitics -placement
+
 # working copies
 # A gate whose registers mostly load straight from the registers of two or
 # more other gates, such as the sequencer's copies of the programmed
