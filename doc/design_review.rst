@@ -22,6 +22,13 @@ to C6 come from the review of release 1.2.1's clock line-up on fixed aims
 shifted by 20 and 100 ps, the fast corner, the routed pass and the budget
 through it. It found that a shift of one partition's view moves only that
 partition's group, and that the two score maps arrive within 0.03 ns.
+Findings S1 to S9 come from the review of release 1.3, the 125 MHz grade
+(commits 9994e3a to 87407c2: constraints, limits, the partition's SRAM
+clock lead and the top's clock budget), which timed the first 8.0 ns build
+flat at both corners, measured what the top takes of each partition pin's
+budget, and checked every scaled figure. It found the crossing bound sound
+(at least 16 ns pass between a held address and its capture) and no other
+8.5 ns figure left in the constraints, flow settings or hand-off scripts.
 
 .. list-table::
    :header-rows: 1
@@ -360,4 +367,80 @@ partition's group, and that the two score maps arrive within 0.03 ns.
      - note
      - The table gives the release run's figures.
      - ``doc/integration.rst``
-
+   * - S1
+     - The top did not keep to its side of the partition's 4.0 ns row
+       budget: flat at the slow corner, ``u_part1/ld_data[38]`` arrived
+       6.42 ns after the partition's register mean (``buf_1`` and ``inv_1``
+       repeaters of the capacitance repair), so the partition's own
+       +2.9 ns on that input was +0.50 ns flat, and a partition change
+       that spent more would have failed only at the next top build. The
+       plan's split was also misstated (3.75 for 3.875 ns).
+     - serious
+     - The split follows the measured wire: the partition's load pins
+       carry 6.3 ns and the partition keeps 1.45 ns for its input buffer
+       and gated port register (1.25 ns failed by 0.023 ns in run p80g);
+       commands and sums keep 4.0 ns, where the top takes at most 3.88 and
+       3.03 ns. The plan states the split and its arithmetic.
+     - partition sign-off with the new budgets (run p80k, +0.161 ns); flat
+       timing in the release run
+   * - S2
+     - The block's scan pins carry 4.0 ns in ``func`` and so did the
+       partition's, which left the top's wire between them no time:
+       ``u_part2/scan_in[0]`` arrived 5.56 ns after the partition's mean.
+     - minor
+     - The partition's scan pins carry 6.0 ns in ``func``, the block's
+       budget plus 2 ns of wire, as in ``shift``.
+     - partition sign-off (run p80k); flat timing in the release run
+   * - S3
+     - ``PART_CLOCK_MEAN_LEAD`` (0.07 ns) was release 1.2's partition's:
+       the first 8.0 ns partition's registers averaged 0.109 ns (0.115 ns
+       under the derate) before the view's late insertion, so the line-up
+       placed the partitions 0.045 ns early and read their SRAMs' lead as
+       0.474 ns where it was 0.41 ns.
+     - minor
+     - The figure is 0.10 ns, measured on the released partition (0.089 ns,
+       0.094 ns under the derate), and the partitions trail the bands by
+       0.09 ns on it. The budget is
+       re-derived (``doc/plan.rst``, section "Clock budget").
+     - top builds t80f and k21d, with the flat clock check on t80f
+   * - S4
+     - One bound on a group's earliest sink (0.48 ns) served the bands and
+       score maps too, so a band sink 0.47 ns early passed every group
+       check with the skew at 0.77 ns.
+     - minor
+     - A pair of partitions may lead by 0.40 ns, a band or score map by
+       0.30 ns, which keeps every earliest sink within the budget.
+     - ``flow/scripts/top_clock_groups.tcl``; top builds t80f and k21d
+   * - S5
+     - The group tolerance was cut to 0.05 ns without a build on a second
+       set of partition views; earlier line-ups stood 0.062 ns off.
+     - minor
+     - Built on release 1.2.1's views (run k21) the north band stood
+       0.065 ns off, so the tolerance is 0.075 ns and the SRAM lead 0.35 ns
+       (0.4 ns left the budget no room).
+     - top builds k21 and k21d
+   * - S6
+     - The integration notes called the power figures those of 125 MHz,
+       but they were release 1.2.1's at 117.6 MHz.
+     - minor
+     - The power section gives the release run's figures at 8.0 ns.
+     - release run of 1.3, ``doc/integration.rst``
+   * - S7
+     - The clock insertion table and the README's targets still gave
+       release 1.2.1's figures and limits.
+     - minor
+     - Both give the release run's figures and the grade's limits.
+     - release run of 1.3
+   * - S8
+     - The project's own bench runs kept an 8.5 ns clock.
+     - minor
+     - ``tb/run_bench.sh`` runs at 8.0 ns; the locked benches take the
+       period as an argument.
+     - ``make sim``
+   * - S9
+     - The scaled skew limit is 0.6588 ns and the partition's power
+       33.36 mW, where the grade states 0.66 ns and 33.4 mW.
+     - note
+     - The grade's limits are kept as stated; the measured figures lie
+       under the exact scaled ones too (release run of 1.3).
+     - release run of 1.3

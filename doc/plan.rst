@@ -362,12 +362,11 @@ Partition port budgets
 Every signal pin of ``sos_part`` except the clock, the reset and the test pins
 is registered inside the partition, and its other end is a register of the row
 port in the band that the port edge faces. A path across the partition edge is
-therefore one register-to-register path within one core period. Of the
-8.0 ns, 0.25 ns is setup uncertainty, and the rest is split at its middle, as
-at the block's result port, so each side keeps 3.75 ns. The partition's pins
-carry 4.0 ns of outside delay, counted from the mean clock arrival at its
-registers like the block's own budgets. The strap ``part_id`` is static and
-takes the same budget.
+therefore one register-to-register path within one core period, and each pin's
+outside delay, counted from the mean clock arrival at the partition's
+registers like the block's own budgets, is the top's share of that period. The
+partition keeps the period less that share and the 0.25 ns of setup
+uncertainty. The strap ``part_id`` is static and takes the commands' budget.
 
 .. list-table::
    :header-rows: 1
@@ -376,31 +375,46 @@ takes the same budget.
      - direction
      - ``func``
      - ``shift``
-   * - ``part_id``, ``ld_*``, ``cmd_*``
+     - partition keeps (``func``)
+   * - ``part_id``, ``cmd_*``
      - in
      - 4.0 ns
      - 4.0 ns
+     - 3.75 ns
+   * - ``ld_*``
+     - in
+     - 6.3 ns
+     - 6.3 ns
+     - 1.45 ns
    * - ``psum_*``
      - out
      - 4.0 ns
      - 4.0 ns
+     - 3.75 ns
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 4.0 ns
+     - 6.0 ns
      - 18 ns
+     - 1.75 ns
    * - ``rst_n``
      - in
      - bounded to 8.0 ns
      - bounded to 8.0 ns
+     -
 
-The top's half holds the band register's clock-to-output delay (about 0.45 ns
-at the slow corner), up to 1,000 um of buffered wire to the pin (about
-1.2 ns), the clock skew across the edge (at most 0.66 ns) and the 5% derate,
-about 2.5 ns in all. The partition's half holds an input buffer and the wire
-to a register in its port band, or a register and its output buffer, about
-1 ns. The scan pins of a partition are wired straight to the block's scan
-pins, so in shift they carry the block's 16 ns and 2 ns for the top's wire of
-up to 2,500 um to the upper partitions.
+The commands and the sums leave the band's register through up to 1,000 um
+of buffered wire, with the clock skew across the edge and the 5% derate: the
+top takes at most 3.88 ns for a command and 3.03 ns for a sum (run t80b, flat
+at the slow corner). The load slices come from the south band's west end,
+where the channel data arrive, and run up to 2 mm to the partitions' pins,
+which took up to 6.42 ns in the same build. Their pins therefore carry
+6.3 ns, and the partition keeps 1.45 ns for its input buffer, the wire across
+its port band and its gated port register (1.25 ns was too little by
+0.023 ns, run p80g). The scan pins of a partition are wired straight to the
+block's scan pins, so they carry the block's budget and 2 ns for the top's
+wire of up to 2,500 um to the upper partitions: 16 + 2 ns in shift, and
+4.0 + 2 ns in ``func``, where they carry no data. Up to release 1.2.1 every
+row and scan pin carried half the 8.5 ns period in ``func``.
 
 Size
 ----
@@ -550,11 +564,13 @@ wire, the partitions' inside included.
      - the SRAM clock lead of this section, which helps the read path and
        the hold at the SRAM inputs
    * - partitions' lag on the bands
-     - 0.12
+     - 0.09
      - the sums return from the partitions to the row ports' registers
        with hold to pad: with the partitions' mean on the bands' the top
        took 412 more hold cells than release 1.2 (run k6), whose partitions
-       stood 0.16 ns after the south band
+       stood 0.16 ns after the south band. Release 1.2.1 took 0.12 ns on a
+       register mean 0.07 ns before the view's late insertion, which put
+       the partitions about where 0.09 ns on the measured 0.10 ns does
    * - aim on the placement estimate, against the routed aim
      - south band -0.09, north band -0.05, partitions +0.04, score maps
        -0.04
@@ -562,34 +578,39 @@ wire, the partitions' inside included.
        first builds of this budget: south band +0.08 to +0.09, north band
        +0.05, partitions -0.03 to -0.05, score maps +0.03 to +0.05
    * - a partition's register mean before the late insertion of its view
-     - 0.07
-     - the partition's registers span 1.31 to 1.42 ns, mean 1.36 ns,
-       routed (release 1.2)
+     - 0.10
+     - 0.089 ns, 0.094 ns under the derate, on the partition of the
+       125 MHz grade (run p80k); 0.07 ns on release 1.2's
    * - a group's mean against its aim, after the offset that all groups
        share
-     - at most 0.05
+     - at most 0.075
      - the skew budget below; a shift of the whole trunk moves no sink
        against another. Routed groups came within 0.048 ns (release
-       1.2.1) and 0.038 ns (run t80b, ``runs/speed_grade.rst``)
+       1.2.1), 0.065 ns on release 1.2.1's partition views (run k21) and
+       0.038 ns (run t80f, ``runs/speed_grade.rst``)
    * - a group's latest sink after its mean
      - at most 0.20
-     - bands 0.04 to 0.17, partitions 0.07
+     - bands 0.03 to 0.17, partitions 0.10
    * - a group's earliest sink before its mean
-     - at most 0.48
-     - a partition's SRAMs, 0.474 under the derate with their 0.4 ns lead;
-       bands 0.05 to 0.14
+     - at most 0.40 for a pair of partitions, 0.30 for a band or a score
+       map
+     - a partition's SRAMs, 0.37 under the derate with their 0.35 ns lead
+       (run t80f); bands 0.03 to 0.17, the south band's earliest being the
+       sequencer's working copies
 
 The earliest sinks are SRAMs: the score maps 0.30 ns before the aim, and a
-partition's at most 0.48 ns before its registers' mean, which is 0.36 ns
-before the aim. The latest are registers, those of a band at most 0.20 ns
-after its mean, and those of a partition 0.07 ns after its mean, which is
-0.19 ns after the aim. With each mean at most 0.05 ns off the shared offset,
-skew is at most 0.36 + 0.20 + 2 x 0.05 = 0.66 ns, the limit of the 125 MHz
-grade (the specification's 0.7 ns scaled by 8.0/8.5). Insertion is about
+partition's at most 0.40 ns before its registers' mean, which is 0.31 ns
+before the aim. A band's sinks stand at most 0.30 ns before its mean. The
+latest are registers, those of a band at most 0.20 ns after its mean, and
+those of a partition 0.10 ns after its mean, which is 0.19 ns after the aim.
+With each mean at most 0.075 ns off the shared offset, skew is at most
+0.31 + 0.20 + 2 x 0.075 = 0.66 ns, the limit of the 125 MHz grade (the
+specification's 0.7 ns scaled by 8.0/8.5). Insertion is about
 3.0 + 0.2 plus the shared offset, against 4.8 ns (5.1 ns scaled alike).
-Up to release 1.2.1 the partitions' SRAMs led by 0.3 ns, the earliest sink
-lay at most 0.38 ns before its group's mean and the means within 0.08 ns,
-for the same 0.66 ns against the 0.7 ns limit of 117.6 MHz.
+Up to release 1.2.1 the partitions' SRAMs led by 0.3 ns, the partitions
+trailed by 0.12 ns, every group's earliest sink lay at most 0.38 ns before
+its mean and the means within 0.08 ns, for the same 0.66 ns against the
+0.7 ns limit of 117.6 MHz.
 The flat clock check holds both limits on the finished layout. The fast
 corner is not lined up: its arrivals follow the slow corner's at 0.43 to
 0.46 of their value.
@@ -597,11 +618,15 @@ corner is not lined up: its arrivals follow the slow corner's at 0.43 to
 Inside a partition the tree is built of inverters (clusters of eight, within
 the cells' fanout limit of 8), which gave 1.12 to 1.26 ns of insertion at the
 slow corner against 1.55 to 1.65 ns with buffers. Each SRAM gets a clock cell
-of its own beside the tree, chosen so that the macro is clocked about 0.4 ns
-ahead of its lane registers (0.39 to 0.43 ns after the tree in run p80b),
-which helps both the read path and the hold at the macro inputs. The read
-data sets the partition's period: at 8.0 ns a lead of 0.3 ns, that of
-releases up to 1.2.1, left it 0.107 ns of setup, and 0.4 ns leaves 0.274 ns
+of its own beside the tree, chosen so that the macro is clocked about
+0.35 ns ahead of its lane registers (0.33 to 0.36 ns after the tree in run
+p80k), which helps both the read path and the hold at the macro inputs. The
+read data and the square root's stages set the partition's period (+0.181
+and +0.160 ns in run p80k). At 8.0 ns a lead of 0.3 ns, that of
+releases up to 1.2.1, left them 0.031 to 0.155 ns of setup from one build
+to the next, 0.35 ns 0.148 to 0.161 ns and 0.4 ns 0.274 ns. A lead of
+0.4 ns puts the partitions' SRAMs ahead of the score maps as the block's
+earliest sinks, which the budget above has no room for
 (``runs/speed_grade.rst``).
 
 Measured flat through the partitions on the sign-off parasitics of both
@@ -840,21 +865,25 @@ classes of ``runs/speed_grade.rst``, and each class is mended at its cause:
      - -0.031 ns
      - cells sized for 8.5 ns, and the partition's spare setup given to
        smaller cells
-     - synthesis and repair at 8.0 ns; the lanes then keep +0.596 ns, so
-       no stage moves and no RTL changes
+     - synthesis and repair at 8.0 ns; the lanes then keep +0.160 ns (a
+       stage of the square root, run p80k), so no stage moves and no RTL
+       changes
    * - SRAM read data
      - -0.022 ns
      - DOUT 6.42 to 6.56 ns after the macro's clock, derated, with a
        0.3 ns lead
-     - SRAM clock lead of 0.4 ns in the partition's clock plan
+     - SRAM clock lead of 0.35 ns in the partition's clock plan (0.4 ns
+       leaves the clock budget no room)
    * - register port crossing (``held_addr`` to ``read_hold``)
      - -0.361 ns
      - weak gates in the read multiplexer, sized for the 8.5 ns bound
-     - repair at the 8.0 ns bound; the path keeps +0.149 ns
+     - repair at the 8.0 ns bound
    * - band to partition (``ld_data_east`` to ``u_part1``)
      - -0.353 ns
      - ``buf_1`` repeaters from the capacitance repair
-     - repair at 8.0 ns
+     - repair at 8.0 ns; the partition's load pins carry 6.3 ns of the
+       period, which the wire from the band's west end takes (section
+       "Partition port budgets")
    * - row ports' pre-add and the combine
      - -0.320 ns
      - ripple adders with weak last gates, met at 8.5 ns with 0.19 ns
@@ -862,13 +891,14 @@ classes of ``runs/speed_grade.rst``, and each class is mended at its cause:
    * - scan input in ``func``, data port
      - -0.137 ns
      - wire to the upper partition and to the north band
-     - repair at 8.0 ns
+     - repair at 8.0 ns; the partition's scan pins carry 6.0 ns
 
 No constraint was loosened and no timing exception was added. The central
 channel does not limit timing at 8.0 ns, so its band-to-band nets stay where
-they are. With a 0.4 ns SRAM lead a partition's earliest sinks lie 0.474 ns
-before its registers' mean, so the top's clock budget takes 0.48 ns for a
-group's earliest sink and holds each group's mean within 0.05 ns of the
-shared offset (section "Clock budget"). The RTL is that of releases 1.2
+they are. The top's clock budget is re-derived for the partition's 0.35 ns
+SRAM lead and the grade's 0.66 ns (section "Clock budget"). The sequencer's
+working copies of the programmed registers are clocked 0.15 ns ahead of
+their sources, which takes most of the top's hold cells away
+(``runs/top_hold_cells.rst``). The RTL is that of releases 1.2
 and 1.2.1, last changed at commit e53ae41, so 1.3 has no RTL change and no
 new RTL freeze, and the locked testbench runs unchanged at 8.0 ns.

@@ -43,6 +43,13 @@ Runs
      - 862 (main and extra)
      - 1,975 s
      - 0
+   * - ``sos_top``
+     - 8327919 (release 1.2.1), ``make drc-full-top`` on the release run's
+       build, with four threads
+     - 862 (main and extra)
+     - 2,153 s
+     - 0 counted; one ``M4.d`` marker inside ``u_part3``, from the
+       command's cut of the black box
 
 The top's run::
 
@@ -77,6 +84,43 @@ drc-full-top`` runs them for release 1.1::
 
 The partition of release 1.1 is release 1.0's, whose extra rules ran in its
 plain sign-off runs.
+
+Release 1.2.1
+-------------
+
+The top's layout has changed since release 1.1, so ``make drc-full-top`` ran
+on release 1.2.1's release build (commit 8327919, the build folder of its
+release run, from a clone of that commit) with four threads, on 2026-12-21
+from 07:13 to 07:49::
+
+    PASS  drc          3 of 3 items passed, 2153 s
+            note: black boxes, not checked inside: sos_part (passed in build/signoff/sos_part/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    drc-full-top: PARTIAL
+
+The command counted no violation, but one of the extra decks' marker files
+holds one marker, which it leaves out because it lies inside a black box:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - place (um, top frame)
+     - shape
+   * - ``M4.d``, minimum Metal4 area 0.144 um2
+     - 2400.375 to 2400.585, 2416.735 to 2417.025
+     - a Metal4 via landing of 0.061 um2
+
+The place lies inside ``u_part3`` (placed ``S`` at 1944.0, 1419.8), 0.84 um
+from its port edge, at the via stack from its Metal5 wire down to the
+Metal2 pin ``psum_s1[1]``. In the partition's own GDS the landing joins a
+Metal4 wire 0.52 um long, so the shape is well above the minimum area, and
+the partition's own run of the same 862 rules found no marker (run z16).
+The command checks a black box only in a thin ring at its edge, and its
+layout for the deck (``drc/checked.gds``) holds the landing but not the wire,
+0.1 um farther in. The marker therefore comes from that cut and not from
+the layout, and nothing in the layout was changed for it.
 
 Not checked
 -----------

@@ -761,3 +761,195 @@ is in the file named in the last column.
      - 0
      - 366,875 (part), 499,640 (top)
      - ``release_1_2_1.rst``
+   * - g0
+     - 2026-12-21
+     - 8327919 timed with 9994e3a's constraints
+     - both
+     - release 1.2.1's sign-off netlists and parasitics at 8.0 ns; ``signoff --only slack`` per level and flat endpoint lists
+     - -0.030 (part), -0.362 (top), -0.361 (flat)
+     -
+     - +0.087 (part), +0.069 (top), +0.068 (flat)
+     -
+     -
+     -
+     - ``speed_grade.rst``
+   * - drc121
+     - 2026-12-21
+     - 8327919
+     - sos_top
+     - ``make drc-full-top`` on release 1.2.1's release build, 862 rules: PASS, 0 counted; one ``M4.d`` marker inside ``u_part3`` from the command's cut of the black box
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``drc_full.rst``
+   * - p80
+     - 2026-12-21
+     - 9994e3a
+     - sos_part
+     - final; ``signoff --only slack``
+     - +0.107
+     - 0
+     - +0.094
+     -
+     -
+     -
+     - ``speed_grade.rst``
+   * - p80b
+     - 2026-12-21
+     - 204b45b
+     - sos_part
+     - final, SRAM lead 0.4 ns; ``signoff --only slack``
+     - +0.274
+     - 0
+     - +0.077
+     -
+     -
+     -
+     - ``speed_grade.rst``
+   * - t80
+     - 2026-12-21
+     - 204b45b
+     - sos_top
+     - clock tree: stopped by the clock budget (partitions' SRAMs 0.474 ns before their mean)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``speed_grade.rst``
+   * - t80b
+     - 2026-12-21
+     - 1178366
+     - sos_top
+     - final; ``signoff --only slack,clocks`` PASS; flat +0.149/+0.068 ns, insertion 3.035 ns, skew 0.539 ns; 21,348 placed cells, 839 hold cells
+     - +0.150
+     - 0
+     - +0.068
+     - 308
+     - 0
+     -
+     - ``speed_grade.rst``
+   * - h0, h3
+     - 2026-12-21
+     - 9994e3a, df3eb10
+     - sos_top
+     - final on run p80's views with the budget loosened on the command line: 1,181 and 877 hold cells (800 and 528 on global routes)
+     -
+     -
+     - +0.060, +0.051 (flow)
+     -
+     -
+     -
+     - ``top_hold_cells.rst``
+   * - k21
+     - 2026-12-21
+     - 87407c2 on release 1.2.1's partition views
+     - sos_top
+     - final report stopped by the budget: north band 0.065 ns off the shared offset against 0.05 ns
+     - +0.055 (flow)
+     - 0
+     - +0.093 (flow)
+     -
+     -
+     -
+     - ``top_clock.rst``
+   * - p80d, p80f
+     - 2026-12-21
+     - 2f619a5
+     - sos_part
+     - final, SRAM lead 0.35 ns, hold margin 0.05 and 0.065 ns; ``signoff --only slack``
+     - +0.148, +0.144
+     - 0
+     - +0.054, +0.099
+     -
+     -
+     -
+     - ``speed_grade.rst``
+   * - t80c
+     - 2026-12-21
+     - 2f619a5
+     - sos_top
+     - final report stopped by the budget: south band's latest sink 0.209 ns after its mean
+     - +0.062 (flow)
+     - 0
+     - +0.100 (flow)
+     -
+     -
+     -
+     - ``speed_grade.rst``
+   * - p80g, p80h
+     - 2026-12-21
+     - 00ce1c9
+     - sos_part
+     - load pins 6.5 and 6.3 ns: p80g missed setup at ``ld_data[21]``; p80h stopped on an SRAM address slew (0.597 against 0.595 ns)
+     - -0.023, +0.155
+     -
+     - +0.089, +0.088
+     -
+     -
+     -
+     - ``speed_grade.rst``
+   * - p80j
+     - 2026-12-21
+     - 00ce1c9 with a 5% slew margin
+     - sos_part
+     - final; ``signoff --only slack``: SRAM read data under the bar
+     - +0.031
+     - 0
+     - +0.086
+     -
+     -
+     -
+     - ``speed_grade.rst``
+   * - p80k
+     - 2026-12-21
+     - 5fb2d46
+     - sos_part
+     - final; ``signoff --only slack``; 21,758 placed cells
+     - +0.161
+     - 0
+     - +0.106
+     -
+     -
+     -
+     - ``speed_grade.rst``
+   * - t80e
+     - 2026-12-21
+     - 5fb2d46
+     - sos_top
+     - final; ``signoff --only slack,clocks`` PASS, but flat check stopped on a tree buffer with no load
+     - +0.092
+     - 0
+     - +0.087
+     -
+     -
+     -
+     - ``speed_grade.rst``
+   * - t80f
+     - 2026-12-21
+     - f50acce
+     - sos_top
+     - final; ``signoff --only slack,clocks`` PASS; flat +0.136/+0.064 ns, insertion 3.026 ns, skew 0.511 ns; 21,674 placed cells, 910 hold cells
+     - +0.139
+     - 0
+     - +0.064
+     - 54
+     - 0
+     -
+     - ``speed_grade.rst``
+   * - k21d
+     - 2026-12-21
+     - f50acce on release 1.2.1's partition views
+     - sos_top
+     - final report; flat insertion 3.205 ns, skew 0.505 ns (t80f: 3.206, 0.547 ns); 21,756 placed cells
+     - +0.118 (flow)
+     - 0
+     - +0.092 (flow)
+     -
+     - 0
+     -
+     - ``top_clock.rst``

@@ -106,10 +106,10 @@ so the channel does not limit timing.
 Fixes and result
 ----------------
 
-The plan keeps the RTL of release 1.2.1, rebuilds both levels from synthesis
-at 8.0 ns, and clocks the partition's SRAMs 0.4 ns ahead of their lane
-registers (0.3 ns before). The top's clock budget follows the new lead
-(``doc/plan.rst``, section "Clock budget"). Runs, on the commits named:
+The plan keeps the RTL of release 1.2.1 and rebuilds both levels from
+synthesis at 8.0 ns. Runs, on the commits named (figures from sign-off runs
+with ``--only slack`` or ``--only slack,clocks``, and flat figures from
+``make check-flat-timing check-clock`` on those runs' outputs):
 
 .. list-table::
    :header-rows: 1
@@ -134,24 +134,69 @@ registers (0.3 ns before). The top's clock budget follows the new lead
        their registers' mean, against 0.38 ns
    * - t80b
      - 1178366
-     - clock budget of the 125 MHz grade
-     - top setup +0.150 ns, hold +0.068 ns; flat +0.149 and +0.068 ns;
-       flat insertion 3.035 ns, skew 0.539 ns
+     - budget with 0.48 ns for an earliest sink and 0.05 ns per group
+     - top setup +0.150 ns, hold +0.068 ns; flat +0.149 and +0.068 ns,
+       insertion 3.035 ns, skew 0.539 ns; 839 hold cells; global route
+       308 tracks over
+   * - k21
+     - 87407c2
+     - t80b's commit on release 1.2.1's partition views
+     - stopped by the budget: the north band 0.065 ns off the shared
+       offset against 0.05 ns
+   * - p80d, p80f
+     - 2f619a5
+     - SRAM lead 0.35 ns, hold margin 0.05 and 0.065 ns
+     - setup +0.148 and +0.144 ns, hold +0.054 and +0.099 ns
+   * - t80c
+     - 2f619a5
+     - top on p80f's views
+     - stopped by the budget: a clock gate moved onto a leaf that made the
+       south band's latest sink 0.209 ns after its mean (mended in
+       df3eb10, ``runs/top_hold_cells.rst``)
+   * - p80g, p80h
+     - 00ce1c9
+     - load pins 6.5 and 6.3 ns, scan pins 6.0 ns in ``func``, SRAM lead
+       0.3 ns (review findings S1 and S2)
+     - p80g missed setup by 0.023 ns at ``ld_data[21]``; p80h +0.155 ns,
+       but stopped on an SRAM address slew of 0.597 ns against 0.595 ns
+   * - p80j
+     - 00ce1c9 with a 5% slew margin
+     - as p80h
+     - setup +0.031 ns on the SRAM read data, under the 0.05 ns bar
+   * - p80k
+     - 5fb2d46
+     - SRAM lead 0.35 ns, 5% slew margin, hold margin 0.065 ns
+     - setup +0.161 ns, hold +0.106 ns, 21,758 placed cells
+   * - t80e
+     - 5fb2d46
+     - top on p80k's views, budget of review findings S3 to S5
+     - flow and sign-off passed (setup +0.092 ns, hold +0.087 ns), but a
+       tree buffer left without a load had no extracted wire, which
+       stopped the flat check
+   * - t80f
+     - f50acce
+     - unloaded tree buffers removed
+     - top setup +0.139 ns, hold +0.064 ns; flat +0.136 and +0.064 ns,
+       insertion 3.026 ns, skew 0.511 ns; 21,674 placed cells, 910 hold
+       cells; global route 54 tracks over
+   * - k21d
+     - f50acce
+     - t80f's commit on release 1.2.1's partition views
+     - see ``runs/top_clock.rst``
 
-Slack and clocks are from sign-off runs (``--only slack`` and
-``--only slack,clocks``), flat figures from ``make check-flat-timing
-check-clock`` on those runs' outputs. In t80b the worst flat endpoints are
-the crossing's read multiplexer (+0.149 ns) and the SRAM read data
-(+0.272 ns); every other class has more than +0.3 ns. The top places 21,348
-cells, 839 of them hold cells (release 1.2.1: 21,793 and 1,572), and the
-partition 21,571 cells with 308 hold cells (21,437 and 400).
+The SRAM read data bound the partition in every build but p80k, where a
+stage of the lanes' square root came first (+0.160 ns, read data +0.181 ns,
+flat endpoint list on p80k's sign-off outputs). A lead of
+0.3 ns, release 1.2.1's, gave 0.031 to 0.155 ns of setup from one build to
+the next, too little to rely on; 0.4 ns gave 0.274 ns, but put the
+partitions' SRAMs ahead of the score maps as the block's earliest sinks and
+left the top's clock budget no room under 0.66 ns. 0.35 ns keeps both.
 
-Global route of the top ends 308 tracks over in t80b (release 1.2.1: 46),
-230 of them on Metal3 in the south band east of the channel's mouth, above
-the west end of the denominator map, where the register block, the
-sequencer and the row port's repair cells meet. The central channel itself
-no longer overflows. Detailed routing finished with no violation.
+Global route of the top ended 308 tracks over in t80b (release 1.2.1: 46),
+230 of them on Metal3 in the south band east of the channel's mouth, where
+the register block, the sequencer and the row port's repair cells meet. In
+t80f, with the working copies' clock lead and fewer hold cells there, it
+ends 54 over (Metal2 50). Detailed routing finished with no violation in
+both.
 
-Not done here: the top's line-up on a second set of partition views, the
-whole sign-off runs, power and the hand-off views, which the release run
-records (``runs/release_1_3.rst``).
+The release run gives the figures of record (``runs/release_1_3.rst``).

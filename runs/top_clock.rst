@@ -143,6 +143,58 @@ Release 1.2's line-up had given 0.432 and 0.651 ns of skew on these two
 sets of views (runs z16 and z14). Every group ended within 0.08 ns of the offset that the groups share,
 the two score maps within 0.06 and 0.01 ns of each other.
 
+At 8.0 ns
+---------
+
+The 125 MHz grade (release 1.3) re-derives the budget for the grade's
+0.66 ns and the partition's 0.35 ns SRAM lead (``doc/plan.rst``, section
+"Clock budget", and ``runs/speed_grade.rst``). The same commit, f50acce,
+was built on the grade's partition views (run t80f) and on release 1.2.1's
+(run k21d), whose partition was built at 8.5 ns with a 0.3 ns SRAM lead.
+Figures from the flow's final reports::
+
+    t80f (1.3's views)    corner slow: flat insertion 3.206 ns, flat skew 0.547 ns
+    k21d (1.2.1's views)  corner slow: flat insertion 3.205 ns, flat skew 0.505 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - t80f
+     - k21d
+     - difference
+   * - flat insertion, slow corner
+     - 3.206 ns
+     - 3.205 ns
+     - 0.001 ns
+   * - flat skew, slow corner
+     - 0.547 ns
+     - 0.505 ns
+     - 0.042 ns
+   * - flat insertion and skew, fast corner
+     - 1.398, 0.259 ns
+     - 1.411, 0.255 ns
+     - 0.013, 0.004 ns
+   * - setup, slow corner (flow)
+     - +0.056 ns
+     - +0.118 ns
+     -
+   * - hold, fast corner (flow)
+     - +0.064 ns
+     - +0.092 ns
+     -
+   * - placed cells, of them hold cells
+     - 21,674, 910
+     - 21,756, 1,006
+     -
+
+The line-up moves by at most 0.042 ns between the two sets of views. The
+group means ended within 0.038 ns (t80f) and 0.067 ns (k21d, the north
+band) of the shared offset, against the budget's 0.075 ns. An earlier
+build of the grade's first budget on release 1.2.1's views (run k21) had
+stopped at its 0.05 ns for the north band, 0.065 ns off, which set the
+tolerance.
+
 Not checked
 -----------
 
