@@ -11,10 +11,11 @@ layout of commit 13a123a (sign-off run clean-4), unless they name the layout
 of 2c14e4a, whose partitions equal the released ones and whose top differs in
 its routing. Release 1.2 (commit a1bbd76) implements release 1.1's function
 in a full layout of the block, and release 1.2.1 (commit 8327919) is release
-1.2 with the top's clock lined up anew, so ``make handoff`` at 8327919 writes
-views of that layout. The clock insertion below is release 1.2.1's; it moves
-the chip's balance against release 1.2 by 0.085 ns at the earliest sink and
-0.135 ns at the latest (slow corner).
+1.2 with the top's clock lined up anew. Release 1.3 is the block's 125 MHz
+grade, laid out anew at both levels at 8.0 ns with the same function,
+outline, pins and pin order, so a chip floorplan of release 1.2.1 takes it
+unchanged. ``make handoff`` at a release's commit writes the views of that
+release's layout. The clock insertion and power below are release 1.3's.
 
 Release 1.1
 -----------
