@@ -108,8 +108,9 @@ Clock insertion
 
 The insertion below runs from the block's clock pins to every flop and SRAM
 clock pin, flat through the four partitions, on the sign-off parasitics of
-both levels of release 1.2.1's layout (release run of commit 8327919,
-whose top is lined up on the fixed aims of the design plan's clock budget). A sink's arrival is the mean of its
+both levels of release 1.3's layout (release run of commit 1e20822, whose
+top is lined up on the fixed aims of the design plan's clock budget for the
+125 MHz grade). A sink's arrival is the mean of its
 early and late arrival under the 5% derate, with the pin driven by
 ``sg13g2_buf_4``. Clock gates are not counted as sinks.
 
@@ -125,31 +126,33 @@ early and late arrival under the 5% derate, with the pin driven by
    * - ``clk``
      - slow
      - 17,047
-     - 2.521
-     - 3.034
-     - 0.513
+     - 2.515
+     - 3.026
+     - 0.511
    * - ``clk``
      - fast
      - 17,047
-     - 1.088
-     - 1.339
-     - 0.251
+     - 1.079
+     - 1.324
+     - 0.245
    * - ``reg_clk``
      - slow
      - 75
-     - 1.118
-     - 1.145
-     - 0.027
+     - 1.245
+     - 1.297
+     - 0.053
    * - ``reg_clk``
      - fast
      - 75
-     - 0.451
-     - 0.493
-     - 0.042
+     - 0.509
+     - 0.564
+     - 0.055
 
 The least and most arrivals of each corner are named in the flat clock
 check's log (``make check-clock``). The SRAMs are clocked ahead of the flops
-around them on purpose (design plan, section "Clock tree"). In release 1.0
+around them on purpose (design plan, section "Clock tree"). Against release
+1.2.1 the chip's balance moves by 0.006 ns at the earliest sink and
+0.008 ns at the latest at the slow corner. In release 1.0
 the most was 2.966 ns at a flop of the top's divider, with the flops alone
 spreading from 2.690 ns, and 1.341 ns at the fast corner.
 
@@ -316,29 +319,31 @@ block is the top's own logic with four copies of the partition.
      - ``sos_top``, own logic (mW)
      - block (mW)
    * - slow, 1.08 V, 125 C
-     - 23.26
-     - 14.31
-     - 107.35
+     - 22.38
+     - 13.82
+     - 103.33
    * - typical, 1.20 V, 25 C
-     - 28.26
-     - 17.62
-     - 130.65
+     - 27.12
+     - 16.98
+     - 125.48
    * - fast, 1.32 V, -40 C (SRAMs at -55 C)
-     - 34.90
-     - 21.54
-     - 161.14
+     - 33.53
+     - 20.76
+     - 154.87
 
-The sign-off power check reads the same activity at the typical corner and
-gives more: 32.79 mW for the partition and 23.00 mW for the top's own logic,
-154.2 mW for the block. The difference lies in the clock pin internal power of
+These are release 1.3's figures (``make power-corners`` on the release run's
+sign-off outputs of commit 1e20822). The sign-off power check reads the same
+activity at the typical corner and gives more: 30.85 mW for the partition
+and 21.66 mW for the top's own logic, 145.06 mW for the block. The difference lies in the clock pin internal power of
 the scan flops, while combinational cells, clock buffers and SRAMs agree
 within about 1%. The scan flop's Liberty gives that power in tables for the
 states in which a clock edge leaves the flop as it is, and in one more table
 without a condition, of the same values, for the states left over. The
 sign-off check adds that table to the others and so counts the clock pin's
-energy twice. For ``cmd_data_q[0]`` of the partition it gives 4.92 uW, where
-the power report behind the table gives 2.52 uW, and about 0.0105 pJ per clock
-edge at 2.35e8 edges a second makes 2.47 uW. The figures in the table are
+energy twice. In release 1.1, at 117.6 MHz, it gave 4.92 uW for
+``cmd_data_q[0]`` of the partition, where the power report behind the table
+gave 2.52 uW, and about 0.0105 pJ per clock edge at 2.35e8 edges a second
+makes 2.47 uW (2.63 uW at the 2.5e8 edges of 125 MHz). The figures in the table are
 therefore the estimate to use, and the sign-off figure is an upper bound.
 
 Decoupling

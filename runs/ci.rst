@@ -282,3 +282,18 @@ every step in 1,117 s (18.6 minutes)::
 redundant, the top's 103 and the partition's 1 and 14 among them
 (``mutants.rst``). CI does not build past global placement, so the top's
 new clock line-up and electrical stop are not in it.
+
+Release 1.3
+-----------
+
+CI ran as ``make ci`` in a fresh clone of commit 1e20822, release 1.3, with
+an empty ``HOME``, beside the release run's hand-off and top DRC, and passed
+every step in 1,080 s (18.0 minutes)::
+
+    PASS  mutants      2 of 2 items passed, 1079 s
+    PASS  mutants      2 of 2 items passed, 1028 s
+    ci: 16 passed, 0 failed
+
+The partition's global placement and the early checks run at the grade's
+8.0 ns constraints, and ``make formal`` proves every survivor of both
+levels' draws (``mutants.rst``).

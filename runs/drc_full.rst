@@ -50,6 +50,18 @@ Runs
      - 2,153 s
      - 0 counted; one ``M4.d`` marker inside ``u_part3``, from the
        command's cut of the black box
+   * - ``sos_part``
+     - 5fb2d46, whole sign-off run rec-part (the partition of 1e20822,
+       release 1.3)
+     - 862 (main and extra)
+     - 1,328 s
+     - 0
+   * - ``sos_top``
+     - 1e20822 (release 1.3), ``make drc-full-top`` on the release run's
+       build, with four threads
+     - 862 (main and extra)
+     - 2,143 s
+     - 0, and no marker in any deck's file
 
 The top's run::
 
@@ -121,6 +133,24 @@ The command checks a black box only in a thin ring at its edge, and its
 layout for the deck (``drc/checked.gds``) holds the landing but not the wire,
 0.1 um farther in. The marker therefore comes from that cut and not from
 the layout, and nothing in the layout was changed for it.
+
+Release 1.3
+-----------
+
+``make drc-full-top`` ran on release 1.3's release build (commit 1e20822,
+the build folder of its release run) with four threads, beside CI and the
+hand-off, on 2026-12-21 from 10:17 to 10:53::
+
+    PASS  drc          3 of 3 items passed, 2143 s
+            note: black boxes, not checked inside: sos_part (passed in build/signoff/sos_part/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    drc-full-top: PARTIAL
+
+None of the decks' marker files holds a marker, so nothing had to be fixed,
+at the partitions' edges or elsewhere. The partition's own run of the same rules, a
+whole sign-off run of the same layout (run rec-part, byte for byte the
+release's partition), found no marker either.
 
 Not checked
 -----------

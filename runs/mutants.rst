@@ -569,3 +569,13 @@ joined by the argument above and not checked as one model of the top. Like
 the other proofs they start from zeros and hold the partitions in functional
 mode (``scan_en`` and ``test_mode`` at 0). The row ports and the combine have
 no scan inputs.
+
+Release 1.3
+-----------
+
+Release 1.3 changes no RTL, and its release run (commit 1e20822) drew
+release 1.2's draw again: survivors 8, 16, 93 and 94 of the top and 1, 9,
+14 and 92 of the partition, each in the table of release 1.2 above and each
+proved by its task of ``make formal``, which passed in CI of 1e20822
+(``runs/ci.rst``). The partition caught 27 of 30 and 19 of 20, the top 28 of
+30 and 17 of 20, against bars of 85% and 70%.

@@ -953,3 +953,51 @@ is in the file named in the last column.
      - 0
      -
      - ``top_clock.rst``
+   * - rec-part
+     - 2026-12-21
+     - 5fb2d46 (the partition of 1e20822)
+     - sos_part
+     - whole ``signoff run --record`` with the extra DRC rules: SIGNOFF PASS, 862 rules, no marker; figures written to ``signoff.csv``
+     - +0.161
+     - 0
+     - +0.106
+     - 3
+     - 0
+     - 369,279
+     - ``speed_grade.rst``, ``drc_full.rst``
+   * - release-1.3
+     - 2026-12-21
+     - 1e20822
+     - both
+     - ``make signoff SIGNOFF_THREADS=8`` and ``make handoff`` in a fresh clone: SIGNOFF PASS for sos_part and sos_top with the release bars, own checks PASS; 54.8 min; hand-off PASS, 22 files, models within +8.8 and -15.7 ps
+     - +0.161 (part), +0.139 (top), +0.136 (flat)
+     - 0
+     - +0.106 (part), +0.064 (top), +0.064 (flat)
+     - 54 (top)
+     - 0
+     - 369,279 (part), 495,186 (top)
+     - ``release_1_3.rst``
+   * - ci-1.3
+     - 2026-12-21
+     - 1e20822
+     - both
+     - ``make ci`` in a fresh clone: 16 of 16 steps in 1,080 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ci.rst``
+   * - drc13
+     - 2026-12-21
+     - 1e20822
+     - sos_top
+     - ``make drc-full-top`` on release 1.3's release build, 862 rules: PASS, no marker in any deck's file
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``drc_full.rst``

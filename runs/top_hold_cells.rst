@@ -157,3 +157,14 @@ pairs alone. The setup
 misses of both runs are open. Sign-off, its flat timing on extracted
 parasitics of both levels and the robustness on a second set of partition
 views were not run.
+
+Release 1.3
+-----------
+
+The grade's partition clocks its SRAMs 0.35 ns ahead, and the budget was
+re-derived for it (``runs/speed_grade.rst``), so the released top builds
+with no figure changed on the command line. Its release run (commit 1e20822,
+``runs/release_1_3.rst``) places 910 hold cells in 21,674 placed cells,
+against 1,572 in 21,793 in release 1.2.1, and meets setup (+0.139 ns, flat
++0.136 ns) and hold (+0.064 ns, flat +0.064 ns) at sign-off. Its setup
+minimum is the register port's crossing into ``u_regs.read_hold``.
