@@ -16,11 +16,12 @@ if {[dict size $synthesized] == 0} {
 }
 
 # kinds by the name that each step gives its cells
-# Names in the synthesized netlist come first, since repair keeps the name of
-# a cell that it resizes. Tie and diode cells go by their master. A twin that
-# the top's final repair places beside a clock driver, to take the loads west
-# of a wide net, has the driver's name and _west. The planned trees of nets
-# of many loads count with repair's fanout buffers.
+# Spares, their tie cells included, go by name before anything else. Names in
+# the synthesized netlist come next, since repair keeps the name of a cell
+# that it resizes. Tie, diode, decap and filler cells go by their master. A
+# twin that the top's final repair places beside a clock driver, to take the
+# loads west of a wide net, has the driver's name and _west. The planned trees
+# of nets of many loads count with repair's fanout buffers.
 set rules {
   {^FILLER_}                  filler
   {^clk_\w+_(driver|repeater[0-9]+|stage[0-9]+)(_west)?$} clock
@@ -68,11 +69,15 @@ foreach inst [$block getInsts] {
     continue
   }
   set kind ""
-  if {[string match sg13g2_antenna* $master_name]} {
+  if {[string match spare_c* $name]} {
+    set kind spare
+  } elseif {[string match sg13g2_antenna* $master_name]} {
     set kind antenna
   } elseif {[string match sg13g2_tie* $master_name]} {
     set kind tie
-  } elseif {[string match sg13g2_fill* $master_name] || [string match sg13g2_decap* $master_name]} {
+  } elseif {[string match sg13g2_decap_* $master_name]} {
+    set kind decap
+  } elseif {[string match sg13g2_fill* $master_name]} {
     set kind filler
   } elseif {[dict exists $synthesized $name]} {
     set kind logic
@@ -101,6 +106,14 @@ foreach inst [$block getInsts] {
   dict set areas $kind [expr {[dict get $areas $kind] + $area}]
 }
 
+# Placed cells count the function's cells and the spares, as sign-off's
+# placed_cells does, and leave out fillers and decaps.
+foreach kind {spare decap} {
+  if {![dict exists $counts $kind]} {
+    dict set counts $kind 0
+    dict set areas $kind 0.0
+  }
+}
 set total 0
 set total_area 0.0
 puts [format "cell_account %s: %-55s %8s %12s" $level kind cells area_um2]
@@ -115,7 +128,13 @@ foreach {kind label} $labels {
   set total_area [expr {$total_area + $area}]
   puts [format "cell_account %s: %-55s %8d %12.1f" $level $label $count $area]
 }
-puts [format "cell_account %s: %-55s %8d %12.1f" $level "placed cells, fillers apart" $total $total_area]
+puts [format "cell_account %s: %-55s %8d %12.1f" $level "function cells" $total $total_area]
+puts [format "cell_account %s: %-55s %8d %12.1f" $level "spare cells, ties included" \
+  [dict get $counts spare] [dict get $areas spare]]
+puts [format "cell_account %s: %-55s %8d %12.1f" $level "placed cells, fillers apart" \
+  [expr {$total + [dict get $counts spare]}] [expr {$total_area + [dict get $areas spare]}]]
+puts [format "cell_account %s: %-55s %8d %12.1f" $level "decap cells, not counted" \
+  [dict get $counts decap] [dict get $areas decap]]
 puts "cell_account $level: $fillers fillers and $blocks macros or partitions not counted"
 
 # kind and unit of each instance, where ACCOUNT_KINDS names a file
