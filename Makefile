@@ -202,3 +202,4 @@ include scripts/formal.mk
 include scripts/checks.mk
 include scripts/account.mk
 include scripts/handoff.mk
+include scripts/spares.mk

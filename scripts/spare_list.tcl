@@ -1,0 +1,132 @@
+# A spare flop may take its scan input from another flop's output, and give
+# its output to another flop's scan input, so that it can sit in a chain.
+proc is_flop {inst} {
+  return [string match sg13g2_sdf* [[$inst getMaster] getName]]
+}
+proc is_scan_input {iterm} {
+  return [expr {[is_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "SCD"}]
+}
+
+# The whole check runs under catch, so that an error still ends on a FAIL
+# line, and a list is written only when every spare passes.
+if {[catch {
+  if {![info exists ::env(SPARE_LIST)] || $::env(SPARE_LIST) eq ""} {
+    error "SPARE_LIST names no file"
+  }
+  set list_file $::env(SPARE_LIST)
+  file delete -force $list_file
+  if {![info exists ::env(SPARE_DB)] || ![file isfile $::env(SPARE_DB)]} {
+    error "SPARE_DB names no file"
+  }
+  read_db $::env(SPARE_DB)
+  set block [ord::get_db_block]
+  set level [$block getName]
+  set scale [$block getDbUnitsPerMicron]
+
+  # spares and the tie nets of each cluster
+  set failed {}
+  set spares {}
+  set tie_nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match spare_c* $name]} {
+      continue
+    }
+    set master_name [[$inst getMaster] getName]
+    set cell [string range $master_name 7 end]
+    if {![regexp {^spare_c([0-9]{2,})_(\w+)_[0-9]+$} $name -> cluster named_cell] || $named_cell ne $cell} {
+      lappend failed "$name ($master_name) does not follow spare_c<cluster>_<cell>_<index>"
+      continue
+    }
+    if {![$inst isPlaced]} {
+      lappend failed "$name is not placed"
+      continue
+    }
+    lappend spares [list $inst $name $master_name $cluster]
+    if {[string match tie* $cell]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          dict set tie_nets [string map {\\ {}} [[$iterm getNet] getName]] $cluster
+        }
+      }
+    }
+  }
+  if {[llength $spares] == 0} {
+    lappend failed "$::env(SPARE_DB) holds no spare"
+  }
+
+  set rows {}
+  foreach spare $spares {
+    lassign $spare inst name master_name cluster
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        if {$net eq "NULL"} {
+          lappend failed "$name/$pin is on no net"
+          continue
+        }
+        set net_name [string map {\\ {}} [$net getName]]
+        lappend inputs "$pin=$net_name"
+        if {[dict exists $tie_nets $net_name] && [dict get $tie_nets $net_name] eq $cluster} {
+          continue
+        }
+        set drivers {}
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            lappend drivers [$other getInst]
+          }
+        }
+        if {[is_scan_input $iterm] && [llength $drivers] == 1 && [is_flop [lindex $drivers 0]]} {
+          continue
+        }
+        lappend failed "$name/$pin is on $net_name, which no tie cell of cluster $cluster drives"
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ![string match tie* [string range $master_name 7 end]]} {
+        set others [llength [$net getBTerms]]
+        foreach other [$net getITerms] {
+          if {$other ne $iterm && ![is_scan_input $other]} {
+            incr others
+          }
+        }
+        if {$others > 0} {
+          lappend failed "$name/$pin drives [string map {\\ {}} [$net getName]], which reaches more than scan inputs of flops"
+        }
+      }
+    }
+
+    set box [$inst getBBox]
+    regsub {_[0-9]+$} [string range $master_name 7 end] {} kind
+    lappend rows [list $name $kind $master_name $cluster \
+      [format %.3f [expr {double([$box xMin]) / $scale}]] [format %.3f [expr {double([$box yMin]) / $scale}]] \
+      [$inst getOrient] [join [lsort -dictionary $inputs] " "]]
+  }
+
+  foreach problem $failed {
+    puts "spare_list $level: $problem"
+  }
+  if {[llength $failed] > 0} {
+    set more [expr {[llength $failed] - 1}]
+    puts "spare_list $level: FAIL ([lindex $failed 0][expr {$more > 0 ? ", and $more more" : ""}])"
+    exit 1
+  }
+
+  # fields with a comma or a quote are quoted
+  set output [open $list_file w]
+  puts $output "name,kind,master,cluster,x_um,y_um,orientation,inputs"
+  foreach row [lsort -dictionary -index 0 $rows] {
+    set fields {}
+    foreach field $row {
+      if {[regexp {[,"]} $field]} {
+        set field "\"[string map {\" \"\"} $field]\""
+      }
+      lappend fields $field
+    }
+    puts $output [join $fields ,]
+  }
+  close $output
+  puts "spare_list $level: PASS ([llength $rows] spares in [llength [lsort -unique [lmap row $rows {lindex $row 3}]]] clusters written to $list_file)"
+} message]} {
+  puts "spare_list: FAIL (cannot run: $message)"
+  exit 1
+}
