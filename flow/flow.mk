@@ -29,11 +29,11 @@ TOP_FLOW = $(call flow_make,sos_top,$(TOP_SYNTH),$(TOP_SDC),$(TOP_RESULTS)) PART
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,tracks.tcl fastroute.tcl scan_swap.tcl \
     part_macros.tcl part_pins.tcl rows.tcl part_pdn.tcl grid_check.tcl \
     top_macros.tcl top_rows.tcl top_pins.tcl top_pdn.tcl top_part_straps.tcl)
-PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl top_regions.tcl \
+PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl spares.tcl part_global_placed.tcl top_regions.tcl \
     top_global_placed.tcl top_repeaters.tcl top_channel.tcl tie_merge.tcl fanout_tree.tcl top_resize.tcl)
 CTS_SCRIPTS := $(addprefix flow/scripts/,cts_macros.tcl post_cts.tcl top_clock_trunk.tcl \
     top_clock_balance.tcl top_clock_groups.tcl top_clock_views.tcl top_post_cts.tcl)
-ROUTE_SCRIPTS := $(addprefix flow/scripts/,part_antennas.tcl top_global_route.tcl)
+ROUTE_SCRIPTS := $(addprefix flow/scripts/,part_antennas.tcl top_global_route.tcl decap.tcl)
 
 # a level's stamps leave out the other level's own scripts
 level_scripts = $(filter-out flow/scripts/$(if $(filter sos_part,$(1)),top,part)_%,$(2))

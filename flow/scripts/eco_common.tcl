@@ -24,16 +24,72 @@ proc snapshot {block} {
 }
 
 # the fillers that stand now are put back afterwards
+# Decap cells stay, since they leave a routed layout but never enter one.
 proc take_out_fillers {block} {
   set fillers {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER"} {
+    if {[$master getType] eq "CORE_SPACER" && ![string match sg13g2_decap* [$master getName]]} {
       dict set fillers [$master getName] 1
+      odb::dbInst_destroy $inst
     }
   }
-  remove_fillers
   return [dict keys $fillers]
+}
+
+# decap cells under or within 5 um of a cell that a repair added, resized or
+# moved give way to it
+proc clear_decaps {block before} {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round(5.0 * $dbu)}]
+  set tile [expr {round(50.0 * $dbu)}]
+  set boxes [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      set old [dict get $before $name]
+      if {[lindex $old 0] eq [$master getName] && [lindex $old 1] eq [$inst getLocation]} {
+        continue
+      }
+    }
+    set box [$inst getBBox]
+    set grown [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    for {set tx [expr {[lindex $grown 0] / $tile}]} {$tx <= [lindex $grown 2] / $tile} {incr tx} {
+      for {set ty [expr {[lindex $grown 1] / $tile}]} {$ty <= [lindex $grown 3] / $tile} {incr ty} {
+        dict lappend boxes "$tx $ty" $grown
+      }
+    }
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_decap* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set near {}
+    foreach x [list [$box xMin] [$box xMax]] {
+      foreach y [list [$box yMin] [$box yMax]] {
+        set key "[expr {$x / $tile}] [expr {$y / $tile}]"
+        if {[dict exists $boxes $key]} {
+          lappend near {*}[dict get $boxes $key]
+        }
+      }
+    }
+    foreach grown $near {
+      if {[$box xMin] < [lindex $grown 2] && [$box xMax] > [lindex $grown 0]
+          && [$box yMin] < [lindex $grown 3] && [$box yMax] > [lindex $grown 1]} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  utl::info FLW 64 "$removed decap cells give way to repaired cells"
 }
 
 # nets whose pins were added, removed, resized or moved lose their wires and

@@ -20,6 +20,7 @@ if {[worst_slack -min] >= $hold_margin && [worst_slack -max] >= $setup_margin} {
 
   global_route -start_incremental
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -skip_pin_swap -verbose
+  clear_decaps $block $before
   detailed_placement
   route_changes $block $before $fillers
 
@@ -59,16 +60,33 @@ set before [snapshot $block]
 global_route -start_incremental
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
+# each diode starts on the row nearest its pin, on the pin's side of the
+# macro, so that the decap cells around that spot make room for it
+set rows [lmap row [$block getRows] {
+  set box [$row getBBox]
+  list [$box yMin] [$box yMax] [$row getOrient] [$box xMin] [$box xMax]
+}]
 dict for {pin net} $guarded {
   set iterm [$block findITerm $pin]
   lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  foreach row $rows {
+    lassign $row bottom top orient left right
+    set distance [expr {abs(($bottom + $top) / 2 - $y)}]
+    if {$x >= $left && $x < $right && ($nearest eq "" || $distance < $best)} {
+      set nearest $row
+      set best $distance
+    }
+  }
   incr count
   set inst [odb::dbInst_create $block $diode sram_antenna_$count]
   [$inst findITerm A] connect [$block findNet $net]
-  $inst setLocation $x [[[$iterm getInst] getBBox] yMin]
+  $inst setOrient [lindex $nearest 2]
+  $inst setLocation $x [lindex $nearest 0]
   $inst setPlacementStatus PLACED
 }
 global_connect
+clear_decaps $block $before
 detailed_placement
 route_changes $block $before $fillers
 utl::info FLW 63 "$count SRAM pins within $::env(ANTENNA_MARGIN)% of an antenna limit take a diode"

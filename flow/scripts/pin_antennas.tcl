@@ -13,6 +13,19 @@ proc gate_area {mterm} {
   antenna_total [[$mterm getDefaultAntennaModel] getGateArea]
 }
 
+# An abstract's pin may state its gate area by layer, each figure the total
+# that the wires up to that layer reach, so the largest is the pin's.
+proc stated_gate_area {mterm} {
+  if {![$mterm hasDefaultAntennaModel]} {
+    return 0.0
+  }
+  set largest 0.0
+  foreach entry [[$mterm getDefaultAntennaModel] getGateArea] {
+    set largest [expr {max($largest, [lindex $entry 0])}]
+  }
+  return $largest
+}
+
 proc add_area {areas_name layer area} {
   upvar $areas_name areas
   if {![dict exists $areas $layer]} {
@@ -94,7 +107,7 @@ proc check_pin_antennas {master unread} {
     if {$gate > 0} {
       incr gates
     }
-    set stated [gate_area $mterm]
+    set stated [stated_gate_area $mterm]
     if {abs($stated - $gate) > 0.001} {
       lappend problems [format "%s states %.4f um2 of gate, its net reaches %.4f" $name $stated $gate]
     }

@@ -183,6 +183,13 @@ foreach entry $::detached_clock_pins {
 }
 estimate_parasitics -placement
 
+# spare flops are kept from repair once the tree has taken them
+foreach inst [$block getInsts] {
+  if {[string match spare_c* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # hold waits for the global routes, on whose arrivals fewer ends are padded
 repair_timing_helper -setup
 if {[info exists ::env(POWER_RECOVERY)]} {

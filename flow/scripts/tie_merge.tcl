@@ -2,7 +2,7 @@
 # repair gives each SRAM pin its own and shares the registers' reset pins
 # only loosely. The shared nets are kept from repair, which would split them
 # again. Pins in a region take a tie only from pins of the same region, so
-# that no tie leaves a band or the channel.
+# that no tie leaves a band or the channel. Spare clusters keep their own ties.
 
 set block [ord::get_db_block]
 set reach [expr {round($::env(TIE_REACH) * [$block getDbUnitsPerMicron])}]
@@ -13,7 +13,7 @@ set pins [dict create]
 set ties [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^sg13g2_tie(hi|lo)$} $master]} {
+  if {![regexp {^sg13g2_tie(hi|lo)$} $master] || [string match spare_c* [$inst getName]]} {
     continue
   }
   set output [$inst findITerm L_[string toupper [string range $master 10 end]]]

@@ -11,7 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 set fanout_limit $::env(CTS_CLUSTER_SIZE)
 set reach [expr {150.0 * $dbu}]
 
-proc gated_mean {gate} {
+proc gated_times {gate} {
   set times {}
   foreach sink [net_sinks [[$gate findITerm GCLK] getNet]] {
     set inst [$sink getInst]
@@ -19,7 +19,11 @@ proc gated_mean {gate} {
       lappend times [pin_arrival $inst CLK]
     }
   }
-  mean $times
+  return $times
+}
+
+proc gated_mean {gate} {
+  mean [gated_times $gate]
 }
 
 # gated branches
@@ -142,8 +146,11 @@ estimate_parasitics -placement
 # tree is two levels deeper than the sources' trees, so on the median they
 # came out up to 0.15 ns after their sources at the fast corner and took 315
 # hold cells on global routes. The gate's clock pin climbs the band's tree a
-# buffer at a time while that brings its registers nearer their aim, and a
-# buffer left without a load is removed.
+# buffer at a time while that brings its registers nearer their aim and keeps
+# them within CLOCK_GROUP_LEAD_BAND, less 30 ps, of their band's mean, and a
+# buffer left without a load is removed. In build t14e the band's mean came
+# out 0.07 ns late, and the copies' climb to a 0.15 ns lead put them 0.316 ns
+# before it.
 proc copy_sources {gate} {
   set block [ord::get_db_block]
   set origins [dict create]
@@ -215,7 +222,11 @@ for {set pass 0} {$pass < 2} {incr pass} {
       lassign $step net driver
       estimate_parasitics -placement
       set climbed [gated_mean $gate]
-      if {abs($climbed - $aim) >= abs($time - $aim)} {
+      set band [lindex [clock_origin [[$gate findITerm CLK] getNet]] 0]
+      set band_mean [mean [dict get [band_arrivals] $band]]
+      set earliest [tcl::mathfunc::min {*}[gated_times $gate]]
+      if {abs($climbed - $aim) >= abs($time - $aim)
+          || $band_mean - $earliest > $::env(CLOCK_GROUP_LEAD_BAND) - 0.03} {
         set pin [$gate findITerm CLK]
         $pin disconnect
         $pin connect $net

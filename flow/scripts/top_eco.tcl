@@ -42,7 +42,8 @@ proc split_wide_clock_nets {} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      if {[lindex [$iterm getAvgXY] 1] < $driver_x} {
+      # spare flops are kept from repair and stay on the driver's net
+      if {[lindex [$iterm getAvgXY] 1] < $driver_x && ![[$iterm getInst] isDoNotTouch]} {
         lappend west $iterm
       } else {
         incr east
@@ -146,6 +147,7 @@ proc eco_round {line_up_clock} {
   repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
     -skip_pin_swap -verbose
   close_channel
+  clear_decaps $block $before
   detailed_placement
   route_changes $block $before $fillers 1
   read_stage_parasitics routed

@@ -1,6 +1,13 @@
 source [file join [file dirname [info script]] top_clock_balance.tcl]
 source [file join [file dirname [info script]] top_channel.tcl]
 
+# spare flops are kept from repair once the tree has taken them
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_c* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # port budgets follow the built tree, so the constraints are read again with
 # propagated clocks before the first timing repair
 set ::clock_tree_built 1
@@ -13,6 +20,13 @@ estimate_parasitics -placement
 open_channel
 repair_timing_helper -setup
 close_channel
+detailed_placement
+
+# The repair can change the tree's cells a little, which took the south
+# partitions' tap 0.054 ns late in build t14d, so the groups are lined up
+# once more and legalized.
+estimate_parasitics -placement
+line_up {estimate_parasitics -placement} placed
 detailed_placement
 
 # the clock groups after the repair and legalization above

@@ -91,3 +91,16 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 3
 report_checks -path_delay min -format full_clock_expanded -fields {fanout cap slew} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# decap cells and their capacitance
+set decap_cells [dict create {*}$::env(DECAP_CELLS)]
+set decaps 0
+set decap_total 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $decap_cells $master]} {
+    incr decaps
+    set decap_total [expr {$decap_total + [dict get $decap_cells $master]}]
+  }
+}
+puts [format "REPORT %s %s decap %d cells, %.0f pF" $stage $corner $decaps $decap_total]

@@ -55,7 +55,15 @@ export SLEW_MARGIN = 5
 # top built on the new views missed setup by 0.112 ns at one register port
 # input, against +0.076 ns before.
 export GPL_TIMING_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+# Spare clusters are placed ahead of the scan chains, which take their flops.
+# The reach and the control registers' closer reach are sized in the plan.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/part_global_placed.tcl
+export SPARE_REACH = 250
+export SPARE_CONTROL_REACH = 125
+export SPARE_CONTROL = *valid* *issue_* *u_bank.read_high_q* *u_bank.read_low_q* *u_bank.write_high_q* \
+                       *u_bank.write_low_q* *u_bank.select_high_q* *u_bank.bank_q* *clamp*
+export SPARE_MACRO_CLEARANCE = 50
+export SPARE_CLOCK = clk
 # nets of 200 loads or more (the scan enable) get a planned tree of eight
 # loads to a buffer
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/fanout_tree.tcl
@@ -93,9 +101,13 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/part_antennas.tcl
+# decap cells of the plan's capacitance, in pF, ahead of detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/decap.tcl
+export DECAP_TARGET = 1400
+export DECAP_CELLS = sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179
 
 # finishing
-# decap cells break rule M1.b once routed, so only fillers are placed
+# fillers take the sites that the decap cells leave
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # eco

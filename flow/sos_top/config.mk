@@ -64,6 +64,16 @@ export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_global_placed.tcl
+# Spare clusters keep clear of the partitions, their channels and the
+# central channel's mouths. The reach and the control registers' closer
+# reach are sized in the plan.
+export SPARE_REACH = 250
+export SPARE_CONTROL_REACH = 200
+export SPARE_CONTROL = *valid* *state* *ready* *busy* *first* *last* *done* u_seq.slot* u_seq.speed* \
+                       u_seq.timer* u_seq.returned* u_cf.step* u_regs.held_* u_regs.*_level*
+export SPARE_MACRO_CLEARANCE = 50
+export SPARE_MOUTH = 60
+export SPARE_CLOCK = clk
 export SCAN_CHAINS = clk 16 7 reg_clk 23 1
 # the channel opens to repair's repeaters, and nets of 200 loads or more (the
 # scan enables and the core reset) get a planned tree of eight loads to a
@@ -105,8 +115,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_post_cts.tcl
 # plan: their means within CLOCK_GROUP_TOLERANCE of their aims, their sinks
 # within CLOCK_GROUP_SPREAD after their means, and before them within
 # CLOCK_GROUP_LEAD for the partitions, whose SRAMs lead their registers, and
-# CLOCK_GROUP_LEAD_BAND for the bands and the score maps.
-export CLOCK_TARGET = 3.00
+# CLOCK_GROUP_LEAD_BAND for the bands and the score maps. The aim stands
+# above the latest group's own arrival, which is the south band's: 2.94 ns
+# when the aim was set, and 3.09 ns once routed in builds t14f to t14h.
+export CLOCK_TARGET = 3.05
 export CLOCK_ROUTED_SHIFT = clk_south 0.09 clk_north 0.05 parts -0.04 map 0.04
 export SRAM_CLOCK_LEAD = 0.3
 export COPY_CLOCK_LEAD = 0.15
@@ -133,6 +145,11 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
+# decap cells of the plan's capacitance, in pF, ahead of detailed routing,
+# with a tenth more for what the routed-layout repair takes back
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/decap.tcl
+export DECAP_TARGET = 1300
+export DECAP_CELLS = sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # eco
@@ -145,7 +162,7 @@ export ECO_SETUP_MARGIN = 0.05
 export ECO_ROUNDS = 4
 
 # finishing
-# decap cells break rule M1.b once routed, so only fillers are placed
+# fillers take the sites that the decap cells leave
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 export SKIP_REPORT_METRICS = 1
