@@ -52,7 +52,7 @@ power-account:
 
 # the planted kind lists and power tables: each bad one must fail for its own reason
 ACCOUNT_CASES = tests/cases/power_account
-ACCOUNT_FAULTS = no_kind.tsv:instances.tsv:"has no known kind: spare" \
+ACCOUNT_FAULTS = no_kind.tsv:instances.tsv:"has no known kind: buffer" \
                  kinds.tsv:missing.tsv:"instances of .* are not in" \
                  kinds.tsv:unparsed.tsv:"unparsed line: hold7"
 

@@ -301,7 +301,8 @@ SIGNOFF_BARS := --release
 SIGNOFF_BUILD_TARGETS = all part-final part-views top-final
 SIGNOFF_STEPS = signoff-part signoff-top check-withdrawn part-check top-check top-final-check top-final-check-planted \
                 check-pins check-pins-planted \
-                check-latency check-scan check-reset check-flat-timing check-clock cell-account worst-paths
+                check-latency check-scan check-reset check-flat-timing check-clock cell-account worst-paths \
+                check-spares check-spares-planted
 
 signoff-build:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_TARGETS)

@@ -19,7 +19,8 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/, \
     sos_top.v sos_part.v \
     $(foreach level,sos_top sos_part,$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef)) \
     sos_top_func.sdc sos_top_shift.sdc sos_top_func.resolved.sdc sos_top_shift.resolved.sdc \
-    sos_part.lef $(foreach corner,$(HANDOFF_CORNERS),sos_part_$(corner).lib) memory_map.rst)
+    sos_part.lef $(foreach corner,$(HANDOFF_CORNERS),sos_part_$(corner).lib) memory_map.rst \
+    sos_top_spares.csv sos_part_spares.csv)
 
 handoff_session = HANDOFF_STEP=$(1) HANDOFF_NAME=$(2) HANDOFF_DB=$(3) HANDOFF_OUT=$(abspath $(HANDOFF)) \
     $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff.tcl
@@ -56,6 +57,11 @@ $(HANDOFF)/sos_top_func.sdc $(HANDOFF)/sos_top_shift.sdc: $(HANDOFF)/%: constrai
 $(HANDOFF)/sos_part.lef: $(PART_VIEWS_DIR)/sos_part.lef
 	@mkdir -p $(@D)
 	cp $< $@
+
+# the spare lists, from the final layouts
+$(HANDOFF)/sos_top_spares.csv $(HANDOFF)/sos_part_spares.csv &: $(TOP_FINAL).odb $(PART_RESULTS)/6_final.odb \
+        scripts/spare_list.tcl
+	$(MAKE) --no-print-directory spare-list
 
 # the banked memory map, from its section title in the plan to the next title
 # A title is a line underlined by punctuation at least as long as itself.

@@ -32,6 +32,8 @@ CONTENTS = [
     ("sos_part_typ.lib", "timing model of the partition, typical corner"),
     ("sos_part_fast.lib", "timing model of the partition, fast corner"),
     ("memory_map.rst", "banked memory map, the section on memories of the design plan"),
+    ("sos_top_spares.csv", "spare cells of the block's own rows: kind, cluster, place, input nets"),
+    ("sos_part_spares.csv", "spare cells of the partition: kind, cluster, place, input nets"),
 ]
 
 # GDS layer numbers of the kit

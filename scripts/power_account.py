@@ -5,7 +5,7 @@ import sys
 
 KINDS = {
     "logic", "restructured", "design", "timing", "port", "clock", "hold",
-    "antenna", "tie", "filler", "sram", "partition",
+    "antenna", "tie", "filler", "decap", "spare", "sram", "partition",
 }
 FLOP = re.compile(r"^sg13g2_(s?df\w+|dl[hl]\w*)$")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp\w*$")
@@ -22,7 +22,9 @@ GROUPS = [
     ("hold", "hold cells"),
     ("tie", "tie cells"),
     ("antenna", "antenna diodes"),
-    ("filler", "fillers and decaps"),
+    ("spare", "spare cells"),
+    ("decap", "decap cells"),
+    ("filler", "fillers"),
 ]
 KIND_LABELS = [
     ("logic", "synthesized logic, flops and clock gates"),
@@ -34,6 +36,7 @@ KIND_LABELS = [
     ("hold", "hold cells"),
     ("antenna", "antenna diodes"),
     ("tie", "tie cells"),
+    ("spare", "spare cells"),
 ]
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
@@ -112,7 +115,7 @@ def fold_units(kinds):
     sizes = {}
     placed = 0
     for master, kind, unit, load_unit in kinds.values():
-        if kind != "filler":
+        if kind not in ("filler", "decap"):
             placed += 1
             for key in {unit, load_unit}:
                 sizes[key] = sizes.get(key, 0) + 1
@@ -158,10 +161,14 @@ def account_cells(arguments, kinds, prefix):
     name_units = {}
     load_units = {}
     fillers = 0
+    decaps = 0
     macros = 0
     for master, kind, unit, load_unit in kinds.values():
         if kind == "filler":
             fillers += 1
+            continue
+        if kind == "decap":
+            decaps += 1
             continue
         if kind in ("sram", "partition"):
             macros += 1
@@ -173,7 +180,7 @@ def account_cells(arguments, kinds, prefix):
     for kind, label in KIND_LABELS:
         print(f"{prefix} cells: {label:<56} {counts.get(kind, 0):>8}")
     print(f"{prefix} cells: {'placed cells, fillers apart':<56} {sum(counts.values()):>8}")
-    print(f"{prefix} cells: {fillers} fillers and {macros} macros or partitions not counted")
+    print(f"{prefix} cells: {fillers} fillers, {decaps} decap cells and {macros} macros or partitions not counted")
     print(f"{prefix} cells: {'unit':<40} {'by name':>8} {'by load':>8}")
     for unit in sorted(set(name_units) | set(load_units), key=lambda unit: unit_order(unit, arguments.level)):
         print(f"{prefix} cells: {unit:<40} {name_units.get(unit, 0):>8} {load_units.get(unit, 0):>8}")
@@ -204,7 +211,7 @@ def account_power(arguments, kinds, prefix):
                 raise AccountError(f"{name} is a {master}, and no --block gives its power")
             values = [own + block for own, block in zip(values, blocks[master])]
         add(groups, group_of(kind, master), values)
-        if kind != "filler":
+        if kind not in ("filler", "decap"):
             add(name_units, unit, values)
             add(load_units, load_unit, values)
     total = sum(entry[4] for entry in groups.values())

@@ -1,10 +1,71 @@
-# A spare flop may take its scan input from another flop's output, and give
-# its output to another flop's scan input, so that it can sit in a chain.
+# A spare flop sits in a scan chain on the clock tree: its clock pin is on a
+# clock net, its scan enable on the scan enable's tree, its scan input comes
+# from a flop or a scan input port through buffers, and its output goes only
+# to scan inputs or a scan output port. Every other spare input is tied.
 proc is_flop {inst} {
   return [string match sg13g2_sdf* [[$inst getMaster] getName]]
 }
 proc is_scan_input {iterm} {
   return [expr {[is_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "SCD"}]
+}
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
+}
+
+# the flop or port behind a net, through buffers and pairs of inverters
+proc source_of {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {$inversions % 2 ? "" : [$bterm getName]}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_buffer $driver]} {
+      return [expr {$inversions % 2 ? "" : $driver}]
+    }
+    if {[string match sg13g2_inv* [[$driver getMaster] getName]]} {
+      incr inversions
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# whether a net reaches only scan inputs and scan output ports, through buffers
+proc scan_only {net} {
+  foreach bterm [$net getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      return 0
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [is_scan_input $iterm]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm [expr {[string match sg13g2_inv* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+    if {![is_buffer $inst] || ![scan_only [$output getNet]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc flop_pin_allowed {pin net} {
+  switch $pin {
+    CLK {return [expr {[$net getSigType] eq "CLOCK"}]}
+    SCE {return [expr {[source_of $net] eq "scan_en"}]}
+    SCD {
+      set source [source_of $net]
+      return [expr {[string match scan_in* $source] || ($source ne "" && [is_flop $source])}]
+    }
+  }
+  return 0
 }
 
 # The whole check runs under catch, so that an error still ends on a FAIL
@@ -72,24 +133,12 @@ if {[catch {
         if {[dict exists $tie_nets $net_name] && [dict get $tie_nets $net_name] eq $cluster} {
           continue
         }
-        set drivers {}
-        foreach other [$net getITerms] {
-          if {[$other isOutputSignal]} {
-            lappend drivers [$other getInst]
-          }
-        }
-        if {[is_scan_input $iterm] && [llength $drivers] == 1 && [is_flop [lindex $drivers 0]]} {
+        if {[is_flop $inst] && [flop_pin_allowed $pin $net]} {
           continue
         }
         lappend failed "$name/$pin is on $net_name, which no tie cell of cluster $cluster drives"
       } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ![string match tie* [string range $master_name 7 end]]} {
-        set others [llength [$net getBTerms]]
-        foreach other [$net getITerms] {
-          if {$other ne $iterm && ![is_scan_input $other]} {
-            incr others
-          }
-        }
-        if {$others > 0} {
+        if {![is_flop $inst] || ![scan_only $net]} {
           lappend failed "$name/$pin drives [string map {\\ {}} [$net getName]], which reaches more than scan inputs of flops"
         }
       }

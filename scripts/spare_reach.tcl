@@ -77,6 +77,17 @@ if {[catch {
   }
   close $netlist
 
+  # control registers keep a spare within a closer reach
+  set control_patterns {}
+  set control_limit $limit
+  if {[info exists ::env(SPARE_CONTROL)] && $::env(SPARE_CONTROL) ne ""} {
+    set control_patterns $::env(SPARE_CONTROL)
+    if {![info exists ::env(SPARE_CONTROL_REACH)] || ![string is double -strict $::env(SPARE_CONTROL_REACH)]} {
+      error "SPARE_CONTROL is given without a SPARE_CONTROL_REACH in um"
+    }
+    set control_limit $::env(SPARE_CONTROL_REACH)
+  }
+
   # logic cells and spares, by the centres of their placed boxes
   set failed {}
   set logic {}
@@ -104,7 +115,14 @@ if {[catch {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {!$spare} {
-      lappend logic [list $name $master_name $x $y]
+      set control 0
+      foreach pattern $control_patterns {
+        if {[string match $pattern $name]} {
+          set control 1
+          break
+        }
+      }
+      lappend logic [list $name $master_name $x $y $control]
       continue
     }
     regsub {_[0-9]+$} [string range $master_name 7 end] {} kind
@@ -152,12 +170,22 @@ if {[catch {
     }
     set farthest -1
     set beyond 0
+    set control_farthest 0.0
+    set control_beyond 0
+    set controls 0
     foreach cell $logic {
-      lassign $cell name master_name x y
+      lassign $cell name master_name x y control
       lassign [nearest $kind $x $y] distance spare
       set distance [expr {$distance / $scale}]
       if {$distance > $limit} {
         incr beyond
+      }
+      if {$control} {
+        incr controls
+        set control_farthest [expr {max($control_farthest, $distance)}]
+        if {$distance > $control_limit} {
+          incr control_beyond
+        }
       }
       if {$distance > $farthest} {
         set farthest $distance
@@ -165,11 +193,15 @@ if {[catch {
       }
     }
     lassign $worst name master_name spare
-    puts [format "spare_reach %s: %-8s %4d spares, farthest %s (%s) %.1f um from %s" \
-      $level $kind [llength $spares($kind)] $name $master_name $farthest $spare]
+    puts [format "spare_reach %s: %-8s %4d spares, farthest %s (%s) %.1f um from %s, control registers %.1f um" \
+      $level $kind [llength $spares($kind)] $name $master_name $farthest $spare $control_farthest]
     set farthest_all [expr {max($farthest_all, $farthest)}]
     if {$beyond > 0} {
       lappend failed [format "%s: %d logic cells beyond %s um, farthest %.1f um" $kind $beyond $limit $farthest]
+    }
+    if {$control_beyond > 0} {
+      lappend failed [format "%s: %d control registers beyond %s um, farthest %.1f um" \
+        $kind $control_beyond $control_limit $control_farthest]
     }
   }
 
@@ -180,8 +212,13 @@ if {[catch {
     puts "spare_reach $level: FAIL ([join $failed {; }])"
     exit 1
   }
-  puts [format "spare_reach %s: PASS (%d logic cells within %s um of a spare of each of %d kinds, farthest %.1f um)" \
-    $level [llength $logic] $limit [llength $kinds] $farthest_all]
+  set controls [llength [lsearch -all -index 4 $logic 1]]
+  if {[llength $control_patterns] > 0 && $controls == 0} {
+    puts "spare_reach $level: FAIL (no register matches SPARE_CONTROL)"
+    exit 1
+  }
+  puts [format "spare_reach %s: PASS (%d logic cells within %s um of a spare of each of %d kinds, farthest %.1f um; %d control registers within %s um)" \
+    $level [llength $logic] $limit [llength $kinds] $farthest_all $controls $control_limit]
 } message]} {
   puts "spare_reach $level: FAIL (cannot run: $message)"
   exit 1

@@ -11,10 +11,15 @@ SPARE_KINDS ?= nand2 nor2 and2 or2 inv mux2 xor2 a21oi buf sdfrbpq
 # A level's limit is the SPARE_REACH that its flow configuration exports, read
 # by make itself, unless the command line gives it.
 flow_setting = $(shell $(MAKE) -s --no-print-directory -f flow/$(1)/config.mk \
-    --eval 'spare-setting: ; @echo $$($(2))' spare-setting)
+    --eval 'spare-setting: ; @echo "$$($(2))"' spare-setting)
 PART_SPARE_REACH ?= $(call flow_setting,sos_part,SPARE_REACH)
 TOP_SPARE_REACH ?= $(call flow_setting,sos_top,SPARE_REACH)
-spare_unset = $(strip $(foreach name,PART_SPARE_REACH TOP_SPARE_REACH SPARE_KINDS,$(if $(strip $($(name))),,$(name))))
+PART_SPARE_CONTROL_REACH ?= $(call flow_setting,sos_part,SPARE_CONTROL_REACH)
+TOP_SPARE_CONTROL_REACH ?= $(call flow_setting,sos_top,SPARE_CONTROL_REACH)
+PART_SPARE_CONTROL ?= $(call flow_setting,sos_part,SPARE_CONTROL)
+TOP_SPARE_CONTROL ?= $(call flow_setting,sos_top,SPARE_CONTROL)
+spare_unset = $(strip $(foreach name,PART_SPARE_REACH TOP_SPARE_REACH PART_SPARE_CONTROL_REACH TOP_SPARE_CONTROL_REACH \
+    PART_SPARE_CONTROL TOP_SPARE_CONTROL SPARE_KINDS,$(if $(strip $($(name))),,$(name))))
 
 SPARE_DB_sos_part = $(PART_RESULTS)/6_final.odb
 SPARE_DB_sos_top = $(TOP_RESULTS)/6_final.odb
@@ -22,10 +27,15 @@ SPARE_SYNTH_sos_part = $(PART_SYNTH)/synth.v
 SPARE_SYNTH_sos_top = $(TOP_SYNTH)/synth.v
 SPARE_REACH_sos_part = $(PART_SPARE_REACH)
 SPARE_REACH_sos_top = $(TOP_SPARE_REACH)
+SPARE_CONTROL_sos_part = $(PART_SPARE_CONTROL)
+SPARE_CONTROL_sos_top = $(TOP_SPARE_CONTROL)
+SPARE_CONTROL_REACH_sos_part = $(PART_SPARE_CONTROL_REACH)
+SPARE_CONTROL_REACH_sos_top = $(TOP_SPARE_CONTROL_REACH)
 
 # level, planted fault and log
 spare_reach = REACH_LEVEL=$(1) REACH_DB=$(SPARE_DB_$(1)) REACH_SYNTH=$(SPARE_SYNTH_$(1)) \
     SPARE_KINDS="$(SPARE_KINDS)" SPARE_REACH="$(SPARE_REACH_$(1))" REACH_PLANT=$(2) \
+    SPARE_CONTROL='$(SPARE_CONTROL_$(1))' SPARE_CONTROL_REACH="$(SPARE_CONTROL_REACH_$(1))" \
     timeout $(CHECK_TIMEOUT) $(OPENROAD_EXE) -exit -no_init -threads 1 scripts/spare_reach.tcl > $(3) 2>&1
 
 spare_settings_check = if [ -n "$(spare_unset)" ]; then \
@@ -49,7 +59,7 @@ check-spares:
 # The spares of one kind around a logic cell are removed, which must fail the
 # reach of that kind alone.
 SPARE_PLANT := tests/cases/spare_reach_gap.tcl
-SPARE_PLANT_FAILURE := FAIL (nand2: [0-9]* logic cells beyond [0-9.]* um, farthest [0-9.]* um)$$
+SPARE_PLANT_FAILURE := FAIL (nand2: [0-9]* logic cells beyond [0-9.]* um, farthest [0-9.]* um[;)]
 
 spare_planted = log=$(SPARES)/planted/$(1)_reach.log; \
     if $(call spare_reach,$(1),$(SPARE_PLANT),$$log); then \
