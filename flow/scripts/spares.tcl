@@ -111,14 +111,28 @@ foreach inst [$block getInsts] {
 }
 
 # Repair still moves cells after this hook, for timing and off sagging rails
-# (one inverter 460 um in build p14c), so every bin of the rows clear of the
-# keep-outs is covered too, not only the bins that hold logic now.
+# (one inverter 515 um in build p14c), so every bin of the rows within 100 um
+# of logic and clear of the keep-outs is covered too, not only the bins that
+# hold logic now. Rows farther from logic get no cluster, since spare flops
+# there would stretch the clock tree.
+set coarse [expr {5 * $bin}]
+set near [dict create]
+foreach key [dict keys $logic] {
+  lassign $key bx by
+  set cx [expr {$bx * $bin / $coarse}]
+  set cy [expr {$by * $bin / $coarse}]
+  for {set dx -2} {$dx <= 2} {incr dx} {
+    for {set dy -2} {$dy <= 2} {incr dy} {
+      dict set near [list [expr {$cx + $dx}] [expr {$cy + $dy}]] 1
+    }
+  }
+}
 foreach row [$block getRows] {
   set box [$row getBBox]
   set y [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
   for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
     set key [list $x $y]
-    if {[dict exists $logic $key]} {
+    if {[dict exists $logic $key] || ![dict exists $near [list [expr {$x * $bin / $coarse}] [expr {$y * $bin / $coarse}]]]} {
       continue
     }
     set area [list [expr {$x * $bin}] [expr {$y * $bin}] [expr {($x + 1) * $bin}] [expr {($y + 1) * $bin}]]
