@@ -90,8 +90,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 # data binds the period: at 8.0 ns a 0.3 ns lead left it 0.031 to 0.155 ns of
 # setup from one build to the next (runs p80, p80h, p80j), 0.35 ns 0.148 ns.
 # A larger lead makes the partitions' SRAMs the block's earliest sinks, ahead
-# of the score maps, which the top's clock budget has no room for.
-export SRAM_CLOCK_LEAD = 0.35
+# of the score maps, which the top's clock budget has no room for. The leads
+# land up to 0.06 ns over the aim once routed (0.41 ns in build p14m), which
+# the top read as 0.415 ns ahead of the registers' mean against its 0.40 ns
+# bound, so the aim is 0.33 ns.
+export SRAM_CLOCK_LEAD = 0.33
 export HOLD_SLACK_MARGIN = 0.1
 # setup to spare after the tree's repair goes to smaller cells
 export POWER_RECOVERY = 100
