@@ -8,8 +8,8 @@ routing was held to break rule M1.b, the minimum Metal1 space or notch of
 0.18 um ("SG13G2 Layout Rules", Rev. 0.4, section 5.16 Metal1). No earlier
 run record holds such a marker. Release 1.4 places the decap ahead of
 detailed routing (``flow/scripts/decap.tcl``). The runs below place decap
-after routing on release 1.3's routed partition and check it with the Metal1
-rules of the kit's KLayout deck.
+after routing on release 1.3's routed partition and routed top, and check
+them with the Metal1 rules of the kit's KLayout deck.
 
 Decap cells
 -----------
@@ -51,9 +51,14 @@ the edge of an ``sg13g2_decap_4`` or 0.025 um of an ``sg13g2_decap_8``.
 Runs
 ----
 
-Every run checked the whole partition, 1845.12 by 997.92 um. The distances
-were measured by a short KLayout script, not kept, from each decap's Metal1
-(rails removed) to the nearest Metal1 of another cell and of a Via1 landing.
+The partition's runs checked the whole partition, 1845.12 by 997.92 um, and
+the top's runs the whole top, 3828.0 by 2551.5 um, with the partition's GDS
+merged in at its four places. The distances were measured by a short KLayout
+script, not kept, from each decap's Metal1 (rails removed) to the nearest
+Metal1 of another cell, of a Via1 landing and of any router wire. At the top
+they cover the decap cells in the top's own rows, which are the bands and the
+central channel. The decap inside the partitions of m1b-top-before is the
+layout of m1b-before.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +101,29 @@ were measured by a short KLayout script, not kept, from each decap's Metal1
      - ``M1.a`` on the window's cut edges only
      - 0.175 um
      - not measured
+   * - m1b-top-rel13
+     - release 1.3's top (1e20822) as built
+     - none
+     - 0
+     - 0
+     - no decap
+     - no decap
+   * - m1b-top-after
+     - m1b-top-rel13 with its fillers replaced after routing by the stock
+       filler list, partitions as built
+     - 81,594 and 3,969
+     - 0
+     - 0
+     - 0.235 um
+     - 0.260 um
+   * - m1b-top-before
+     - release 1.4's top, build t14o (after 291a968), decap placed before
+       detailed routing at both levels
+     - 31,760 and 3,144 in the top, 36,499 and 3,181 in each partition
+     - 0
+     - 0
+     - 0.235 um
+     - 0.260 um
 
 The Metal1 table of m1b-after, as the deck reported it::
 
@@ -107,6 +135,13 @@ The Metal1 table of m1b-after, as the deck reported it::
     Executing rule M1.g
     Executing rule M1.i
     KLayout DRC run for tables 'metal1' completed in 128.07 seconds
+    KLayout DRC Check Passed: No DRC violations detected in the layout.
+
+The Metal1 table of m1b-top-after::
+
+    Executing rule M1.b
+    ...
+    KLayout DRC run for tables 'metal1' completed in 339.25 seconds
     KLayout DRC Check Passed: No DRC violations detected in the layout.
 
 m1b-control shows that the deck finds the fault where it exists::
@@ -136,6 +171,25 @@ rules of the technology LEF, so the result no longer rests on how the router
 reaches a pin. Both kinds are clean that way in m1b-before, with the same
 nearest distances as after routing, so neither kind is left out.
 
+The top gives the same result. Its router also starts at Metal2 and drew no
+Metal1 wire. The top cell's own Metal1 is the 1,838 row rails alone, in
+m1b-top-after and m1b-top-before alike. Neither kind of macro draws the
+router onto Metal1, because the partition's signal pins are on Metal2 and
+the score maps' pins on Metal2 and Metal4, with Metal1 only in their
+obstruction. The router's Metal1 is thus again the Via1 landings (75,566 in
+m1b-top-after). None of them covers a site that a filler holds, and the
+nearest lies 0.13 um from such a site. The grid's 13,905 Via1 stacks stand
+on the rails.
+
+The nearest pairs are of the same cells as in the partition. In
+m1b-top-after ``sg13g2_decap_4`` ``FILLER_83_3044`` lies 0.235 um from
+``sg13g2_and2_1`` ``_16392_``, and ``FILLER_55_1400`` 0.26 um from the Via1
+landing of ``sg13g2_xor2_1`` ``_15570_``. In m1b-top-before ``DECAP_5578``
+beside ``_15537_`` and ``DECAP_6987`` beside ``_14342_`` give the same
+figures. The top's decap cells keep at least 2.08 um from a partition's
+outline, inside which the partition's Metal1 starts 3.56 um in, and 12.3 um
+from a score map, so the macros' edges add no closer case.
+
 Commands
 --------
 
@@ -152,21 +206,39 @@ from a checkout of 1e20822::
         --path=6_1_merged.gds --table=metal1 --mp=2 --run_mode=deep \
         --no_density --disable_extra_rules --run_dir=DIR
 
+The deck takes its thread count from ``--density_thr``, not from ``--mp``,
+and defaults to every core, so the partition's checks ran on 15 threads. The
+top's ran on four, with ``--mp=1 --density_thr=4``, and each took under six
+minutes on the whole top (339 s for m1b-top-after), so no windows were
+needed. The top ran the same script from a checkout of 1e20822 with its own
+configuration, so the merge also took the partition's GDS from
+``build/sos_part/views/sos_part.gds``::
+
+    make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/sos_top/config.mk WORK_HOME=WORK \
+        PLATFORM_DIR=build/tech/ihp-sg13g2 PART_VIEWS=build/sos_part/views \
+        OPENROAD_EXE=... NUM_CORES=4 \
+        run RUN_SCRIPT=flow/scripts/decap_after_route.tcl RUN_LOG_NAME_STEM=decap_after_route \
+        LAYOUT_SOURCE=6_final.odb DEF_TARGET=WORK/results/ihp-sg13g2/sos_top/base/6_final.def
+
 ``flow/scripts/decap_after_route.tcl`` removes the fillers with
 ``remove_fillers`` and fills the rows again with ``filler_placement`` and the
 platform's stock list (``sg13g2_fill_1``, ``sg13g2_fill_2``,
 ``sg13g2_decap_4``, ``sg13g2_decap_8``), widest first, which added 4,691
-``sg13g2_fill_1`` and 4,008 ``sg13g2_fill_2`` to the decap cells. The GDS
-merge is the flow's own, with the kit's cell and SRAM GDS. m1b-rel13 and
-m1b-before read the flow's ``6_final.gds`` of their builds.
+``sg13g2_fill_1`` and 4,008 ``sg13g2_fill_2`` to the decap cells in the
+partition, and 5,325 ``sg13g2_fill_1`` and 4,764 ``sg13g2_fill_2`` in the
+top (95,652 cells, where the top as built held 86,725 fillers). The GDS
+merge is the flow's own, with the kit's cell and SRAM GDS. m1b-rel13,
+m1b-before, m1b-top-rel13 and m1b-top-before read the flow's ``6_final.gds``
+of their builds.
 
 Not checked
 -----------
 
-The top was not rebuilt with decap after routing, since only release 1.3's
-partition and its views were built for these runs, and its Metal1 with decap
-before routing was not checked again here. Only the deck's Metal1 table ran,
-without the extra rules and density, and no LVS ran on m1b-after. No router
-setting that puts Metal1 wires in empty sites was tried, so the way M1.b
-would arise rests on the cells' layout and on m1b-control, not on a marker
-left by the router.
+Only the deck's Metal1 table ran, without the extra rules and density, and
+no LVS ran on m1b-after or m1b-top-after. m1b-top-after kept release 1.3's
+partitions as built, so no layout held decap placed after routing at both
+levels at once, although each level was checked that way on its own. The
+control with a moved decap cell ran on the partition only. No router setting
+that puts Metal1 wires in empty sites was tried, so the way M1.b would arise
+rests on the cells' layout and on m1b-control, not on a marker left by the
+router.
