@@ -40,6 +40,7 @@ proc close_channel {} {
   set group [odb::dbGroup_create $region central_repeaters]
 
   set count 0
+  set returned 0
   foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
       continue
@@ -53,12 +54,32 @@ proc close_channel {} {
         set join 1
       }
     }
-    if {$join} {
-      $group addInst $inst
-      incr count
+    if {!$join} {
+      continue
     }
+
+    # A synthesized inverter or buffer that a repair moved toward the channel
+    # goes back to the band of its driver, at the channel's mouth, since the
+    # channel holds no spare cells and a logic cell there would lie out of
+    # their reach (build t14o: _10374_ 495 um from the nearest spare).
+    if {[regexp {^_[0-9]+_$} [$inst getName]]} {
+      set side [expr {$y0 - [$box getDY]}]
+      set input [[$inst findITerm A] getNet]
+      if {$input ne "NULL"} {
+        foreach iterm [$input getITerms] {
+          if {[$iterm isOutputSignal] && [lindex [[$iterm getInst] getLocation] 1] > ($y0 + $y1) / 2} {
+            set side $y1
+          }
+        }
+      }
+      $inst setLocation [expr {($x0 + $x1) / 2}] $side
+      incr returned
+      continue
+    }
+    $group addInst $inst
+    incr count
   }
-  utl::info FLW 60 "$count repeaters held in the central channel"
+  utl::info FLW 60 "$count repeaters held in the central channel, $returned synthesized cells returned to the mouths"
 }
 
 close_channel
