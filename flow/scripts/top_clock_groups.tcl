@@ -37,8 +37,8 @@ proc tap_driver {group} {
 
 # the tap or clock gate above a clock net, through the tree's buffers and
 # inverters, and the number of inverters on the way. A tap is known by its
-# net's name or by its first driver, so that the loads of a repeater's twin
-# below the tap count with the tap.
+# net's name or by its first driver or that driver's twin, so that the loads
+# of a repeater's twin below the tap count with the tap.
 proc clock_origin {net} {
   set inverters 0
   while {[$net getName] ni $::clock_taps} {
@@ -47,7 +47,7 @@ proc clock_origin {net} {
       return [list "" $inverters]
     }
     foreach tap $::clock_taps {
-      if {[$driver getName] eq "${tap}_driver"} {
+      if {[$driver getName] in [list ${tap}_driver ${tap}_driver_west]} {
         return [list $tap $inverters]
       }
     }
@@ -347,4 +347,137 @@ proc check_groups {stage {stop 1}} {
     utl::error FLW 137 "$misses clock group figure(s) outside the clock budget"
   }
   return $misses
+}
+
+# wide clock nets
+# A tree net whose loads lie far apart on both sides of its driver carries
+# more than the 0.3 pF limit in its wire alone, and repair leaves clock nets
+# as they are. The driver gets a twin on the same input, which takes the loads
+# west of it, so the stage count and the arrivals stay as they were, and the
+# twin's net keeps the tree's non-default rule. The given nets, or every
+# clock net, are split over the given capacitance, and the twins are returned
+# at their drivers' places for the caller to place.
+#
+# On a routed layout a twin is fixed in the nearest gap of the rows that
+# holds it, decap aside and clear of placement blockages, as its driver is.
+# Left placed there, the repair that follows moved the south band's twin
+# 72 um into the channel, and the 85 um of feed wire to both made the band
+# 0.06 to 0.13 ns later (builds t14o to t14s).
+proc nearest_gap {block inst x y} {
+  set dbu [$block getDbUnitsPerMicron]
+  set width [[$inst getMaster] getWidth]
+  set reach [expr {60 * $dbu}]
+  set parts {}
+  foreach part [$block getInsts] {
+    if {[regexp {^u_part([0-3])$} [$part getName] -> index]} {
+      dict set parts $index [$part getBBox]
+    }
+  }
+  set channel [list [[dict get $parts 0] xMax] [[dict get $parts 0] yMin] \
+    [[dict get $parts 1] xMin] [[dict get $parts 3] yMax]]
+  set best {}
+  set best_distance inf
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {abs([$box yMin] - $y) > $reach} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set edges [list [list [$box xMin] [$box xMin]]]
+    foreach other [$block getInsts] {
+      set cell [$other getBBox]
+      if {$other eq $inst || [$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]
+          || [$cell xMax] < $x - 2 * $reach || [$cell xMin] > $x + 2 * $reach
+          || [string match sg13g2_decap_* [[$other getMaster] getName]]} {
+        continue
+      }
+      lappend edges [list [$cell xMin] [$cell xMax]]
+    }
+    foreach blockage [$block getBlockages] {
+      set cell [$blockage getBBox]
+      if {![$blockage isSoft] && [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {
+        lappend edges [list [$cell xMin] [$cell xMax]]
+      }
+    }
+    lappend edges [list [$box xMax] [$box xMax]]
+    set edges [lsort -integer -index 0 $edges]
+    set free [$box xMin]
+    foreach edge $edges {
+      lassign $edge start end
+      if {$start - $free >= $width} {
+        set left [expr {[$box xMin] + int(ceil(double($free - [$box xMin]) / $site)) * $site}]
+        set right [expr {$start - $width}]
+        set spot [expr {min(max($x, $left), $right)}]
+        set spot [expr {[$box xMin] + (($spot - [$box xMin]) / $site) * $site}]
+        set inside [expr {$spot + $width > [lindex $channel 0] && $spot < [lindex $channel 2]
+          && [$box yMax] > [lindex $channel 1] && [$box yMin] < [lindex $channel 3]}]
+        set distance [expr {abs($spot - $x) + abs([$box yMin] - $y)}]
+        if {$spot >= $left && !$inside && $distance < $best_distance} {
+          set best [list $spot [$box yMin] [$row getOrient]]
+          set best_distance $distance
+        }
+      }
+      set free [expr {max($free, $end)}]
+    }
+  }
+  return $best
+}
+
+proc split_wide_clock_nets {limit names} {
+  set block [ord::get_db_block]
+  set twins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ([llength $names] > 0 && [$net getName] ni $names)} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set capacitance 0.0
+    foreach corner [sta::corners] {
+      set capacitance [expr {max($capacitance, [[sta::find_net [$net getName]] capacitance $corner max])}]
+    }
+    if {$capacitance <= $limit} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set west {}
+    set east 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      # spare flops are kept from repair and stay on the driver's net
+      if {[lindex [$iterm getAvgXY] 1] < $driver_x && ![[$iterm getInst] isDoNotTouch]} {
+        lappend west $iterm
+      } else {
+        incr east
+      }
+    }
+    if {[llength $west] == 0 || $east == 0} {
+      continue
+    }
+    set name "[$driver getName]_west"
+    set twin [odb::dbInst_create $block [$driver getMaster] $name]
+    set twin_net [odb::dbNet_create $block "[$net getName]_west"]
+    $twin_net setSigType CLOCK
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      $twin_net setNonDefaultRule $rule
+    }
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm [output_pin $driver]] connect $twin_net
+    foreach iterm $west {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    $twin setOrient [$driver getOrient]
+    $twin setLocation $driver_x $driver_y
+    $twin setPlacementStatus PLACED
+    lappend twins $twin
+    utl::info FLW 170 [format "%s: %.3f pF, %d loads west of its driver go to %s" \
+      [$net getName] [expr {$capacitance * 1e12}] [llength $west] $name]
+  }
+  return $twins
 }

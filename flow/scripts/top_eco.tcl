@@ -12,63 +12,6 @@ set_propagated_clock [all_clocks]
 read_stage_parasitics routed
 report_slack "before the ECO"
 
-# wide clock nets
-# A tree net whose loads lie far apart on both sides of its driver carries
-# more than the 0.3 pF limit in its wire alone, and repair leaves clock nets
-# as they are. The driver gets a twin beside it on the same input, which takes
-# the loads west of it, so the stage count and the arrivals stay as they were.
-proc split_wide_clock_nets {} {
-  set block [ord::get_db_block]
-  set limit [expr {0.9 * 0.3e-12}]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [driver_of $net]
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
-      continue
-    }
-    set capacitance 0.0
-    foreach corner [sta::corners] {
-      set capacitance [expr {max($capacitance, [[sta::find_net [$net getName]] capacitance $corner max])}]
-    }
-    if {$capacitance <= $limit} {
-      continue
-    }
-    lassign [$driver getLocation] driver_x driver_y
-    set west {}
-    set east 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      # spare flops are kept from repair and stay on the driver's net
-      if {[lindex [$iterm getAvgXY] 1] < $driver_x && ![[$iterm getInst] isDoNotTouch]} {
-        lappend west $iterm
-      } else {
-        incr east
-      }
-    }
-    if {[llength $west] == 0 || $east == 0} {
-      continue
-    }
-    set name "[$driver getName]_west"
-    set twin [odb::dbInst_create $block [$driver getMaster] $name]
-    set twin_net [odb::dbNet_create $block "[$net getName]_west"]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$driver findITerm A] getNet]
-    [$twin findITerm [output_pin $driver]] connect $twin_net
-    foreach iterm $west {
-      $iterm disconnect
-      $iterm connect $twin_net
-    }
-    $twin setLocation $driver_x $driver_y
-    $twin setPlacementStatus PLACED
-    utl::info FLW 170 [format "%s: %.3f pF, %d loads west of its driver go to %s" \
-      [$net getName] [expr {$capacitance * 1e12}] [llength $west] $name]
-  }
-}
-
 # detoured nets
 # Every signal net with more than twice its span plus 200 um of wire is routed
 # again on its own, since the router, routing many nets at once, can take a
@@ -138,7 +81,17 @@ proc eco_round {line_up_clock} {
   # their placement estimates, so the groups that the trunk feeds are lined
   # up again here on the extracted wires, at the routed aim.
   if {$line_up_clock} {
-    split_wide_clock_nets
+    foreach twin [split_wide_clock_nets [expr {0.9 * 0.3e-12}] {}] {
+      set driver [$block findInst [string range [$twin getName] 0 end-5]]
+      lassign [$driver getLocation] x y
+      set gap [nearest_gap $block $twin $x $y]
+      if {$gap eq ""} {
+        utl::error FLW 173 "no gap of the rows within 60 um of [$driver getName] holds its twin"
+      }
+      $twin setOrient [lindex $gap 2]
+      $twin setLocation [lindex $gap 0] [lindex $gap 1]
+      $twin setPlacementStatus FIRM
+    }
     line_up {} routed
   }
 

@@ -22,6 +22,19 @@ repair_timing_helper -setup
 close_channel
 detailed_placement
 
+# wide taps
+# The estimates leave out the tree's non-default rule, so a tap net comes out
+# of routing at up to 1.7 times its estimate (clk_south: 0.173 pF placed,
+# 0.300 pF routed in build t14o). A tap estimated over half the 0.3 pF limit
+# is split here, where its twin is legalized beside the driver and lined up
+# with the group below, and is then fixed like the trunk.
+estimate_parasitics -placement
+set twins [split_wide_clock_nets 0.15e-12 [dict keys [group_means]]]
+detailed_placement
+foreach twin $twins {
+  $twin setPlacementStatus FIRM
+}
+
 # The repair can change the tree's cells a little, which took the south
 # partitions' tap 0.054 ns late in build t14d, so the groups are lined up
 # once more and legalized.
