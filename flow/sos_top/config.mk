@@ -116,8 +116,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_post_cts.tcl
 # within CLOCK_GROUP_SPREAD after their means, and before them within
 # CLOCK_GROUP_LEAD for the partitions, whose SRAMs lead their registers, and
 # CLOCK_GROUP_LEAD_BAND for the bands and the score maps. The aim stands
-# above the latest group's own arrival, which is the south band's: 2.94 ns
-# when the aim was set, and 3.09 ns once routed in builds t14f to t14h.
+# above the latest group's own arrival, which is the north band's: its tap
+# driver and last stage at their largest sizes bring it to 3.00 ns placed and
+# 3.06 ns routed (build t14t), where an aim of 3.00 ns left it 0.076 ns off
+# the groups' shared offset.
 export CLOCK_TARGET = 3.05
 export CLOCK_ROUTED_SHIFT = clk_south 0.09 clk_north 0.05 parts -0.04 map 0.04
 export SRAM_CLOCK_LEAD = 0.3
@@ -146,9 +148,10 @@ export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
 # decap cells of the plan's capacitance, in pF, ahead of detailed routing,
-# with a tenth more for what the routed-layout repair takes back
+# with an eighth more for what the routed-layout repair takes back (1,300 pF
+# placed left 1,184 pF in build t14o)
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/decap.tcl
-export DECAP_TARGET = 1300
+export DECAP_TARGET = 1400
 export DECAP_CELLS = sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179
 export SKIP_INCREMENTAL_REPAIR = 1
 
