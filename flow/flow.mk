@@ -154,11 +154,16 @@ part-picture: $(PART_RESULTS)/3_place.def
 	    PICTURE_WIDTH=640 PICTURE_PNG=runs/sos_part_placed.png QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE_EXE) -exit -no_init flow/scripts/picture.tcl
 
+# The picture covers the die alone, so that the spare clusters can be
+# outlined on it at the DEF's coordinates.
 part-routed-picture: part-final
 	@test -n "$(PICTURE_EXE)" || { echo "part-routed-picture: PICTURE_EXE is not set"; exit 1; }
 	PICTURE_LEFS="$(PART_LEFS)" PICTURE_DEF=$(PART_RESULTS)/6_final.def PICTURE_WIRES=1 \
+	    PICTURE_AREA="$$(awk '/^DIEAREA/ { print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit }' $(PART_RESULTS)/6_final.def)" \
 	    PICTURE_WIDTH=560 PICTURE_PNG=runs/sos_part_routed.png QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE_EXE) -exit -no_init flow/scripts/picture.tcl
+	$(PYTHON_EXE) scripts/mark_picture.py --png runs/sos_part_routed.png --def $(PART_RESULTS)/6_final.def \
+	    $(foreach lef,$(PART_LEFS),--lef $(lef))
 
 # views for the top
 # The views come from the routed partition. The timing models are written one
@@ -315,11 +320,16 @@ $(TOP_LOGS)/%_clock.log: $(TOP_RESULTS)/%.odb flow/scripts/top_clock_report.tcl 
 	@mv $@.part $@
 	@cat $@
 
+# The picture covers the die alone, so that the spare clusters can be
+# outlined on it at the DEF's coordinates.
 top-routed-picture: top-final
 	@test -n "$(PICTURE_EXE)" || { echo "top-routed-picture: PICTURE_EXE is not set"; exit 1; }
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_WIRES=1 \
+	    PICTURE_AREA="$$(awk '/^DIEAREA/ { print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit }' $(TOP_RESULTS)/6_final.def)" \
 	    PICTURE_WIDTH=900 PICTURE_PNG=runs/sos_top_routed.png QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE_EXE) -exit -no_init flow/scripts/picture.tcl
+	$(PYTHON_EXE) scripts/mark_picture.py --png runs/sos_top_routed.png --def $(TOP_RESULTS)/6_final.def \
+	    $(foreach lef,$(TOP_LEFS),--lef $(lef))
 
 # the global router's overflow over the top's floorplan
 top-congestion-picture: top-final
