@@ -28,5 +28,11 @@ foreach inst [$block getInsts] {
 }
 puts "spare_reach plant: [llength $removed] nand2 spares within $::env(SPARE_REACH) um of [$flop getName] removed"
 foreach inst $removed {
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
   odb::dbInst_destroy $inst
 }
