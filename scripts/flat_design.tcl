@@ -42,8 +42,9 @@ foreach block $blocks {
 }
 
 # a net that no file describes would be timed as an ideal wire
-# Tie cells drive constants, and an input port that nothing reads drives no
-# wire, so their nets may go without.
+# Tie cells drive constants, and an input port that nothing reads and an
+# output that drives nothing (a spare cell's) have no wire, so their nets may
+# go without.
 proc unread_port {name} {
   set port [get_ports -quiet $name]
   if {$port eq "" || [get_property $port direction] ne "input"} {
@@ -55,6 +56,18 @@ proc unread_port {name} {
   }
   return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0}]
 }
+proc open_output {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 1
+  }
+  return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+    && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0}]
+}
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers\.(.*?)Found} $text -> count listed]} {
   puts "$check_name: the parasitics' annotation was not reported"
@@ -64,7 +77,7 @@ if {![regexp {Found (\d+) unannotated drivers\.(.*?)Found} $text -> count listed
 set unannotated {}
 foreach name [split [string trim $listed] "\n"] {
   set name [string trim $name]
-  if {[unread_port $name]} {
+  if {[unread_port $name] || [open_output $name]} {
     continue
   }
   set pin [get_pins -quiet $name]
