@@ -1001,3 +1001,158 @@ is in the file named in the last column.
      - 0
      -
      - ``drc_full.rst``
+   * - p14c
+     - 2026-12-21
+     - 16e3245 and working tree
+     - sos_part
+     - final; reach check FAIL, one cell 253.4 um from a NAND spare after repair moved it 515 um
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``spares_decap.rst``
+   * - p14e
+     - 2026-12-21
+     - ffe3f0a
+     - sos_part
+     - final; 480 spare cells, 1,398 pF of decap, reach PASS
+     - +0.150 (flow)
+     - 0
+     - +0.075 (flow)
+     -
+     -
+     -
+     - ``spares_decap.rst``
+   * - p14l
+     - 2026-12-21
+     - 9f94770 and working tree
+     - sos_part
+     - final; spare flops joined after the tree: insertion spread 0.784 to 1.459 ns, abandoned
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``spares_decap.rst``
+   * - t14n
+     - 2026-12-21
+     - 291a968 and working tree
+     - sos_top
+     - final; 22,877 placed cells, over the 22,550 limit (617 repair buffers on the read data crossing); reach FAIL
+     - +0.213 (flow)
+     - 0
+     - +0.071 (flow)
+     -
+     -
+     -
+     - ``spares_decap.rst``
+   * - m1b-after
+     - 2026-12-21
+     - 1e20822
+     - both
+     - release 1.3's routed layouts with decap placed after routing: no M1.b or other Metal1 marker
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``decap_m1b.rst``
+   * - p14o
+     - 2026-12-21
+     - ce3e97c
+     - sos_part
+     - final; 22,335 placed cells (448 spares), 1,353 pF; sign-off with the release bars: every check PASS but the record
+     - +0.073
+     - 0
+     - +0.099
+     -
+     - 0
+     - 378,032
+     - ``spares_decap.rst``
+   * - t14o
+     - 2026-12-21
+     - 4c76935
+     - sos_top
+     - final; 22,219 placed cells, reach FAIL (a synthesized inverter in the central channel), 1,184 pF
+     - +0.053 (flow)
+     - 0
+     - +0.066 (flow)
+     -
+     -
+     -
+     - ``spares_decap.rst``
+   * - t14s
+     - 2026-12-21
+     - 80b114b's working tree
+     - sos_top
+     - final report stops: south band +0.13 ns off the clock budget after the routed repair split its tap
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``spares_decap.rst``
+   * - t14t
+     - 2026-12-21
+     - 80b114b
+     - sos_top
+     - final report stops: north band 0.076 ns off the shared offset against 0.075 ns
+     - +0.085 (flow)
+     - 0
+     - +0.088 (flow)
+     -
+     -
+     -
+     - ``spares_decap.rst``
+   * - t14u
+     - 2026-12-21
+     - e4cd605
+     - sos_top
+     - final; 22,402 placed cells (560 spares), 1,334 pF, reach PASS; flat insertion 3.276 ns, skew 0.539 ns
+     - +0.063 (flow)
+     - 0
+     - +0.095 (flow)
+     -
+     -
+     - 507,903
+     - ``spares_decap.rst``
+   * - k14
+     - 2026-12-21
+     - e4cd605 on release 1.3's partition views
+     - final report stops: south band's latest sink 0.212 ns after its mean (0.20 ns budget); after the tree flat insertion 3.299 ns, skew 0.562 ns (t14u: 3.304, 0.599 ns)
+     - +0.050 (flow)
+     - 0
+     - +0.060 (flow)
+     -
+     -
+     -
+     - ``top_clock.rst``
+   * - rec-part14
+     - 2026-12-21
+     - ce3e97c
+     - sos_part
+     - whole ``signoff run --record`` with the extra DRC rules on build p14o: SIGNOFF PASS; figures written to ``signoff.csv``
+     - +0.073
+     - 0
+     - +0.099
+     -
+     - 0
+     - 378,032
+     - ``spares_decap.rst``
+   * - rec-top14
+     - 2026-12-21
+     - e4cd605
+     - sos_top
+     - whole ``signoff run --record`` on build t14u: every check PASS but ``levels``, which read the partition's earlier release-bar run (FAIL on its record); figures written to ``signoff.csv``; flat +0.074/+0.074 ns, insertion 3.104 ns, skew 0.507 ns
+     - +0.073
+     - 0
+     - +0.094
+     -
+     - 0
+     - 507,903
+     - ``spares_decap.rst``

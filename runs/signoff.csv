@@ -1,32 +1,32 @@
 name,figure,value
 sos_part,bench_region_cycles,67622
-sos_part,cell_area_um2,369279
+sos_part,cell_area_um2,378032
 sos_part,core_area_um2,1.81783e+06
 sos_part,die_area_um2,1.84128e+06
 sos_part,excepted_endpoints,372
 sos_part,exceptions,8
-sos_part,hold_slack_ns,0.105988
+sos_part,hold_slack_ns,0.098718
 sos_part,max_delays_ns,8
 sos_part,period_ns,8
-sos_part,power_mw,30.8486
-sos_part,setup_slack_ns,0.160925
+sos_part,power_mw,31.2074
+sos_part,setup_slack_ns,0.073454
 sos_part,synth_cells,17829
-sos_part,timed_endpoints,13153
-sos_part,wire_length_um,1.12024e+06
+sos_part,timed_endpoints,13265
+sos_part,wire_length_um,1.12585e+06
 sos_top,bench_region_cycles,67622
-sos_top,cell_area_um2,495186
+sos_top,cell_area_um2,507903
 sos_top,core_area_um2,9.71378e+06
 sos_top,die_area_um2,9.76714e+06
 sos_top,excepted_endpoints,9840
 sos_top,exceptions,16
-sos_top,hold_slack_ns,0.063856
+sos_top,hold_slack_ns,0.093581
 sos_top,max_delays_ns,8
 sos_top,period_ns,8
-sos_top,power_mw,145.056
-sos_top,setup_slack_ns,0.138865
+sos_top,power_mw,147.148
+sos_top,setup_slack_ns,0.072998
 sos_top,synth_cells,14007
-sos_top,timed_endpoints,24788
-sos_top,wire_length_um,3.34047e+06
+sos_top,timed_endpoints,24928
+sos_top,wire_length_um,3.37581e+06
 sos_top_eco,bench_region_cycles,67622
 sos_top_eco,cell_area_um2,502407
 sos_top_eco,core_area_um2,9.71378e+06

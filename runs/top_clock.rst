@@ -195,6 +195,51 @@ build of the grade's first budget on release 1.2.1's views (run k21) had
 stopped at its 0.05 ns for the north band, 0.065 ns off, which set the
 tolerance.
 
+With spares and decap
+---------------------
+
+Release 1.4 adds spare flops to both levels' trees and aims the groups at
+3.05 ns (``runs/spares_decap.rst``). Its commit e4cd605 was built on its own
+partition views (run t14u) and on release 1.3's (run k14, views rebuilt from
+1e20822). Figures from the flow's reports after the tree's stage, where both
+builds ran::
+
+    t14u (1.4's views)    corner slow: flat insertion 3.304 ns, flat skew 0.599 ns
+    k14 (1.3's views)     corner slow: flat insertion 3.299 ns, flat skew 0.562 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, after the tree
+     - t14u
+     - k14
+     - difference
+   * - flat insertion, skew, slow corner
+     - 3.304, 0.599 ns
+     - 3.299, 0.562 ns
+     - 0.005, 0.037 ns
+   * - flat insertion, skew, fast corner
+     - 1.552, 0.257 ns
+     - 1.527, 0.228 ns
+     - 0.025, 0.029 ns
+   * - routed group means, off the shared offset
+     - -0.058 to +0.051 ns
+     - -0.034 to +0.042 ns
+     -
+
+Once routed, t14u ended at 3.276 ns of insertion and 0.539 ns of skew at the
+slow corner (1.433 and 0.249 ns at the fast). k14's group means ended within
+0.042 ns of their shared offset, but the flow stopped at its final report on
+the south band's spread::
+
+    [WARNING FLW-0136] clk_south: latest sink 0.212 ns after the mean
+
+against the budget's 0.20 ns, so k14 wrote no routed layout and no routed
+flat figures. Its latest sink arrived at 3.330 ns and its earliest group at
+2.758 ns. The line-up moves by at most 0.037 ns between the two sets of
+views after the tree; the south band's latest sink on release 1.3's views
+stands as a weak point of the budget, not of the released layout.
+
 Not checked
 -----------
 
