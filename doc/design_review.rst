@@ -29,6 +29,15 @@ flat at both corners, measured what the top takes of each partition pin's
 budget, and checked every scaled figure. It found the crossing bound sound
 (at least 16 ns pass between a held address and its capture) and no other
 8.5 ns figure left in the constraints, flow settings or hand-off scripts.
+Findings D1 to D11 come from the review of release 1.4's spare cells and
+decoupling (the plan's section "Release 1.4" and its hooks), which measured
+the first builds with spares and decap (p14c and t14c), recomputed the reach,
+the charge and the capacitance, and searched the flow for steps that could
+touch a spare. It found the placed cells under the limit at both levels, no
+cluster in a channel, a mouth or a macro's clearance, no tie cell over eight
+inputs, every spare locked and kept from repair, the globally placed
+partition with its spare flops equal to the RTL, and no Metal1 marker in
+either level's GDS with the decap placed before routing.
 
 .. list-table::
    :header-rows: 1
@@ -444,3 +453,117 @@ budget, and checked every scaled figure. It found the crossing bound sound
      - The grade's limits are kept as stated; the measured figures lie
        under the exact scaled ones too (release run of 1.3).
      - release run of 1.3
+   * - D1
+     - The reach was missed in the final partition: ``_16180_`` lay 253.4 um
+       from its nearest NAND spare against 250 um. The cover was taken at
+       global placement, and repair later moved the cell 515 um (it moves
+       cells off sagging rails); 135 synthesized cells moved more
+       than the cover's 34 um allowance.
+     - serious
+     - Every bin of the rows within 100 um of logic is covered, not only
+       the bins that hold logic at global placement, so a cell that repair
+       moves stays within reach (covering every row, as first tried in
+       build p14e, put spare flops where the tree has no branch, build
+       p14k). A synthesized inverter that repair after the tree moved into the
+       top's central channel (build t14o) goes back to the channel's mouth.
+       ``make check-spares`` is a step of ``make signoff`` and fails on a
+       miss.
+     - ``make check-spares`` on builds p14e, t14e, p14o and the final top,
+       and in the release run
+   * - D2
+     - The control registers' closer reach was missed and not reported:
+       ``u_row_hi.row_valid`` stood 184.9 um from the nearest NAND spare
+       against the 167 um then set, and the hook's warning counted only
+       logic bins.
+     - minor
+     - The hook's warning counts the control registers left out of the
+       cover too, and ``scripts/spare_reach.tcl`` checks their reach
+       (``SPARE_CONTROL_REACH``, 125 um in the partition, 200 um in the
+       top, where the row cover already takes 2.6% of the cells) and fails
+       past it.
+     - ``make check-spares`` on builds p14e and t14e and in the release run
+   * - D3
+     - The reach was derived from the NOR and AND-OR-invert gates, but
+       ``sg13g2_xor2_1`` rises at 9.67 ns/pF: over 1.41 x 250 um of wire it
+       costs 0.59 ns and a 0.86 ns slew, against the 0.4 ns budget, which it
+       meets only to 170 um. Two-pin nets whose ends lie over 500 um apart
+       (7 of 5,853) have no spare within 250 um of both ends.
+     - serious
+     - The plan states that the exclusive-or meets the budget to 170 um
+       and drives a longer net through the cluster's buffer, and that a
+       spare within reach of one end of a long net joins the other end over
+       the net's own wire.
+     - plan, section "Release 1.4", from the slow corner's Liberty tables;
+       ``make check-spares``
+   * - D4
+     - ``make spare-list`` failed on both levels: a spare flop's scan input
+       came through an inverter (``rebuffer5347``), and 21 scan enables
+       reached ``scan_en`` through a pair of inverters, which the list's
+       tracing did not follow.
+     - minor
+     - The tracing follows buffers and inverters and asks for an even
+       count of inversions.
+     - ``make spare-list`` on builds p14e and t14e; ``make handoff`` in the
+       release run
+   * - D5
+     - The routed-layout repair cleared decap within 5 um of each new cell,
+       but the partition's SRAM antenna diodes start at the macro's edge,
+       inside its halo, where no decap stands. None gave way, and the
+       legalizer moved ``sram_antenna_9`` 116.1 um.
+     - minor
+     - Each diode starts on the row nearest its pin, inside the rows, so
+       the decap around it gives way.
+     - partition build p14e
+   * - D6
+     - Diodes went to the lower edge of every SRAM, so those of the mirrored
+       lower SRAMs, whose pins face up, landed 238 to 256 um from their pin
+       (release 1.3 too).
+     - note
+     - Mended with D5.
+     - partition build p14e
+   * - D7
+     - The droop was given the whole margin from 1.20 V to the slow
+       corner's 1.08 V, though the static drop takes part of it
+       (1.20 - 0.036 - 0.12 = 1.044 V on the 3% budget), and the
+       partition's 0.147 V bound passed the 0.12 V margin without a reason.
+     - serious
+     - The plan takes the measured static drop (0.24% of both levels, 3 mV)
+       out of the margin and states the partition's shortfall: its rows
+       hold 1.48 nF at most, where the bound asks 1.76 nF. The bound counts
+       no charge from the grid within the cycle and none from the cells'
+       and SRAMs' own capacitance. The shortfall stands as an open point.
+     - decap figures of the release run; README, open points
+   * - D8
+     - The top placed 1,200 pF, but its routed-layout repair removed 2,625
+       decap cells, leaving 1,115.6 pF (0.129 V), and nothing reported the
+       final figure.
+     - minor
+     - The top places 1,300 pF, a tenth over its need, and the final
+       reports of both levels give the decap count and capacitance.
+     - ``REPORT ... decap`` lines of builds p14e and t14e and of the release
+       run
+   * - D9
+     - Decap placed by the grid's static drop went mostly to the south band:
+       the north band, with 14.8% of the top's cells, got 65.6 of 1,115.6 pF,
+       a local droop of 0.32 V on the plan's charge model.
+     - minor
+     - ``flow/scripts/decap.tcl`` gives every gap of the rows the same share
+       of decap, so each band gets its part by its free area.
+     - top build t14e
+   * - D10
+     - A spare flop re-clocked to ``reg_clk`` would stay in a ``clk`` chain
+       with no lockup latch, and the leaf it joins may already drive eight
+       sinks.
+     - minor
+     - The integration notes have such a flop leave its chain, its
+       neighbours joined past it, and its clock pin join a ``reg_clk`` leaf
+       that drives fewer than eight sinks.
+     - ``doc/integration.rst``, section "Spare cells"
+   * - D11
+     - Figures of the plan were placeholders or off (the top's clusters, its
+       spare flops), and 2.8 fF/um2 holds for ``sg13g2_decap_8`` alone
+       (``sg13g2_decap_4``: 2.47).
+     - note
+     - The plan gives the release run's figures and both cells' densities.
+     - release run of 1.4
+

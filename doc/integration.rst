@@ -14,8 +14,11 @@ in a full layout of the block, and release 1.2.1 (commit 8327919) is release
 1.2 with the top's clock lined up anew. Release 1.3 is the block's 125 MHz
 grade, laid out anew at both levels at 8.0 ns with the same function,
 outline, pins and pin order, so a chip floorplan of release 1.2.1 takes it
-unchanged. ``make handoff`` at a release's commit writes the views of that
-release's layout. The clock insertion and power below are release 1.3's.
+unchanged. Release 1.4 is release 1.3 with spare cells and decap cells at
+both levels, laid out anew on the same function, grade, outline, pins and
+pin order, so the same floorplan takes it too. ``make handoff`` at a
+release's commit writes the views of that release's layout. The clock
+insertion and power below are release 1.4's.
 
 Release 1.1
 -----------
@@ -108,9 +111,9 @@ Clock insertion
 
 The insertion below runs from the block's clock pins to every flop and SRAM
 clock pin, flat through the four partitions, on the sign-off parasitics of
-both levels of release 1.3's layout (release run of commit 1e20822, whose
-top is lined up on the fixed aims of the design plan's clock budget for the
-125 MHz grade). A sink's arrival is the mean of its
+both levels of release 1.4's layout (builds p14o and t14u, which the
+release run of 1.4 rebuilt, with the top lined up on the fixed aims of the
+design plan's clock budget for the 125 MHz grade). A sink's arrival is the mean of its
 early and late arrival under the 5% derate, with the pin driven by
 ``sg13g2_buf_4``. Clock gates are not counted as sinks.
 
@@ -125,34 +128,35 @@ early and late arrival under the 5% derate, with the pin driven by
      - skew (ns)
    * - ``clk``
      - slow
-     - 17,047
-     - 2.515
-     - 3.026
-     - 0.511
+     - 17,341
+     - 2.598
+     - 3.104
+     - 0.507
    * - ``clk``
      - fast
-     - 17,047
-     - 1.079
-     - 1.324
-     - 0.245
+     - 17,341
+     - 1.125
+     - 1.361
+     - 0.236
    * - ``reg_clk``
      - slow
      - 75
-     - 1.245
-     - 1.297
-     - 0.053
+     - 1.129
+     - 1.193
+     - 0.064
    * - ``reg_clk``
      - fast
      - 75
-     - 0.509
-     - 0.564
-     - 0.055
+     - 0.460
+     - 0.548
+     - 0.088
 
 The least and most arrivals of each corner are named in the flat clock
 check's log (``make check-clock``). The SRAMs are clocked ahead of the flops
-around them on purpose (design plan, section "Clock tree"). Against release
-1.2.1 the chip's balance moves by 0.006 ns at the earliest sink and
-0.008 ns at the latest at the slow corner. In release 1.0
+around them on purpose (design plan, section "Clock tree"). The sinks
+include the spare flops. Against release 1.3 the chip's balance moves by
+0.083 ns at the earliest sink and 0.078 ns at the latest at the slow corner,
+since the top's groups aim 0.05 ns later. In release 1.0
 the most was 2.966 ns at a flop of the top's divider, with the flops alone
 spreading from 2.690 ns, and 1.341 ns at the fast corner.
 
@@ -319,22 +323,23 @@ block is the top's own logic with four copies of the partition.
      - ``sos_top``, own logic (mW)
      - block (mW)
    * - slow, 1.08 V, 125 C
-     - 22.38
-     - 13.82
-     - 103.33
+     - 22.52
+     - 14.17
+     - 104.24
    * - typical, 1.20 V, 25 C
-     - 27.12
-     - 16.98
-     - 125.48
+     - 27.30
+     - 17.42
+     - 126.63
    * - fast, 1.32 V, -40 C (SRAMs at -55 C)
-     - 33.53
-     - 20.76
-     - 154.87
+     - 33.76
+     - 21.30
+     - 156.32
 
-These are release 1.3's figures (``make power-corners`` on the release run's
-sign-off outputs of commit 1e20822). The sign-off power check reads the same
-activity at the typical corner and gives more: 30.85 mW for the partition
-and 21.66 mW for the top's own logic, 145.06 mW for the block. The difference lies in the clock pin internal power of
+These are release 1.4's figures (``make power-corners`` on the sign-off
+outputs of builds p14o and t14u). The netlists hold no decap cells, whose
+leakage (section "Decoupling") comes on top. The sign-off power check reads
+the same activity at the typical corner and gives more: 31.21 mW for the
+partition and 22.32 mW for the top's own logic, 147.15 mW for the block. The difference lies in the clock pin internal power of
 the scan flops, while combinational cells, clock buffers and SRAMs agree
 within about 1%. The scan flop's Liberty gives that power in tables for the
 states in which a clock edge leaves the flop as it is, and in one more table
@@ -349,13 +354,96 @@ therefore the estimate to use, and the sign-off figure is an upper bound.
 Decoupling
 ----------
 
-The block holds no decoupling capacitor cells. Its rows are filled with the
-kit's filler cells alone (``sg13g2_fill_1`` to ``sg13g2_fill_8``), because
-the kit's decap cells break the Metal1 spacing rule M1.b against the routed
-wires where they are placed after routing. The block's rails are decoupled
-only by its cells, SRAMs and grid. Supply noise from switching was not
-analysed, and any decoupling that the block needs is placed by the chip
-around it.
+Release 1.4 holds decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) at
+both levels, placed ahead of detailed routing so that the router keeps its
+wires clear of their Metal1. The rest of the rows hold the kit's fillers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - decap cells
+     - capacitance
+     - charge a cycle
+     - droop it allows
+     - leakage
+   * - ``sos_part`` (each of four)
+     - 39,680 (36,499 ``sg13g2_decap_8``, 3,181 ``sg13g2_decap_4``)
+     - 1.353 nF
+     - 208 pC
+     - 0.154 V (12.8%)
+     - 30 uW typical, 112 uW fast
+   * - ``sos_top`` (its own cells)
+     - 39,217 (35,906 ``sg13g2_decap_8``, 3,311 ``sg13g2_decap_4``)
+     - 1.334 nF
+     - 149 pC
+     - 0.112 V (9.3%)
+     - 30 uW typical, 110 uW fast
+
+The charge is that of the sustained workload at 125 MHz, and the droop is the
+bound when the whole of a cycle's charge comes from the decap cells, with
+none from the grid within the cycle and none from the cells' and SRAMs' own
+capacitance (``doc/plan.rst``, section "Release 1.4"). Capacitance and
+leakage are the typical corner's unless named. The slow corner's timing
+allows 0.117 V of droop once the static drop is taken off. A partition's
+bound lies 0.037 V over that, and its free sites hold no more decap. The
+cells' and SRAMs' own capacitance and the grid's charge within the cycle,
+which the bound leaves out, must make up the difference, so the chip's
+supply analysis should take in the block. The block holds 6.75 nF in all.
+Supply noise was not simulated. The chip's own decoupling around the block
+and the package's are not counted here.
+
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells for changes in metal alone. A
+cluster is a two-input NAND, NOR, AND and OR, two inverters, a multiplexer,
+an exclusive-or, an AND-OR-invert gate, an ``sg13g2_buf_8`` and two scan
+flops with reset, with one tie-high and three tie-low cells that hold its
+inputs. Instances are named ``spare_cNN_KIND_I``, for example
+``spare_c07_nand2_2_0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells, ties included
+     - every logic cell within
+   * - ``sos_part`` (each of four)
+     - 28
+     - 448
+     - 250 um of each kind, control registers 125 um
+   * - ``sos_top``
+     - 35
+     - 560
+     - 250 um of each kind, control registers 200 um
+
+``make handoff`` writes ``sos_part_spares.csv`` and ``sos_top_spares.csv``,
+each spare with its kind, cluster, place and the nets on its inputs, from the
+final layouts. The gate inputs are tied low, the flops' reset is tied high,
+and the gate outputs are open. The spare flops are clocked from ``clk``'s
+tree and stand in the scan chains, with their data input tied low.
+
+A change in metal alone is made as follows.
+
+- In ``sos_part`` it may change Metal1 to Metal5 and Via1 to Via4, outside
+  the cells' own Metal1. TopMetal1, which holds the partition's supply pins,
+  and every base layer stay. The partition is one cell of the block's GDS,
+  so a change to it applies to all four instances, and its views (abstract,
+  timing models) are written again and the top is timed on them.
+- In ``sos_top`` it may change Metal1 to TopMetal1 and Via1 to TopVia1,
+  outside the cells' own Metal1 and clear of the TopMetal1 supply straps.
+  TopMetal2 is the chip's and stays free.
+- A spare input is taken off its tie net and joined to its new net, and the
+  tie cell stays with the inputs that are left. A spare flop that is used
+  keeps its clock and its place in its chain, so only its data input, output
+  and reset are joined. A register of the ``reg_clk`` domain has its clock
+  pin moved to a leaf of that clock and leaves its ``clk`` chain, whose
+  neighbouring flops are joined past it, since no chain crosses between the
+  clocks.
+- The routed-layout repair of the level is then run again, and both levels
+  are signed off.
 
 Metal fill
 ----------
@@ -462,7 +550,8 @@ Scan
 
 Every flop is a scan flop, on 24 chains. The lengths are those found by the
 scan shift simulation of the final netlists of the released layout, in the
-order that the layout stitched, 17,055 flops in all.
+order that the layout stitched, 17,398 flops in all, the spare flops
+included (56 in a partition, 70 in the top).
 
 .. list-table::
    :header-rows: 1
@@ -474,11 +563,11 @@ order that the layout stitched, 17,055 flops in all.
    * - four in each partition
      - 15:0, chain ``i`` of ``u_partj`` at bit ``4j+i``
      - ``clk``
-     - 761, 761, 761 and 762 (3,045 a partition)
+     - 775, 775, 775 and 776 (3,101 a partition)
    * - seven in the top's core domain
      - 22:16
      - ``clk``
-     - 685 or 686 (4,800 in all)
+     - 702 or 703 (4,919 in all)
    * - one in the top's register port domain
      - 23
      - ``reg_clk``
@@ -493,7 +582,7 @@ pattern means to reset.
 Shift holds ``scan_en`` at 1. Every clock gate then passes the clock and
 every SRAM access is disabled, so shifting leaves the memories as they are.
 One bit enters each chain at ``scan_in`` on each rising edge of its clock,
-and 762 edges load the longest chain. For capture, ``scan_en`` falls and one
+and 776 edges load the longest chain. For capture, ``scan_en`` falls and one
 or more clock pulses capture the functional logic, and the next shift
 unloads the result at ``scan_out`` while it loads the next pattern.
 

@@ -902,3 +902,223 @@ their sources, which takes most of the top's hold cells away
 (``runs/top_hold_cells.rst``). The RTL is that of releases 1.2
 and 1.2.1, last changed at commit e53ae41, so 1.3 has no RTL change and no
 new RTL freeze, and the locked testbench runs unchanged at 8.0 ns.
+
+Release 1.4
+-----------
+
+Release 1.4 adds spare cells and decoupling capacitors to both levels of
+release 1.3. The RTL, function, 125 MHz grade, outline, pins, pin order and
+limits are release 1.3's, and the locked testbench runs unchanged.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares are sized for the late fixes that this design is most likely to
+need, each made in metal alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - late fix
+     - cells it takes
+   * - a register field or its decode in ``u_regs``
+     - a scan flop with reset, a multiplexer for its load enable, a
+       two-input gate for the address decode, a multiplexer or AND-OR gate
+       into the read data
+   * - a sequencer condition in ``u_seq``
+     - a two-input gate or an AND-OR-invert gate, an inverter
+   * - a lane's control or valid term
+     - a two-input gate, a flop to delay the term by a cycle
+   * - the result's format in ``u_cf``
+     - an exclusive-or or a multiplexer per bit, a buffer for a field that
+       fans out
+
+A cluster holds one cell of each of these kinds, two of the inverter and
+the flop, and the tie cells that hold its inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+   * - two-input NAND, NOR, AND, OR
+     - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_and2_2``,
+       ``sg13g2_or2_2``
+     - 1 each
+   * - inverter
+     - ``sg13g2_inv_2``
+     - 2
+   * - multiplexer
+     - ``sg13g2_mux2_2``
+     - 1
+   * - exclusive-or
+     - ``sg13g2_xor2_1``
+     - 1
+   * - AND-OR-invert
+     - ``sg13g2_a21oi_2``
+     - 1
+   * - buffer
+     - ``sg13g2_buf_8``
+     - 1
+   * - scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+   * - tie-high, tie-low
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1, 3
+
+A cluster is 16 cells (12 spare gates and flops, 4 ties) on three rows,
+34.6 um wide and 287 um2 in all. The buffer drives 0.3 pF, the load limit,
+in 0.40 ns at the slow corner, so that an ECO net can cross a band. No clock gate is included. A register added late takes its
+load enable through the cluster's multiplexer as a hold loop, whereas a
+clock gate would need its own branch of the tree joined to a leaf, which a
+metal change cannot balance.
+
+**Reach.** An ECO gate lies within a distance R of a logic cell that it
+joins, so the net between them runs at most 1.41 R of wire. At the slow
+corner the NOR and AND-OR-invert gates rise at 5.7 ns/pF, so at the flow's
+0.173 fF/um of signal wire a net of 1.41 R costs them 1.41 x 0.173 x 5.7 x R
+ps. Holding that to 5% of the 8.0 ns period (0.4 ns) gives R = 290 um, and
+the reach is set at 250 um, where the wire costs 0.35 ns and the slew stays
+at 0.48 ns, under a fifth of the cells' 2.5 ns limit. The exclusive-or, the
+weakest cell of the kit's kind at 9.7 ns/pF, meets the same budget only to
+170 um, so a longer exclusive-or net is driven through the cluster's buffer.
+A net whose ends lie more than 2R apart has a spare within reach of one end
+and reaches the other over its own wire. The control registers (valid,
+state, issue, bank select and clamp terms in the partition; the sequencer's
+and the register port's handshake and state, and the coherence-factor
+stepping, in the top) keep a spare within a closer reach, 125 um in the
+partition and 200 um in the top.
+
+**Places.** The hook ``flow/scripts/spares.tcl`` runs after global
+placement, before the scan chains are stitched and before the tree. It
+divides the core into 10 um bins and picks cluster centres by a greedy
+cover, control registers weighing four times another cell, until every bin
+that holds logic, and every bin of the rows within 100 um of logic, lies
+within the reach, and every control register within the closer reach. The
+rows near the logic are covered too, since repair still moves cells after
+the hook (one inverter moved 515 um off a sagging rail in build p14c, and
+landed amid other logic). Rows farther from logic get no cluster, since a
+spare flop there has no branch of the tree near it and stretches the tree
+(build p14k). The cover works 34 um short of each reach, since a cell lies
+up to 7 um from its bin's centre, a spare up to 17 um from its cluster's
+centre, and legalization moves both a few microns. Clusters keep 50 um from
+every macro, which takes in the 40 um halo and the pin access, and at the
+top they keep off the partitions and off the central channel and 60 um to
+either side of it through both bands, which keeps the channel's mouths
+clear. Each cluster takes the free footprint on rows nearest its centre. The
+count follows from the cover, and the closer reach of the control registers
+adds clusters where the control logic lies. At these reaches the cover takes
+28 clusters in a partition, 2.0% of its placed cells, and 35 in the top,
+2.5%: the top's logic lies in two bands across the whole die, so its rows
+rather than its cell count set the number. The cell account and the status
+table count the spares apart from the function's cells.
+
+**Connections.** Every input is tied low through the cluster's tie-low
+cells, eight inputs a cell at most, the cells' fanout limit, and the flops'
+reset is tied high through its tie-high cell. The outputs are left open. The
+spare flops are on the clock tree of ``clk``, ungated, and in the scan
+chains. A register added at 8.0 ns must be clocked with the insertion of its
+neighbours, within a skew budget that is already 0.55 ns spent, and the
+tree's leaves drive up to eight sinks, the fanout limit, so a flop joined to
+the tree later in metal would first need a leaf with room, and its arrival
+would be unknown until then. On the tree, the tree builder balances each
+spare flop with the registers around it, at the cost of a clock pin's
+switching (56 flops in the partition, 70 in the top, under 2% of each
+level's clock pins). Joining them after the tree instead, to leaves with
+room or to a buffer of their own, spread the partition's insertion from
+0.15 ns to 0.68 ns (build p14l), so they stay with the tree builder. In the
+chains, a flop that a fix takes is scanned without restitching. A register
+of the ``reg_clk`` domain takes a spare flop whose clock pin is moved in
+metal to a ``reg_clk`` leaf with room, and which leaves its ``clk`` chain
+(section "Spare cells" of the integration notes).
+
+**Protection.** The spares are placed locked, and the spare gates, ties and
+their tie nets are marked dont-touch when they are made, so that no repair
+resizes, buffers or removes them, tie merging leaves their ties, and the
+legalizer and the fillers work round them. The flops are marked dont-touch
+once the tree is built, since the tree builder connects their clock pins,
+and the top's routed-layout repair leaves them on their driver when it
+splits a wide clock net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells
+     - share of placed cells
+     - area
+   * - ``sos_part``
+     - 28
+     - 448
+     - 2.0%
+     - 8,027 um2
+   * - ``sos_top``
+     - 35
+     - 560
+     - 2.5%
+     - 10,034 um2
+
+Decoupling
+~~~~~~~~~~
+
+On the sustained workload at 125 MHz a partition draws 30.85 mW and the top's
+own cells 21.66 mW (release 1.3), so in each 8.0 ns cycle a partition takes
+206 pC from its supply and the top 144 pC. The cells are timed at the slow
+corner's 1.08 V, 0.12 V under the 1.20 V supply, and the static drop of both
+levels takes 3 mV of that margin (0.07% and 0.17%, release 1.3), which leaves
+0.117 V for the droop. If the whole of a cycle's charge came from on-die
+capacitance, with none from the grid within the cycle and none counted from
+the cells' and SRAMs' own capacitance, that droop would need 1.76 nF in a
+partition and 1.23 nF in the top.
+
+The kit's ``sg13g2_decap_8`` holds 35.5 fF in 12.7 um2 at the typical
+corner (2.80 fF/um2) and ``sg13g2_decap_4`` 17.9 fF in 7.3 um2 (2.47 fF/um2),
+measured by ``scripts/decap_capacitance``. After global routing a
+partition's free sites hold 1.48 nF at most. The partition places 1.40 nF,
+95% of that, and keeps 1.35 nF once the routed-layout repair has made room
+for its cells. Release 1.4's partition draws 31.21 mW, 208 pC a cycle, so
+its droop is bounded at 0.154 V (12.8%), 0.037 V over the margin, and the
+shortfall stands as an open point: the outline is fixed, and the bound
+leaves out the grid's charge within the cycle and the cells' and SRAMs' own
+capacitance. The top needs 1.23 nF and places 1.40 nF, an eighth over for
+what the routed-layout repair takes back (of 1.30 nF placed, build t14o kept
+1.18 nF), out of 2.66 nF that its free sites hold, and keeps 1.33 nF.
+Release 1.4's top draws 22.32 mW of its own, 149 pC a cycle, so its droop
+is bounded at 0.112 V (9.3%), within the margin.
+
+The decap adds leakage of about 22 pW per fF at the typical corner (both
+cells, from the kit's Liberty), 80 pW per fF at the fast corner and 6 pW per
+fF at the slow corner: 30 uW in a partition and 30 uW in the top at the
+typical corner (112 and 110 uW at the fast corner). That is about five times
+the leakage of a partition's logic, but under 0.4% of either level's power at
+any corner. The netlists hold no decap cells, so the power figures of the
+sign-off runs and of ``make power-corners`` leave it out.
+
+The hook ``flow/scripts/decap.tcl`` runs ahead of detailed routing, so that
+the router sees the cells' Metal1. Every gap in the rows takes the same
+share of decap, so that each band and lane gets its part by its free area,
+and the cells are locked. Sites in the top's central channel, whose region
+holds only its repeaters, and under hard blockages stay free, and the
+fillers take the sites that are left once routing is done. The routed-layout
+repair removes the decap cells under and within 5 um of a cell that it adds
+or moves, and never adds one. The final reports give each level's decap
+count and capacitance.
+
+Releases up to 1.3 left decap out because decap placed after routing was
+held to break the Metal1 space rule M1.b. The kit's decap cells keep their
+Metal1 plates 0.13 to 0.175 um inside the cell edge, and no other cell of the
+library has Metal1 nearer than 0.105 um to its edge, so a decap beside any
+cell keeps at least 0.235 um against the rule's 0.18 um. Only Metal1 that
+the router draws in a site that was empty while it routed can come nearer.
+On release 1.3's routed partition and top, decap placed after routing by
+the platform's own filler step gave no M1.b marker, since the router's only
+Metal1 there is the landing of each Via1 on a pin, inside the pin's cell
+(``runs/decap_m1b.rst``). A layout with one decap moved 0.06 um toward its
+neighbour shows the marker. No marker could be made by the router, so the
+cause rests on the cells' layout. Placed before detailed routing, the
+plates are obstructions that the router keeps its Metal1 clear of, and both
+kinds are clean at both levels, so neither is left out.
+
