@@ -337,7 +337,8 @@ block is the top's own logic with four copies of the partition.
 
 These are release 1.4's figures (``make power-corners`` on the sign-off
 outputs of builds p14o and t14u). The netlists hold no decap cells, whose
-leakage (section "Decoupling") comes on top. The sign-off power check reads
+leakage (section "Decoupling") comes on top of these figures; the sign-off
+figures below count it. The sign-off power check reads
 the same activity at the typical corner and gives more: 31.21 mW for the
 partition and 22.32 mW for the top's own logic, 147.15 mW for the block. The difference lies in the clock pin internal power of
 the scan flops, while combinational cells, clock buffers and SRAMs agree

@@ -1094,8 +1094,9 @@ cells, from the kit's Liberty), 80 pW per fF at the fast corner and 6 pW per
 fF at the slow corner: 30 uW in a partition and 30 uW in the top at the
 typical corner (112 and 110 uW at the fast corner). That is about five times
 the leakage of a partition's logic, but under 0.4% of either level's power at
-any corner. The netlists hold no decap cells, so the power figures of the
-sign-off runs and of ``make power-corners`` leave it out.
+any corner. The sign-off power check counts it (a partition's leakage is
+36.5 uW there, 6.4 uW of it the logic's), and ``make power-corners``, which
+reads the netlists without the decap cells, leaves it out.
 
 The hook ``flow/scripts/decap.tcl`` runs ahead of detailed routing, so that
 the router sees the cells' Metal1. Every gap in the rows takes the same
