@@ -60,7 +60,8 @@ if {[llength $open] > 0} {
 
 # Standard cells are not legal before detailed placement and would fill the
 # grid check and check_placement with their own faults, so this session's copy
-# keeps only the macros from here on.
+# keeps only the macros from here on. The spare cells and their tie nets are
+# dont-touch, which this copy lifts to take them out.
 set macros 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -69,6 +70,12 @@ foreach inst [$block getInsts] {
       lappend failed "macros: [$inst getName] is [$inst getPlacementStatus], not fixed"
     }
   } else {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
     odb::dbInst_destroy $inst
   }
 }
