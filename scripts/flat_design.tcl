@@ -75,14 +75,14 @@ if {![regexp {Found (\d+) unannotated drivers\.(.*?)Found} $text -> count listed
   exit 1
 }
 set unannotated {}
-foreach name [split [string trim $listed] "\n"] {
-  set name [string trim $name]
-  if {[unread_port $name] || [open_output $name]} {
+foreach driver [split [string trim $listed] "\n"] {
+  set driver [string trim $driver]
+  if {[unread_port $driver] || [open_output $driver]} {
     continue
   }
-  set pin [get_pins -quiet $name]
+  set pin [get_pins -quiet $driver]
   if {$pin eq "" || ![string match *_tie* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend unannotated $name
+    lappend unannotated $driver
   }
 }
 if {[llength $unannotated] > 0} {

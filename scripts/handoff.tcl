@@ -14,8 +14,9 @@ switch $step {
     read_spef -corner $corner $::env(HANDOFF_SPEF)
 
     # A net that the parasitics miss would enter the model as an ideal wire.
-    # Tie cells drive constants, and an input port that nothing reads drives no
-    # wire, so their nets may go without.
+    # Tie cells drive constants, and an input port that nothing reads and an
+    # output that drives nothing (a spare cell's) have no wire, so their nets
+    # may go without.
     with_output_to_variable text {report_parasitic_annotation -report_unannotated}
     if {![regexp {Found (\d+) unannotated drivers\.(.*?)Found} $text -> count listed]} {
       puts "handoff: the parasitics' annotation of $name was not reported"
@@ -30,6 +31,13 @@ switch $step {
         continue
       }
       set pin [get_pins -quiet $driver]
+      if {$pin ne "" && [get_property $pin direction] eq "output"} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+            && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0)} {
+          continue
+        }
+      }
       if {$pin eq "" || ![string match *_tie* [get_property [get_cells -of_objects $pin] ref_name]]} {
         lappend unannotated $driver
       }

@@ -102,7 +102,8 @@ if {$step eq "model"} {
   read_spef $::env(MODEL_SPEF)
 
   # a net that the parasitics miss would be timed as an ideal wire
-  # Tie cells drive constants, so their nets may go without.
+  # Tie cells drive constants, and an output that drives nothing (a spare
+  # cell's) has no wire, so their nets may go without.
   with_output_to_variable text {report_parasitic_annotation -report_unannotated}
   if {![regexp {Found (\d+) unannotated drivers\.(.*?)Found} $text -> count listed]} {
     give_up [list "the parasitics' annotation was not reported"]
@@ -113,6 +114,13 @@ if {$step eq "model"} {
     set pin [get_pins -quiet $driver]
     if {$pin ne "" && [string match *_tie* [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
+    }
+    if {$pin ne "" && [get_property $pin direction] eq "output"} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+          && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0)} {
+        continue
+      }
     }
     lappend unannotated $driver
   }
