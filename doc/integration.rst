@@ -54,7 +54,8 @@ Hand-off views
    * - view
      - file
    * - layout
-     - ``sos_top.gds``, with the four partitions merged in
+     - ``sos_top.gds``, with the four partitions merged in, spare and decap
+       cells at both levels
    * - abstract
      - ``sos_top.lef``, TopMetal1 supply straps as pins, TopMetal2 free,
        antenna areas on the signal pins
@@ -75,6 +76,10 @@ Hand-off views
    * - partition abstracts
      - ``sos_part.lef`` (TopMetal1 open apart from its supply pins, antenna
        areas on the signal pins), ``sos_part_{slow,typ,fast}.lib``
+   * - spare cells
+     - ``sos_part_spares.csv``, ``sos_top_spares.csv``, each spare with its
+       kind, cluster, place, orientation and input nets (section "Spare
+       cells")
    * - memory map
      - ``memory_map.rst``, the section "Memories and the banked memory map"
        of the design plan
