@@ -297,3 +297,26 @@ every step in 1,080 s (18.0 minutes)::
 The partition's global placement and the early checks run at the grade's
 8.0 ns constraints, and ``make formal`` proves every survivor of both
 levels' draws (``mutants.rst``).
+
+Release 1.4
+-----------
+
+CI ran as ``.ci/run`` in a fresh clone of commit a6af7a4 with an empty
+``HOME``, beside the first release run, and failed two steps in 1,135 s::
+
+    ci: check-global-place FAILED
+    ci: check-global-place-planted FAILED
+    ci: 14 passed, 2 failed
+
+The check's session removes every standard cell before its grid and macro
+checks, and the spares' tie nets are dont-touch, so the database refused to
+remove them. Commit 9ad2953 lifts dont-touch in the check's copy. CI then
+ran in a fresh clone of 9ad2953 and passed every step in 1,097 s
+(18.3 minutes)::
+
+    PASS  mutants      2 of 2 items passed, 1092 s
+    PASS  mutants      2 of 2 items passed, 1042 s
+    ci: 16 passed, 0 failed
+
+The later commits of release 1.4 change the hand-off and flat checks and the
+documents, which CI does not run.

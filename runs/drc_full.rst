@@ -62,6 +62,18 @@ Runs
      - 862 (main and extra)
      - 2,143 s
      - 0, and no marker in any deck's file
+   * - ``sos_part``
+     - ce3e97c, whole sign-off run rec-part14 (the partition of release
+       1.4)
+     - 862 (main and extra)
+     - 1,503 s
+     - 0
+   * - ``sos_top``
+     - a6af7a4, ``make drc-full-top`` on the first release run's build of
+       release 1.4, with four threads
+     - 862 (main and extra)
+     - 2,212 s
+     - 0, and no marker in any deck's file
 
 The top's run::
 
@@ -158,3 +170,21 @@ Not checked
 The density rules ran in neither deck, since the block carries no metal fill
 (``doc/integration.rst``, "Metal fill"). The SRAMs are the kit's black boxes
 to both decks.
+
+Release 1.4
+-----------
+
+Release 1.4 adds spare and decap cells at both levels. ``make drc-full-top``
+ran with four threads on the build of the first release run of release 1.4
+(commit a6af7a4), whose routed DEFs equal those of the release run of
+7cc4aa9 byte for byte, on 2026-12-21::
+
+    PASS  drc          3 of 3 items passed, 2212 s
+            note: black boxes, not checked inside: sos_part (passed in build/signoff/sos_part/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    drc-full-top: PARTIAL
+
+None of the nine decks' marker files holds a marker. The partition's extra
+rules ran in its whole sign-off run rec-part14 with no marker.
+

@@ -1156,3 +1156,51 @@ is in the file named in the last column.
      - 0
      - 507,903
      - ``spares_decap.rst``
+   * - release-1.4a
+     - 2026-12-21
+     - a6af7a4
+     - both
+     - ``make signoff SIGNOFF_THREADS=8`` in a fresh clone: SIGNOFF PASS for sos_part and sos_top with the release bars, own checks PASS; layouts equal p14o and t14u byte for byte; ``make handoff`` FAIL on the spares' open outputs in its parasitics check
+     - +0.073 (part), +0.073 (top), +0.074 (flat)
+     - 0
+     - +0.099 (part), +0.094 (top), +0.074 (flat)
+     - 50 (top)
+     - 0
+     - 378,032 (part), 507,903 (top)
+     - ``release_1_4.rst``
+   * - ci-1.4a
+     - 2026-12-21
+     - a6af7a4
+     - both
+     - ``.ci/run`` in a fresh clone: 14 of 16 steps, check-global-place and its planted twin failed on the spares' dont-touch tie nets
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ci.rst``
+   * - ci-1.4
+     - 2026-12-21
+     - 9ad2953
+     - both
+     - ``.ci/run`` in a fresh clone: 16 of 16 steps in 1,097 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ci.rst``
+   * - drc14
+     - 2026-12-21
+     - a6af7a4
+     - sos_top
+     - ``make drc-full-top`` on release-1.4a's build, 862 rules: PASS, no marker in any deck's file
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``drc_full.rst``
