@@ -1204,3 +1204,15 @@ is in the file named in the last column.
      - 0
      -
      - ``drc_full.rst``
+   * - release-1.4
+     - 2026-12-21
+     - 7cc4aa9
+     - both
+     - ``make signoff SIGNOFF_THREADS=8`` and ``make handoff`` in a fresh clone: SIGNOFF PASS for sos_part and sos_top with the release bars, own checks PASS, layouts equal p14o and t14u byte for byte; hand-off views PASS (24 files), model check FAIL on 2 of 40 pairs (slow corner hold, +28.1 and +21.0 ps); 57.5 min
+     - +0.073 (part), +0.073 (top), +0.074 (flat)
+     - 0
+     - +0.099 (part), +0.094 (top), +0.074 (flat)
+     - 50 (top)
+     - 0
+     - 378,032 (part), 507,903 (top)
+     - ``release_1_4.rst``
