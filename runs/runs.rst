@@ -1124,6 +1124,7 @@ is in the file named in the last column.
    * - k14
      - 2026-12-21
      - e4cd605 on release 1.3's partition views
+     - sos_top
      - final report stops: south band's latest sink 0.212 ns after its mean (0.20 ns budget); after the tree flat insertion 3.299 ns, skew 0.562 ns (t14u: 3.304, 0.599 ns)
      - +0.050 (flow)
      - 0
