@@ -205,8 +205,10 @@ Not met or not checked
   port, so the port's driver (``sg13g2_buf_4``) takes 0.143 ns into
   ``ld_data[33]`` in the model and 0.110 ns on the extracted net, which
   delays the data. At the fast corner the same groups lie within +4.3 and
-  +11.2 ps. Release 1.3's load inputs lay within +8.8 ps; why they moved was
-  not traced, and no fix was tried.
+  +11.2 ps. Release 1.3's pairs lay within +8.8 ps on input nets of the
+  same kind (928 um of wire from ``ld_data[33]``'s pin to its buffer, 955 um
+  in 1.4); why its worst pair stayed inside was not traced, and no fix was
+  tried.
 - The partition's decap bounds its droop at 0.154 V, 0.037 V over the margin
   that the slow corner's timing leaves (``doc/plan.rst``, "Release 1.4").
   No supply noise was simulated.
