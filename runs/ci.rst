@@ -319,4 +319,6 @@ ran in a fresh clone of 9ad2953 and passed every step in 1,097 s
     ci: 16 passed, 0 failed
 
 The later commits of release 1.4 change the hand-off and flat checks and the
-documents, which CI does not run.
+documents. CI ran once more in a fresh clone of 878e9a2, with the release's
+records, and passed every step in 854 s (14.2 minutes, with the machine
+otherwise idle).
