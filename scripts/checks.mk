@@ -19,7 +19,7 @@ PART_FINAL = $(PART_RESULTS)/6_final
 TOP_FINAL = $(TOP_RESULTS)/6_final
 
 .PHONY: check-global-place check-global-place-planted equiv-part equiv-part-planted \
-        check-latency check-scan check-reset check-flat-timing check-clock top-final-check top-final-check-planted \
+        check-latency check-scan check-reset check-reset-data check-flat-timing check-clock top-final-check top-final-check-planted \
         checks-planted signoff signoff-build signoff-part signoff-top drc-full-top cell-account worst-paths
 
 # after global placement of the partition
@@ -101,6 +101,33 @@ check-reset:
 	$(reset_x) $(foreach model,$(SRAM_MODELS),--model $(model)) \
 	    --netlist $(PART_FINAL).v --netlist $(TOP_FINAL).v --out $(CHECKS)/reset_x
 
+# synchronized resets into logic, in the final netlists
+# Each reset synchronizer's output is asserted at any phase of its clock, so
+# beyond reset pins, and flops that it resets, it may reach only a flop whose
+# value alone decides the outcome. cfg_ack decides whether an access that
+# meets a core reset is acknowledged. Each reset_load flop opens the clock
+# gates of registers that the core reset holds, so either of its values leaves
+# them in reset. The register port reset closes the held registers' gate, so
+# that the core, which can still take a withdrawn request for a few cycles,
+# finds them unchanged. Each partition synchronizes the core reset again.
+reset_data = $(PYTHON_EXE) scripts/reset_data --liberty $(word 1,$(LIBS_slow)) --liberty $(word 2,$(LIBS_slow)) \
+    --scan-pin SCD
+RESET_SOURCES_sos_part := --source 'u_reset_sync.stage[1]'
+RESET_SOURCES_sos_top := --source 'u_reset_sync.stage[1]' --source 'u_regs.u_request_reset.stage[1]' \
+    --source 'u_regs.u_port_reset.stage[1]' --liberty $(PART_VIEWS_DIR)/sos_part_slow.lib \
+    --allow 'u_regs.u_request_reset.stage[1]=u_regs.cfg_ack*/D' \
+    --allow 'u_reset_sync.stage[1]=u_regs.reset_load*/D' --allow 'u_reset_sync.stage[1]=u_seq.reset_load*/D' \
+    --allow 'u_reset_sync.stage[1]=u_cf.reset_load*/D' --allow 'u_reset_sync.stage[1]=u_part*/rst_n' \
+    --allow 'u_regs.u_port_reset.stage[1]=u_regs.u_held_gate.u_cell/GATE'
+
+check-reset-data:
+	@failed=0; \
+	echo "reset_data, sos_part:"; \
+	$(reset_data) --netlist $(PART_FINAL).v $(RESET_SOURCES_sos_part) || failed=1; \
+	echo "reset_data, sos_top:"; \
+	$(reset_data) --netlist $(TOP_FINAL).v $(RESET_SOURCES_sos_top) || failed=1; \
+	[ $$failed -eq 0 ]
+
 # flat timing and clock tree through the partitions
 # Both levels' netlists and parasitics are those of their sign-off runs, which
 # name each parasitics file after its corner's library.
@@ -181,9 +208,14 @@ checks-planted: tech
 	        ! grep -q "res_valid is unknown in [1-9]" $(CHECKS)/planted/reset_x.log; then \
 	    cat $(CHECKS)/planted/reset_x.log; echo "checks-planted: the unreset valid is not caught"; failed=1; \
 	fi; \
-	grep -h "after \[6\]\|gave [1-9]\|is unknown in" $(CHECKS)/planted/read_latency.log \
-	    $(CHECKS)/planted/scan_shift.log $(CHECKS)/planted/reset_x.log; \
-	if [ $$failed -eq 0 ]; then echo "checks-planted: PASS (the extra read stage, the open scan enable and the unreset valid are caught)"; \
+	if $(reset_data) --netlist tests/cases/reset_data_state.v --source 'u_sync.stage[1]' \
+	        > $(CHECKS)/planted/reset_data.log 2>&1 || \
+	        ! grep -q "DATA state\$$_DFF_PN0_/D$$" $(CHECKS)/planted/reset_data.log; then \
+	    cat $(CHECKS)/planted/reset_data.log; echo "checks-planted: the reset as a state flop's data is not caught"; failed=1; \
+	fi; \
+	grep -h "after \[6\]\|gave [1-9]\|is unknown in\|DATA" $(CHECKS)/planted/read_latency.log \
+	    $(CHECKS)/planted/scan_shift.log $(CHECKS)/planted/reset_x.log $(CHECKS)/planted/reset_data.log; \
+	if [ $$failed -eq 0 ]; then echo "checks-planted: PASS (the extra read stage, the open scan enable, the unreset valid and the reset as data are caught)"; \
 	else echo "checks-planted: FAIL"; exit 1; fi
 
 # placed cells by kind, from the final databases
@@ -301,7 +333,7 @@ SIGNOFF_BARS := --release
 SIGNOFF_BUILD_TARGETS = all part-final part-views top-final
 SIGNOFF_STEPS = signoff-part signoff-top check-withdrawn part-check top-check top-final-check top-final-check-planted \
                 check-pins check-pins-planted \
-                check-latency check-scan check-reset check-flat-timing check-clock cell-account worst-paths \
+                check-latency check-scan check-reset check-reset-data check-flat-timing check-clock cell-account worst-paths \
                 check-spares check-spares-planted
 
 signoff-build:
