@@ -112,10 +112,14 @@ either level's GDS with the decap placed before routing.
        core writes zeros; ``rst_n`` during the acknowledge returns data from
        a core in reset.
      - serious
-     - Held address, write-data and read-data registers have no reset. The
-       core reset is synchronized into ``reg_clk``, clears the request state
-       and holds ``cfg_ack`` low.
-     - bench runs ``reg_reset`` and ``core_reset``
+     - Held address, write-data and read-data registers have no reset, and
+       their clock gates take no core reset. The core reset is synchronized
+       into ``reg_clk``, clears the request level and holds ``cfg_ack`` low.
+       Its asynchronous assertion reaches no other ``reg_clk`` flop as data,
+       and ``cfg_ack`` is the one state bit that changes from wait to
+       acknowledge, so a reset that meets that edge either acknowledges the
+       access or withdraws it.
+     - bench runs ``reg_reset`` and ``core_reset``; ``make check-reset-data``
    * - R9
      - A write of the sampling rate at pixel 256 makes half a region use
        another delay law, and nothing reports it.

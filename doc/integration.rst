@@ -278,7 +278,8 @@ released through two-flop synchronizers on its clock.
    * - ``u_regs/u_request_reset``
      - ``rst_n`` and ``reg_rst_n``, either low
      - ``reg_clk``
-     - the request that the port passes to the core
+     - the request that the port passes to the core, and the rise of
+       ``cfg_ack``
 
 From power-up both resets are held low, with ``test_mode`` and ``scan_en`` low
 as in all functional use, until ``clk`` and ``reg_clk`` run at their

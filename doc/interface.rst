@@ -368,7 +368,11 @@ Core reset (``rst_n``)
    are not cleared, and a region's first pixel overwrites its entries.
 
    The core reset is also synchronized into the ``reg_clk`` domain, and
-   ``cfg_ack`` never rises while it lasts. A request that has not been
+   ``cfg_ack`` never rises while it lasts. A core reset that arrives at the
+   ``reg_clk`` edge where ``cfg_ack`` would rise either lets it rise, so that
+   the access counts as acknowledged before the reset, or keeps it low, so
+   that the access is withdrawn. The address, write data and read data of the
+   access are whole in both cases. A request that has not been
    acknowledged when the reset arrives is withdrawn and performed once the
    reset has ended, on the reset values, even if the core had already
    performed it. A request raised during the reset waits for its end in the

@@ -336,6 +336,30 @@ resets are asserted asynchronously and released through ``sos_reset_sync``.
 Each partition synchronizes the core reset again, so that its recovery paths
 stay inside it.
 
+A synchronized reset is asserted at any phase of its clock, so beyond reset
+pins it drives at most one flop whose value alone decides the outcome. In
+``reg_clk`` the synchronized core reset clears the request level and holds
+``cfg_ack`` low. The port's four states run in Gray order with ``cfg_ack`` as
+one of their two bits (idle 00, wait 01, acknowledge 11, release 10 as
+``cfg_ack`` and busy), so the step from wait to acknowledge changes
+``cfg_ack`` alone. A core reset that meets that step either lets ``cfg_ack``
+rise, and the access counts as acknowledged, or keeps it low, and the access
+is withdrawn. The clock gates of the held address and write data and of
+``cfg_rdata`` take no core reset, so those registers load whole in both
+cases. The register port reset closes the held registers' gate, because the
+core can still take a withdrawn request for a few ``clk`` cycles.
+
+Registers behind clock gates keep their reset pins, and their gates also
+open during a core reset, since a two-state simulation that starts in reset
+sees no edge on the synchronized reset. A flop without reset (``reset_load``
+in ``u_regs``, ``u_seq`` and ``u_cf``) samples the synchronized reset and
+opens the gates, so the reset's assertion reaches no gate enable. It lags the
+release by one cycle, in which the gated registers load their reset values
+again. ``make check-reset-data`` traces every synchronizer's output through
+the final netlists of both levels and fails on any load other than reset
+pins, flops that the same reset holds, ``cfg_ack``, the ``reset_load`` flops,
+the held registers' gate and the partitions' reset inputs.
+
 The modes are ``func`` and ``shift``. In ``shift`` the tester holds
 ``scan_en`` and ``test_mode`` at 1 and clocks both domains at 25 MHz. Every
 clock gate then passes the clock through its test enable, every SRAM access is

@@ -70,7 +70,8 @@ reason = "in scan shift the tester drives the reset pin, which test_mode takes p
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "the top's core reset, asserted asynchronously and released through the partition's own synchronizer"
+to = ["u_reset_sync.stage"]
+reason = "the top's core reset reaches the two stages of the partition's own synchronizer alone, which asserts it asynchronously and releases it on clk"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -95,7 +95,8 @@ reason = "in scan shift the tester drives both reset pins, which test_mode takes
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-reason = "both resets are asserted asynchronously and released through synchronizers, and in reg_clk the port state has one for reg_rst_n and the request level one for both pins"
+to = ["u_reset_sync.stage", "u_regs.u_port_reset.stage", "u_regs.u_request_reset.stage"]
+reason = "both reset pins reach the two stages of three synchronizers alone: the core reset's in clk, and in reg_clk the port reset's and the request reset's, which either pin asserts"
 
 [[crossing]]
 scheme = "synchroniser"
