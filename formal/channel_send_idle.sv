@@ -360,6 +360,7 @@ module channel_send_idle (
     assert (!u_seq.all_returned || u_seq.returned == '0);
     assert (!u_seq.desc_ready || u_seq.state == SEQ_IDLE);
     assert (u_seq.reset_delay inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111});
+    assert (!u_seq.reset_load || u_seq.reset_delay == 4'b0000);
     if (!u_seq.reset_delay[3]) begin
       assert (u_seq.state == SEQ_IDLE && !u_seq.desc_ready && !u_seq.all_returned);
       assert (!cmd_valid && !lo_cmd_valid);

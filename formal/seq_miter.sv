@@ -158,6 +158,7 @@ module seq_miter (
   // registers of the two copies
   always @* assert (u_original.state == u_mutant.state);
   always @* assert (u_original.reset_delay == u_mutant.reset_delay);
+  always @* assert (u_original.reset_load == u_mutant.reset_load);
   always @* assert (u_original.desc_ready == u_mutant.desc_ready);
   always @* assert (u_original.slot == u_mutant.slot);
   always @* assert (u_original.geo_x_tx == u_mutant.geo_x_tx);

@@ -198,6 +198,7 @@ module write_last_invariants (
     assert (u_seq.timer <= 4'd7);
     assert (!u_seq.all_returned || u_seq.returned == '0);
     assert (!desc_ready || u_seq.state == SEQ_IDLE);
+    assert (!u_seq.reset_load || (u_seq.state == SEQ_IDLE && !u_seq.all_returned && u_seq.returned == '0));
     assert (!(u_combine.sum_valid && u_combine.sum_last)
             || (u_seq.state == SEQ_DRAIN && u_seq.all_returned));
     assert (!(u_combine.mag_valid && u_combine.mag_last)
