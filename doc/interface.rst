@@ -243,7 +243,12 @@ The port is a four-phase handshake on ``reg_clk``. The requester sets
 ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and then raises ``cfg_req``, and
 holds them until ``cfg_ack`` rises. ``cfg_rdata`` is valid while ``cfg_ack``
 is high. The requester then drops ``cfg_req``, and the block drops
-``cfg_ack``. A new request may start once ``cfg_ack`` is low.
+``cfg_ack``. A new request may start once ``cfg_ack`` is low. ``cfg_ack``
+rises within 8 ``reg_clk`` cycles of the first ``reg_clk`` edge that samples
+``cfg_req`` high, or of the first ``reg_clk`` edge after the end of a core
+reset that the request meets (9 with ``clk`` at 8.5 ns), and a ``PITCH``
+write or an ``APOD`` access held by a configuration send waits up to 65
+``clk`` cycles more.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +268,9 @@ is high. The requester then drops ``cfg_req``, and the block drops
      - RO
      - 0
      - bit 0 load phase, bit 1 compute phase, bit 2 result waiting,
-       bits 15:8 regions completed (modulo 256)
+       bits 15:8 results transferred (modulo 256); bit 1 lasts until the
+       region's last partial sums have returned, and bits 1 and 2 read 0
+       while those sums are combined and the coherence factors are divided
    * - 0x0008
      - ``CLAMP_COUNT``
      - RO, write clears
@@ -330,7 +337,8 @@ Where requests meet
 -------------------
 
 * The working copies of ``SCALE``, ``LINE_STEP``, ``ROW_STEP`` and
-  ``SPEED_MASK`` are taken one ``clk`` cycle after a descriptor transfer. A
+  ``SPEED_MASK``, and the channel positions and weights sent from ``PITCH``
+  and ``APOD``, are taken one ``clk`` cycle after a descriptor transfer. A
   write to one of them that the core performs at the edge of the transfer or
   earlier therefore applies to the accepted region, and a later one applies
   from the next region. A requester cannot place the cycle in which the core
@@ -389,8 +397,9 @@ Register port reset (``reg_rst_n``)
    and its registers, ``SPEED_MASK`` among them, keep their values. The
    address, write data and read data held across the crossing have no reset,
    so an access that the core had already taken completes with its own data,
-   and an access whose request is still high after the reset is performed
-   again.
+   and a request that is still high after the reset is taken as a new
+   request, with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` as they are
+   then.
 
 Ports of sos_part
 -----------------

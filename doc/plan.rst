@@ -72,7 +72,7 @@ division by a power of two) and all other operations are exact.
      - ``z = z0 + row * ROW_STEP``, wrapped to 16 bits
      - unsigned 16
    * - channel position
-     - ``xc(g) = ((2g - 63) * PITCH) >> 5``
+     - ``xc(g) = ((2g - 63) * PITCH) >> 5``, wrapped to 16 bits
      - signed 16
    * - transmit distance
      - ``dT = isqrt((x - x_tx)^2 + z^2)``
@@ -96,8 +96,8 @@ division by a power of two) and all other operations are exact.
      - ``r = k - base(g)``, then clamped (below)
      - 0 to 383
    * - samples
-     - ``a = sample(r)``, ``b = sample(r + 1)``; ``sample(r)`` is bits
-       ``16(r mod 3)+15:16(r mod 3)`` of word ``r div 3``
+     - ``a`` and ``b`` are bits ``16i+15:16i`` and ``16i+31:16i+16`` of
+       word ``r div 3``, with ``i = r mod 3``
      - signed 16
    * - interpolated sample
      - ``v = a + ((f * (b - a)) >> 8)``
@@ -159,7 +159,7 @@ also covers an error of up to 0.6 samples in the channel memory's own
 computation of the least delay. A base taken as the floor of the least delay,
 without that sample, clamps a delay whenever the block's ``k`` falls below the
 channel memory's figure, which happens in most ordinary regions. Both rules
-assume that no position wraps, so ``PITCH`` is at most 16,643 and every line
+assume that no position wraps, so ``PITCH`` is at most 16,644 and every line
 and row position stays within its 16-bit format.
 
 Since ``k`` is ``d * SCALE >> 20``, the spread that the table adds to one path
@@ -251,7 +251,9 @@ compute phase is 65,536 cycles, its load 2,052, and the drain from the last
 command to the last map write about 45, so the testbench's workload measures
 67,622 cycles from one descriptor to the next. ``u_cf`` starts after the last
 map write and offers the result about 350 cycles later, during the next
-region's load.
+region's load. The result is offered at most 65,926 cycles after compute can
+start, that is, after the last beat has been written and the previous result
+taken.
 
 The programmed registers reach a region through copies in ``u_seq``.
 ``SCALE``, ``LINE_STEP``, ``ROW_STEP`` and ``SPEED_MASK`` are copied into the
