@@ -579,3 +579,69 @@ release 1.2's draw again: survivors 8, 16, 93 and 94 of the top and 1, 9,
 proved by its task of ``make formal``, which passed in CI of 1e20822
 (``runs/ci.rst``). The partition caught 27 of 30 and 19 of 20, the top 28 of
 30 and 17 of 20, against bars of 85% and 70%.
+
+Register reset load
+-------------------
+
+Since 0e0225a the gated programmed registers of ``u_regs`` also load their
+reset values through their D inputs while ``reset_load`` is high, and
+``reset_load`` opens their gates. The sign-off run so141 drew one new
+survivor from that change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - survivor
+     - mutant
+     - fate
+   * - so141, top survivor 29
+     - ``sos_regs.sv:387``, ``u_regs.g_scale[9].value`` never reset
+     - proved by ``regs_scale_reset`` in two tasks (below)
+
+``reset_load`` is set by the first clock edge of a core reset and opens the
+gate for the second, which loads the reset value into the mutant's register.
+The synchronized core reset always spans two edges, so both designs hold
+SCALE[9]'s reset value when it is released. Inside the reset the register
+port performs no access, because ``core_state`` and ``request_seen`` are
+reset, and the sequencer copies SCALE into ``scale_work`` only with
+``config_first``, which the same reset clears.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 16 8
+
+   * - task
+     - shows
+     - engine
+     - seconds
+   * - ``survivor``
+     - The original ``sos_regs`` and the mutant, from the same free inputs
+       and with the core reset coming through ``sos_reset_sync`` as in the
+       top, give the same ports in every cycle, except SCALE[9], which is
+       the same whenever the synchronized core reset is high.
+     - ABC ``scorr``, ``pdr``
+     - 18
+   * - ``sequencer``
+     - The same pair, each copy wired to its own sequencer as in the top,
+       gives the same sequencer ports, ``scale_work``, ``cfg_ack``,
+       ``cfg_rdata`` and score map requests in every cycle.
+     - ABC ``scorr``, ``pdr``
+     - 46
+
+The planted mutant ``formal/regs_scale_reset_planted.mutant`` also removes
+the reset value that ``reset_load`` loads, so SCALE[9] takes the held write
+data in a core reset. ``make formal`` runs it through the ``survivor`` task,
+which fails at step 8 on SCALE[9], at the clock edge that releases the
+reset. By hand, the ``sequencer`` task fails for it at step 22 on
+``scale_work``, and a stricter ``survivor`` task that compares SCALE[9] in
+every cycle fails for survivor 29 at step 0, inside the reset. The proof
+therefore rests on the reset.
+
+Both tasks read their mutants from the ``sources`` folder beside their work
+folder, so that a build folder given to make reaches them. The older proofs
+name ``build/mutants/formal/sources`` in their file lists and read that folder
+whatever build folder make is given, and in this run those copies were the
+same as the new ones byte for byte. ``make formal`` with its own build folder
+ran 22 tasks and six planted mutants in 311 s, and every task ended PASS. The
+times above are sby's elapsed time in that run.

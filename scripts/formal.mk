@@ -19,7 +19,8 @@ FORMAL_TASKS := cf_step:survivor \
                 lane_last_channel:lane lane_last_channel:row lane_last_channel:regs \
                 seq_channel_send:sequencer seq_channel_send:idle seq_channel_send:partition seq_channel_send:lane \
                 part_sum_hold:partition part_sum_hold:row \
-                lane_sum_valid:lane lane_sum_valid:partition
+                lane_sum_valid:lane lane_sum_valid:partition \
+                regs_scale_reset:survivor regs_scale_reset:sequencer
 
 define formal_run
 	@mkdir -p $(FORMAL)/sources; failed=0; \
@@ -46,7 +47,8 @@ FORMAL_PLANTED := tests/cases/formal_cf_quotient.mutant:cf_step:planted \
                   tests/cases/formal_cf_mask.mutant:cf_step:planted_mask \
                   formal/seq_channel_send_planted.mutant:seq_channel_send:planted \
                   formal/part_sum_hold_planted.mutant:part_sum_hold:planted \
-                  formal/lane_sum_valid_planted.mutant:lane_sum_valid:planted
+                  formal/lane_sum_valid_planted.mutant:lane_sum_valid:planted \
+                  formal/regs_scale_reset_planted.mutant:regs_scale_reset:planted
 
 .PHONY: formal formal-planted
 
