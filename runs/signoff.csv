@@ -14,19 +14,19 @@ sos_part,synth_cells,17829
 sos_part,timed_endpoints,13265
 sos_part,wire_length_um,1.12585e+06
 sos_top,bench_region_cycles,67622
-sos_top,cell_area_um2,507903
+sos_top,cell_area_um2,503605
 sos_top,core_area_um2,9.71378e+06
 sos_top,die_area_um2,9.76714e+06
-sos_top,excepted_endpoints,9840
+sos_top,excepted_endpoints,9664
 sos_top,exceptions,16
-sos_top,hold_slack_ns,0.093581
+sos_top,hold_slack_ns,0.071316
 sos_top,max_delays_ns,8
 sos_top,period_ns,8
-sos_top,power_mw,147.148
-sos_top,setup_slack_ns,0.072998
-sos_top,synth_cells,14007
-sos_top,timed_endpoints,24928
-sos_top,wire_length_um,3.37581e+06
+sos_top,power_mw,147.042
+sos_top,setup_slack_ns,0.124534
+sos_top,synth_cells,14111
+sos_top,timed_endpoints,24944
+sos_top,wire_length_um,3.34495e+06
 sos_top_eco,bench_region_cycles,67622
 sos_top_eco,cell_area_um2,502407
 sos_top_eco,core_area_um2,9.71378e+06
