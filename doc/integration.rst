@@ -16,9 +16,12 @@ grade, laid out anew at both levels at 8.0 ns with the same function,
 outline, pins and pin order, so a chip floorplan of release 1.2.1 takes it
 unchanged. Release 1.4 is release 1.3 with spare cells and decap cells at
 both levels, laid out anew on the same function, grade, outline, pins and
-pin order, so the same floorplan takes it too. ``make handoff`` at a
-release's commit writes the views of that release's layout. The clock
-insertion and power below are release 1.4's.
+pin order, so the same floorplan takes it too. Release 1.4.1 (commit
+24055d7) is release 1.4 with the register port mended at a core reset. Its
+partition layout and views are release 1.4's, and its top is laid out anew
+on the same outline, pins and pin order. ``make handoff`` at a release's
+commit writes the views of that release's layout. The clock insertion and
+power below are release 1.4.1's.
 
 Release 1.1
 -----------
@@ -116,8 +119,8 @@ Clock insertion
 
 The insertion below runs from the block's clock pins to every flop and SRAM
 clock pin, flat through the four partitions, on the sign-off parasitics of
-both levels of release 1.4's layout (builds p14o and t14u, which the
-release run of 1.4 rebuilt, with the top lined up on the fixed aims of the
+both levels of release 1.4.1's layout (builds p14o and t141, which the
+release run of 1.4.1 rebuilt, with the top lined up on the fixed aims of the
 design plan's clock budget for the 125 MHz grade). A sink's arrival is the mean of its
 early and late arrival under the 5% derate, with the pin driven by
 ``sg13g2_buf_4``. Clock gates are not counted as sinks.
@@ -133,35 +136,35 @@ early and late arrival under the 5% derate, with the pin driven by
      - skew (ns)
    * - ``clk``
      - slow
-     - 17,341
-     - 2.598
-     - 3.104
-     - 0.507
+     - 17,348
+     - 2.593
+     - 3.120
+     - 0.527
    * - ``clk``
      - fast
-     - 17,341
-     - 1.125
-     - 1.361
-     - 0.236
+     - 17,348
+     - 1.121
+     - 1.368
+     - 0.248
    * - ``reg_clk``
      - slow
-     - 75
-     - 1.129
-     - 1.193
-     - 0.064
+     - 74
+     - 1.244
+     - 1.299
+     - 0.055
    * - ``reg_clk``
      - fast
-     - 75
-     - 0.460
-     - 0.548
-     - 0.088
+     - 74
+     - 0.542
+     - 0.600
+     - 0.059
 
 The least and most arrivals of each corner are named in the flat clock
 check's log (``make check-clock``). The SRAMs are clocked ahead of the flops
 around them on purpose (design plan, section "Clock tree"). The sinks
-include the spare flops. Against release 1.3 the chip's balance moves by
-0.083 ns at the earliest sink and 0.078 ns at the latest at the slow corner,
-since the top's groups aim 0.05 ns later. In release 1.0
+include the spare flops. Against release 1.4, at the slow corner, the
+earliest sink arrives 0.005 ns sooner and the latest 0.016 ns later, since
+the top was laid out anew. In release 1.0
 the most was 2.966 ns at a flop of the top's divider, with the flops alone
 spreading from 2.690 ns, and 1.341 ns at the fast corner.
 
@@ -330,23 +333,23 @@ block is the top's own logic with four copies of the partition.
      - block (mW)
    * - slow, 1.08 V, 125 C
      - 22.52
-     - 14.17
-     - 104.24
+     - 14.06
+     - 104.14
    * - typical, 1.20 V, 25 C
      - 27.30
-     - 17.42
-     - 126.63
+     - 17.28
+     - 126.50
    * - fast, 1.32 V, -40 C (SRAMs at -55 C)
      - 33.76
-     - 21.30
-     - 156.32
+     - 21.12
+     - 156.14
 
-These are release 1.4's figures (``make power-corners`` on the sign-off
-outputs of builds p14o and t14u). The netlists hold no decap cells, whose
+These are release 1.4.1's figures (``make power-corners`` on the sign-off
+outputs of builds p14o and t141). The netlists hold no decap cells, whose
 leakage (section "Decoupling") comes on top of these figures; the sign-off
 figures below count it. The sign-off power check reads
 the same activity at the typical corner and gives more: 31.21 mW for the
-partition and 22.32 mW for the top's own logic, 147.15 mW for the block. The difference lies in the clock pin internal power of
+partition and 22.21 mW for the top's own logic, 147.04 mW for the block. The difference lies in the clock pin internal power of
 the scan flops, while combinational cells, clock buffers and SRAMs agree
 within about 1%. The scan flop's Liberty gives that power in tables for the
 states in which a clock edge leaves the flop as it is, and in one more table
@@ -361,9 +364,11 @@ therefore the estimate to use, and the sign-off figure is an upper bound.
 Decoupling
 ----------
 
-Release 1.4 holds decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) at
-both levels, placed ahead of detailed routing so that the router keeps its
-wires clear of their Metal1. The rest of the rows hold the kit's fillers.
+Releases 1.4 and 1.4.1 hold decap cells (``sg13g2_decap_8`` and
+``sg13g2_decap_4``) at both levels, placed ahead of detailed routing so that
+the router keeps its wires clear of their Metal1. The rest of the rows hold
+the kit's fillers. The figures below are release 1.4.1's, whose partition is
+release 1.4's.
 
 .. list-table::
    :header-rows: 1
@@ -381,11 +386,11 @@ wires clear of their Metal1. The rest of the rows hold the kit's fillers.
      - 0.154 V (12.8%)
      - 30 uW typical, 112 uW fast
    * - ``sos_top`` (its own cells)
-     - 39,217 (35,906 ``sg13g2_decap_8``, 3,311 ``sg13g2_decap_4``)
-     - 1.334 nF
-     - 149 pC
-     - 0.112 V (9.3%)
-     - 30 uW typical, 110 uW fast
+     - 39,397 (36,025 ``sg13g2_decap_8``, 3,372 ``sg13g2_decap_4``)
+     - 1.339 nF
+     - 148 pC
+     - 0.111 V (9.2%)
+     - 30 uW typical, 111 uW fast
 
 The charge is that of the sustained workload at 125 MHz, and the droop is the
 bound when the whole of a cycle's charge comes from the decap cells, with
@@ -422,8 +427,8 @@ inputs. Instances are named ``spare_cNN_KIND_I``, for example
      - 448
      - 250 um of each kind, control registers 125 um
    * - ``sos_top``
-     - 35
-     - 560
+     - 37
+     - 592
      - 250 um of each kind, control registers 200 um
 
 ``make handoff`` writes ``sos_part_spares.csv`` and ``sos_top_spares.csv``,
@@ -557,8 +562,8 @@ Scan
 
 Every flop is a scan flop, on 24 chains. The lengths are those found by the
 scan shift simulation of the final netlists of the released layout, in the
-order that the layout stitched, 17,398 flops in all, the spare flops
-included (56 in a partition, 70 in the top).
+order that the layout stitched, 17,404 flops in all, the spare flops
+included (56 in a partition, 74 in the top).
 
 .. list-table::
    :header-rows: 1
@@ -574,11 +579,11 @@ included (56 in a partition, 70 in the top).
    * - seven in the top's core domain
      - 22:16
      - ``clk``
-     - 702 or 703 (4,919 in all)
+     - 703 or 704 (4,926 in all)
    * - one in the top's register port domain
      - 23
      - ``reg_clk``
-     - 75
+     - 74
 
 A test holds ``test_mode`` at 1 throughout and runs ``clk`` and ``reg_clk``
 at 25 MHz. The two clocks need no phase relation, since no chain crosses

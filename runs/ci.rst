@@ -322,3 +322,15 @@ The later commits of release 1.4 change the hand-off and flat checks and the
 documents. CI ran once more in a fresh clone of 878e9a2, with the release's
 records, and passed every step in 854 s (14.2 minutes, with the machine
 otherwise idle).
+
+Release 1.4.1
+-------------
+
+CI ran as ``.ci/run`` in a fresh clone of commit 24055d7 with an empty
+``HOME``, after the release run, and passed every step in 744 s (12.4
+minutes). ``make formal`` ran the new task ``regs_scale_reset`` and its
+planted mutant, and ``make checks-planted`` the planted netlist of ``make
+check-reset-data``::
+
+    checks-planted: PASS (the extra read stage, the open scan enable, the unreset valid and the reset as data are caught)
+    ci: 16 passed, 0 failed

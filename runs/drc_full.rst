@@ -188,3 +188,18 @@ ran with four threads on the build of the first release run of release 1.4
 None of the nine decks' marker files holds a marker. The partition's extra
 rules ran in its whole sign-off run rec-part14 with no marker.
 
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 lays the top out anew. ``make drc-full-top`` ran with four
+threads on the build of its release run (commit 24055d7) on 2026-12-22::
+
+    PASS  drc          3 of 3 items passed, 1658 s
+            note: black boxes, not checked inside: sos_part (passed in build/signoff/sos_part/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    drc-full-top: PARTIAL
+
+None of the nine decks' marker files holds a marker. The partition is
+release 1.4's, whose extra rules ran in rec-part14 with no marker.

@@ -1217,3 +1217,111 @@ is in the file named in the last column.
      - 0
      - 378,032 (part), 507,903 (top)
      - ``release_1_4.rst``
+   * - rdc-14
+     - 2026-12-21
+     - d6881a4
+     - sos_top
+     - ``make check-reset-data`` on release 1.4's layouts (rebuilt at 81b58fa): FAIL, 92 endpoints take a synchronized reset's assertion as data (``port_state``, the held and read data gates, 88 core gate enables); the partition PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``register_port_reset.rst``
+   * - x14
+     - 2026-12-21
+     - 81b58fa
+     - sos_top
+     - ``signoff --only crossings`` on the same layouts with the reset entry narrowed by ``to``: PASS before the mend; with one synchronizer left out of ``to``: FAIL, 4 unlisted crossings
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``register_port_reset.rst``
+   * - bench-g
+     - 2026-12-22
+     - before 0e0225a
+     - sos_top
+     - testbench on the RTL with every reset term taken out of the gate enables: 10 of 12 top runs FAIL in two states (gated registers read 0), all pass in four
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``register_port_reset.rst``
+   * - t141
+     - 2026-12-22
+     - 0e0225a
+     - sos_top
+     - ``make top-final`` from the new netlist (14,111 cells); partition unchanged: final report
+     - +0.068 (flow)
+     - 0
+     - +0.068 (flow)
+     - 62 (top)
+     - 0
+     -
+     - ``register_port_reset.rst``
+   * - so141
+     - 2026-12-22
+     - 0e0225a
+     - both
+     - ``make signoff SIGNOFF_THREADS=8`` on t141: sos_part SIGNOFF PASS; sos_top failed only ``record`` (excepted endpoints 9,664 against 9,840); own checks PASS, ``check-reset-data`` PASS
+     - +0.073 (part), +0.125 (top), +0.125 (flat)
+     - 0
+     - +0.099 (part), +0.071 (top), +0.071 (flat)
+     - 62 (top)
+     - 0
+     - 378,032 (part), 503,605 (top)
+     - ``register_port_reset.rst``
+   * - rec141
+     - 2026-12-22
+     - 0e0225a
+     - sos_top
+     - whole ``signoff run --record`` on t141: SIGNOFF PASS; figures written to ``signoff.csv``
+     - +0.125
+     - 0
+     - +0.071
+     -
+     - 0
+     - 503,605
+     - ``register_port_reset.rst``
+   * - release-1.4.1
+     - 2026-12-22
+     - 24055d7
+     - both
+     - ``make signoff SIGNOFF_THREADS=8`` and ``make handoff`` in a fresh clone: SIGNOFF PASS for sos_part and sos_top with the release bars, own checks PASS, layouts equal t141 and so141 byte for byte; hand-off views PASS (24 files), model check FAIL on 1 of 40 pairs (partition load inputs, slow corner hold, +28.1 ps); 41 min
+     - +0.073 (part), +0.125 (top), +0.125 (flat)
+     - 0
+     - +0.099 (part), +0.071 (top), +0.071 (flat)
+     - 62 (top)
+     - 0
+     - 378,032 (part), 503,605 (top)
+     - ``release_1_4_1.rst``
+   * - ci-1.4.1
+     - 2026-12-22
+     - 24055d7
+     - both
+     - ``.ci/run`` in a fresh clone: 16 of 16 steps in 744 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ci.rst``
+   * - drc141
+     - 2026-12-22
+     - 24055d7
+     - sos_top
+     - ``make drc-full-top`` on release-1.4.1's build, 862 rules: PASS, no marker in any deck's file
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``drc_full.rst``
