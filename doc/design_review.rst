@@ -118,8 +118,11 @@ either level's GDS with the decap placed before routing.
        Its asynchronous assertion reaches no other ``reg_clk`` flop as data,
        and ``cfg_ack`` is the one state bit that changes from wait to
        acknowledge, so a reset that meets that edge either acknowledges the
-       access or withdraws it.
-     - bench runs ``reg_reset`` and ``core_reset``; ``make check-reset-data``
+       access or withdraws it. ``reg_rst_n`` is held low for at least two
+       ``reg_clk`` cycles, so that a score-map read the core took before it
+       ends while the port is still in reset.
+     - bench runs ``reg_reset`` and ``core_reset``; ``make check-reset-data``;
+       ``runs/reset_length.rst``
    * - R9
      - A write of the sampling rate at pixel 256 makes half a region use
        another delay law, and nothing reports it.

@@ -288,9 +288,14 @@ From power-up both resets are held low, with ``test_mode`` and ``scan_en`` low
 as in all functional use, until ``clk`` and ``reg_clk`` run at their
 frequencies, and may then be released in either order. What each reset does
 alone, and when the logic behind it leaves reset, is given in the interface
-specification, section "Resets". The testbench applies each reset for two
-cycles of its clock or more, in mid-traffic. Shorter pulses were not
-simulated.
+specification, section "Resets". ``reg_rst_n`` is held low for at least two
+``reg_clk`` cycles (40 ns), so that a score-map read that the core took before
+it ends while the port is still in reset. With ``clk`` at 8.0 ns the testbench
+holds ``reg_rst_n`` low for 37 to 86 ns and ``rst_n`` for 8.7 to 240 ns, so
+``rst_n`` at least until the second falling ``clk`` edge, in mid-traffic. Two
+of its register port resets, of 37 ns during register accesses, are shorter
+than the limit. Shorter pulses of either reset were not simulated in it
+(``runs/reset_length.rst``).
 
 After ``rst_n`` rises, ``desc_ready`` rises with the seventh or eighth rising
 edge of ``clk``, because the sequencer waits for the partitions to leave their

@@ -391,13 +391,17 @@ Core reset (``rst_n``)
    acknowledge.
 
 Register port reset (``reg_rst_n``)
-   The request state and ``cfg_ack`` are cleared at once, whatever ``cfg_req``
-   does, because this is the reset of the requester's own domain and the
-   requester is expected to restart with it. The core domain keeps running,
-   and its registers, ``SPEED_MASK`` among them, keep their values. The
-   address, write data and read data held across the crossing have no reset,
-   so an access that the core had already taken completes with its own data,
-   and a request that is still high after the reset is taken as a new
+   ``reg_rst_n`` is held low for at least two ``reg_clk`` cycles (40 ns), at
+   either clock grade. A score-map read that the core took before the reset
+   then ends while the port is still in reset; after a shorter pulse its
+   completion can acknowledge the next request with the interrupted read's
+   word. The request state and ``cfg_ack`` are cleared at once, whatever
+   ``cfg_req`` does, because this is the reset of the requester's own domain
+   and the requester is expected to restart with it. The core domain keeps
+   running, and its registers, ``SPEED_MASK`` among them, keep their values.
+   The address, write data and read data held across the crossing have no
+   reset, so an access that the core had already taken completes with its own
+   data, and a request that is still high after the reset is taken as a new
    request, with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` as they are
    then.
 

@@ -157,4 +157,5 @@ Not checked
 - Reset pulses shorter than two ``reg_clk`` cycles were not simulated in
   the testbench. A probe simulation of ``reg_rst_n`` pulses of 2 to 15 ns
   during score-map reads found reads acknowledged with the previous word
-  (190 of 2,560 at 2 ns, 5 at 15 ns, none from 16 ns).
+  (190 of 2,560 at 2 ns, 5 at 15 ns, none from 16 ns). The interface now
+  requires the reset to last two ``reg_clk`` cycles (``reset_length.rst``).

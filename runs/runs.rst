@@ -1325,3 +1325,39 @@ is in the file named in the last column.
      - 0
      -
      - ``drc_full.rst``
+   * - rl-sta
+     - 2026-12-22
+     - a6a303c
+     - sos_top
+     - static timing of release 1.4.1's routed top for the register port reset's least length: the delays beyond the cycle count add 1.543 ns at the slow corner and 0.625 ns at the fast, so 40 ns leaves 6.5 ns at 8.0 ns and 2.0 ns at 8.5 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``reset_length.rst``
+   * - rl-probe
+     - 2026-12-22
+     - a6a303c
+     - sos_regs
+     - zero-delay probe of register port resets of 0.5 to 60 ns during score-map reads, grant waits 0 to 2: reads acknowledged with the interrupted read's word up to 19.0 ns at 8.0 ns and 35.5 ns at 8.5 ns, none from 36 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``reset_length.rst``
+   * - rl-bench
+     - 2026-12-22
+     - a6a303c
+     - sos_top
+     - the top's bench runs with a monitor of the reset pins: reg_rst_n low 37.00 to 86.47 ns (two pulses of 37.00 in reg_reset), rst_n 8.70 to 239.70 ns at 8.0 ns; every run BENCH PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``reset_length.rst``
